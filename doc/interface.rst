@@ -1,0 +1,232 @@
+Corbridge-CPR interface
+=======================
+
+Corbridge-CPR takes 8 x ``LANES`` equalized 16QAM symbols per cycle of ``clk``
+on the ``eq_`` bus, removes the carrier phase, and returns the same number of
+corrected symbols per cycle on the ``dm_`` bus. Settings and status use a
+request and acknowledge register port on ``reg_clk``. ``LANES`` is 8, so the
+buses carry 64 symbols (896 bits) per cycle.
+
+All times in cycles below are exact in zero-delay RTL simulation. In silicon
+each crossing between ``clk`` and ``reg_clk`` can take one cycle more or less
+of the receiving clock.
+
+Ports
+-----
+
+==============  ====  ============  =========  =========================================================
+Port            Dir   Width         Clock      Function
+==============  ====  ============  =========  =========================================================
+``clk``         in    1                        core clock, 1.0625 GHz (941 ps)
+``rst_n``       in    1             ``clk``    core reset, active low, synchronized inside
+``eq_valid``    in    1             ``clk``    qualifies every symbol of ``eq_data`` in this cycle
+``eq_data``     in    14 x 8 x L    ``clk``    symbol ``k`` at ``[14k+13:14k]``
+``dm_valid``    out   1             ``clk``    qualifies every symbol of ``dm_data`` in this cycle
+``dm_data``     out   14 x 8 x L    ``clk``    symbol ``k`` at ``[14k+13:14k]``; zero while ``dm_valid`` is low
+``reg_clk``     in    1                        register-port clock, 250 MHz, asynchronous to ``clk``
+``reg_rst_n``   in    1             ``reg_clk``  register-port reset, active low, synchronized inside
+``reg_req``     in    1             ``reg_clk``  request, held until acknowledged
+``reg_we``      in    1             ``reg_clk``  1 for a write, 0 for a read; held with ``reg_req``
+``reg_addr``    in    8             ``reg_clk``  register address; held with ``reg_req``
+``reg_wdata``   in    32            ``reg_clk``  write data; held with ``reg_req``
+``reg_ack``     out   1             ``reg_clk``  high for one cycle per request
+``reg_rdata``   out   32            ``reg_clk``  read data, valid while ``reg_ack`` is high; zero otherwise
+``scan_en``     in    1                        scan shift enable; 0 in functional mode
+``scan_in``     in    19                       scan chain inputs
+``scan_out``    out   19                       scan chain outputs; tied low in the RTL
+==============  ====  ============  =========  =========================================================
+
+L is ``LANES``. Each symbol holds I in its upper 7 bits and Q in its lower 7
+bits, both two's complement (-64 to 63). Symbol 0 (bits 13:0) is the earliest
+in time and symbol 8L-1 the latest.
+
+Scan chains 2t and 2t+1 run through tile ``u_tile<t>``, chains 16 and 17
+through the top's ``clk`` registers and chain 18 through the top's
+``reg_clk`` registers. Every chain stays within one clock domain.
+
+Symbol bus
+----------
+
+The ``eq_`` bus has no back-pressure. Every cycle in which ``eq_valid`` is
+sampled high at a rising edge of ``clk`` carries one block of 8L symbols, and
+every block that the core accepts comes out on the ``dm_`` bus exactly 25
+cycles later: a block sampled at edge ``n`` is driven on ``dm_valid`` and
+``dm_data`` from edge ``n + 25`` to edge ``n + 26``. Blocks keep their order
+and spacing. A cycle with ``eq_valid`` low carries nothing, and ``eq_data`` is
+then ignored.
+
+Output symbol ``k`` is input symbol ``k`` turned by the recovered phase, with
+rounding to nearest (ties away from zero) and saturation to 7 bits. The
+arithmetic is given bit for bit in the plan (Loop arithmetic) and in the
+reference model.
+
+Register port
+-------------
+
+A master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until it samples ``reg_ack`` high. The port acknowledges
+a request at the first rising edge of ``reg_clk`` at which it samples
+``reg_req`` high while ``reg_ack`` is low, so ``reg_ack`` is high for exactly
+one cycle per request. A write takes effect at that edge, and a read returns
+the register's value at that edge on ``reg_rdata`` while ``reg_ack`` is high.
+The master can raise its next request in the cycle after the acknowledge,
+which gives one access every two cycles. Reads never wait for ``clk``.
+
+Registers
+---------
+
+Addresses not listed read as zero and ignore writes. Writes to read-only
+registers and to unused bits are acknowledged and ignored. Unused bits read
+as zero.
+
+=======  ================  ====  ==============  ==========================================================
+Address  Name              Type  Reset           Fields
+=======  ================  ====  ==============  ==========================================================
+0x00     ``ID``            RO    0x4350_5208     [31:8] 0x435052, [7:0] ``LANES``
+0x04     ``KP``            RW    0x100           [11:0] proportional gain, unsigned
+0x05     ``KI``            RW    0x004           [11:0] integral gain, unsigned
+0x06     ``KF``            RW    0x000           [11:0] feedforward gain, unsigned; zero turns it off
+0x07     ``FREQ_OFFSET``   RW    0x0000          [15:0] frequency offset, two's complement, 2^-16 turn per symbol
+0x10     ``STATUS``        RO    0x1             [0] ``CORE_DOWN``, [1] ``SYNC``
+0x11     ``FREQ``          RO    0               [23:0] loop frequency ``F``, sign-extended to 32 bits
+0x12     ``BLOCKS``        RO    0               [31:0] valid blocks counted by the core, wrapping
+0x13     ``ERROR``         RO    0               [15:0] last valid block's error sum ``E``, sign-extended
+=======  ================  ====  ==============  ==========================================================
+
+``KP``, ``KI``, ``KF`` and ``FREQ_OFFSET`` form the settings set. They live
+on ``reg_clk`` and are copied as one set into the core (Settings copy).
+``FREQ``, ``BLOCKS``, ``ERROR`` and the core's set-loaded flag form the
+status set, which the core pushes into copies on ``reg_clk`` (Status push).
+
+``CORE_DOWN`` is high when no status push has landed in the last 16 cycles
+of ``reg_clk``, which happens when the core is in reset or ``clk`` has
+stopped. ``SYNC`` is high when no settings copy is pending or in flight and
+the last pushed status says that the core holds a copied set.
+
+Settings copy
+-------------
+
+The copy is a four-phase handshake. Its registers on ``reg_clk`` are the
+request ``set_req``, the held set ``set_hold``, the flag ``set_pending`` and
+a two-flop synchronizer of the core's ``set_ack``. Its registers on ``clk``
+are a two-flop synchronizer of ``set_req``, ``set_ack``, the core's set
+``set_core`` and the flag ``set_loaded``. At each rising edge of
+``reg_clk``, outside reset:
+
+- A write to a settings register sets ``set_pending``.
+- Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low and
+  ``set_pending`` is set: ``set_hold`` takes the four settings registers,
+  ``set_req`` rises and ``set_pending`` clears.
+- If ``set_req`` is high and the synchronized ``set_ack`` is high,
+  ``set_req`` falls.
+- If a status push lands with the core's ``set_loaded`` low while
+  ``set_req`` is low, ``set_pending`` is set.
+
+At each rising edge of ``clk``, outside reset:
+
+- If the synchronized ``set_req`` is high and ``set_ack`` is low,
+  ``set_core`` takes ``set_hold``, ``set_loaded`` is set and ``set_ack``
+  rises.
+- If the synchronized ``set_req`` is low and ``set_ack`` is high,
+  ``set_ack`` falls.
+
+A register reset clears ``set_req`` and returns the settings to their reset
+values, and sets ``set_pending``, so a copy of the reset values starts at the
+first edge after the reset ends. A core reset clears ``set_ack`` and
+``set_loaded``, and returns ``set_core`` to the reset values of the settings
+registers. The synchronizers have no reset, so they follow their inputs
+through either reset.
+
+All four fields of ``set_core`` change at one edge of ``clk``. The loop
+reads ``set_core`` as it stands before each edge (plan, Loop arithmetic).
+A copy starts at the first ``reg_clk`` edge after the write's acknowledge,
+and ``set_core`` changes at the third rising edge of ``clk`` after the edge
+at which ``set_req`` rises. A write that lands while a copy is in flight is held in
+``set_pending``, and its copy starts once the four phases end, so the core
+always ends with the last written set. Two writes to the same register
+before a copy starts reach the core as the second value alone.
+
+Status push
+-----------
+
+The push is a four-phase handshake the other way. Its registers on ``clk``
+are ``stat_req``, the held status ``stat_hold`` and a synchronizer of
+``stat_ack``; on ``reg_clk`` they are a synchronizer of ``stat_req``,
+``stat_ack``, the status copies and the counter ``stat_age``. At each rising
+edge of ``clk``, outside reset, if ``stat_req`` is low and the synchronized
+``stat_ack`` is low, ``stat_hold`` takes ``F``, the block count, the last
+``E`` and ``set_loaded``, and ``stat_req`` rises; if ``stat_req`` is high
+and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
+rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
+is high and ``stat_ack`` is low, the copies take ``stat_hold`` at once,
+``stat_ack`` rises and ``stat_age`` clears; if the synchronized
+``stat_req`` is low and ``stat_ack`` is high, ``stat_ack`` falls. Otherwise
+``stat_age`` counts up and holds at 16. ``CORE_DOWN`` is ``stat_age`` equal
+to 16. A register reset clears the copies and ``stat_ack`` and sets
+``stat_age`` to 16. A core reset clears ``stat_req``.
+
+A push lands about every six cycles of ``reg_clk`` while both clocks run.
+
+Resets
+------
+
+Both resets are synchronous inside, so each needs its clock running, and
+each must be held low for at least one rising edge of its clock.
+
+``rst_n`` passes a two-flop synchronizer and then a pipeline of three
+registers of equal depth to every part of the core, so the core enters and
+leaves reset at one edge. Count the rising edges of ``clk`` at which
+``rst_n`` is sampled low as E1, E2 and so on, and those at which it is
+sampled high after it rises as X1, X2 and so on.
+
+- At E6 every register of the core takes its reset value. ``dm_valid`` and
+  ``dm_data`` are zero from E6 on. Blocks sampled before E6 that have not
+  left on the ``dm_`` bus by E6 are dropped.
+- ``eq_`` transfers sampled at E6 and later, up to X5, are not accepted.
+- X6 is the first edge at which the core accepts an ``eq_`` transfer again.
+  The loop state (``acc``, ``I``, ``F``) starts from zero and ``set_core``
+  from the reset values.
+
+``reg_rst_n`` passes a two-flop synchronizer alone. Count the rising edges
+of ``reg_clk`` at which it is sampled low as R1, R2 and so on, and those at
+which it is sampled high after it rises as Y1, Y2 and so on.
+
+- A request sampled at R1 or R2 is served normally. From R3 every register
+  of the register block takes its reset value, and no request is
+  acknowledged.
+- Y3 is the first edge at which a request is acknowledged.
+
+A reset of one domain alone does this to the other:
+
+- Core reset alone: the register port keeps working. Writes during the core
+  reset are acknowledged and read back. ``CORE_DOWN`` rises at most 16
+  cycles of ``reg_clk`` after the last push. After X6 the core runs on the
+  reset values of the settings until the first status push tells the
+  register block that ``set_loaded`` is low, and the copy that follows
+  brings the core the written set. ``SYNC`` is high once it has landed.
+- Register reset alone: the core keeps running on ``set_core``. When the
+  register block leaves reset it copies the reset values of the settings to
+  the core, which applies them at one edge.
+
+Collisions
+----------
+
+===============================================  ====================================================================
+Case                                             Outcome
+===============================================  ====================================================================
+Write while a copy is in flight                  The register reads back the new value at once; a second copy follows
+                                                 the first, and the core ends with the new value
+Two writes before a copy starts                  The core gets the later value only
+Write to a setting, read of it next              The read returns the written value
+Read of status while a push lands                The read returns the copy as it stands at the acknowledging edge;
+                                                 one push updates all status registers at one edge, but two reads
+                                                 can see different pushes
+Request during register reset                    Not acknowledged; if still held at Y3, acknowledged then
+Request during core reset                        Served normally; status reads return the last pushed values and
+                                                 ``CORE_DOWN`` rises once the pushes stop
+``eq_`` transfer during core reset               Not accepted, and nothing appears on ``dm_`` for it
+Gain change while blocks stream                  The new set takes effect at one edge of ``clk``; every product
+                                                 stage after it uses all four new fields
+Settings copy against a core reset               A copy in flight when the core leaves reset is taken as it arrives;
+                                                 a status push with ``set_loaded`` low starts another one
+===============================================  ====================================================================

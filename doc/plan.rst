@@ -1,0 +1,325 @@
+Corbridge-CPR plan
+==================
+
+Corbridge-CPR is the decision-directed carrier phase recovery block of a 400G
+coherent-lite DSP, hardened in ASAP7 at 1.0625 GHz (941 ps). It takes
+8 x ``LANES`` equalized 16QAM symbols per cycle, turns each by a recovered
+phase, and hands them to the demapper. Eight copies of one hardened tile
+(``cpr_tile``, instances ``u_tile0`` to ``u_tile7``) do the per-lane work.
+The top level (``cpr``) holds the input and output registers, a delay line of
+fourteen ``fakeregfile_64x64`` macros, the reduction of the tiles' errors,
+the loop filter, the NCO, the feedforward estimator and the register block.
+The ports and registers are specified in the interface document
+(Corbridge-CPR interface). This plan fixes the arithmetic, the pipeline, the
+floorplan, the clocks and the margins.
+
+``LANES`` is 8, so the block carries 64 symbols per cycle (68 GBd).
+
+Units
+-----
+
+Top level (``cpr``):
+
+- ``cpr_feed_in``: input registers on the west edge and the feeder pipeline
+  that carries each tile's symbols to the tile and to its delay-line macros.
+  ``eq_valid`` is sent ahead to the NCO.
+- ``cpr_delay_line``: write and read pointers and fourteen
+  ``cpr_sram_64x64`` wrappers; one 896-bit row is written and one read every
+  cycle.
+- ``cpr_reduce``: capture registers for the eight tile error sums and their
+  sum ``E``.
+- ``cpr_loop_filter``: proportional and integral products and the
+  integrator ``I``.
+- ``cpr_nco``: the frequency ``F``, the phase accumulator ``acc`` and the
+  first set of per-tile base phases.
+- ``cpr_ffe``: the feedforward offset, the delayed phase and frequency, and
+  the second set of per-tile base phases.
+- ``cpr_feed_phase``: the broadcast registers of both phase sets, one copy
+  per tile.
+- ``cpr_feed_out``: output registers on the east edge.
+- ``cpr_regs``, ``cpr_cdc``: the register block on ``reg_clk`` and the
+  settings copy and status push.
+- ``cpr_reset_sync``: the reset synchronizers and the reset pipeline.
+- Wrappers: ``cpr_sram_64x64``, ``cpr_clock_gate`` (ASAP7 ICG, test enable
+  on ``scan_en``) and ``cpr_sync`` (two flops).
+
+Tile (``cpr_tile``): input registers on the spine edge, ``LANES`` copies of
+``cpr_lane``, the error sum ``cpr_tile_sum`` and output registers. Each lane
+holds ``cpr_lane_phase``, two ``cpr_sincos``, two ``cpr_rotator``,
+``cpr_slicer`` and ``cpr_phase_detector``. Lane ``j`` of tile ``t`` serves
+symbol ``k = LANES*t + j``. The tile carries no index of its own: the top
+computes each tile's base phases.
+
+Fanout. The top sends each tile its own copy of both phase sets, and the
+tile registers each set once for every four lanes. Each lane carries its own
+valid flags, which enable its clock gates. So no flop of the phase broadcast
+or of the lane enables drives more than 16 sinks.
+
+Loop arithmetic
+---------------
+
+Every width is fixed here, and the reference model follows it bit for bit.
+All phases are in turns: a 16-bit phase is 2^-16 turn per LSB and a 24-bit
+one 2^-24 turn per LSB, both wrapping. ``>>>`` is an arithmetic shift
+(floor).
+
+Sine and cosine. From a 16-bit phase ``p``, the quadrant is ``q = p[15:14]``
+and the table index ``n = (p[13:0] + 128) >> 8``, from 0 to 64. The
+quarter-wave table has 65 unsigned 8-bit entries
+``T[n] = floor(255 * sin(pi * n / 128) + 0.5)``:
+
+::
+
+    n  0- 7:   0   6  13  19  25  31  37  44
+    n  8-15:  50  56  62  68  74  80  86  92
+    n 16-23:  98 103 109 115 120 126 131 136
+    n 24-31: 142 147 152 157 162 167 171 176
+    n 32-39: 180 185 189 193 197 201 205 208
+    n 40-47: 212 215 219 222 225 228 231 233
+    n 48-55: 236 238 240 242 244 246 247 249
+    n 56-63: 250 251 252 253 254 254 255 255
+    n 64:    255
+
+=====  ==============  ==============
+``q``  sine ``s``      cosine ``c``
+=====  ==============  ==============
+0      ``+T[n]``       ``+T[64-n]``
+1      ``+T[64-n]``    ``-T[n]``
+2      ``-T[n]``       ``-T[64-n]``
+3      ``-T[64-n]``    ``+T[n]``
+=====  ==============  ==============
+
+``s`` and ``c`` are 9-bit two's complement.
+
+Rotator. A symbol ``(xi, xq)`` turned back by phase ``p`` is
+``yi = R(xi*c + xq*s)`` and ``yq = R(xq*c - xi*s)``, where the products are
+16 bits, the sums 17 bits, and ``R(v)`` divides by 256 with rounding to
+nearest, ties away from zero (``(v + 128) >> 8`` for ``v >= 0``,
+``-((128 - v) >> 8)`` otherwise), then saturates to -64 and 63.
+
+Slicer and detector. Each axis of a rotated symbol ``y`` is decided as
+``d = 2*(y >>> 5) + 1``, one of -3, -1, 1 and 3 (the levels -48, -16, 16 and
+48 divided by 16). The lane error is ``e = yq*di - yi*dq``, 10 bits, from
+-384 to 384. A positive ``e`` means that the output still turns
+counter-clockwise, so the phase must grow.
+
+Sums. Each tile adds its lanes' errors into ``S`` (13 bits). The top adds the
+eight tile sums into ``E`` (16 bits). ``E`` is close to the block's mean
+phase error in 2^-16 turn when ``LANES`` is 8.
+
+Loop filter. With ``KP``, ``KI`` and ``KF`` unsigned 12-bit gains and
+``FREQ_OFFSET`` a signed 16-bit offset, taken from ``set_core``:
+
+- ``P = (E*KP + 2048) >>> 12`` (16 bits, 2^-16 turn)
+- ``D = (E*KI + 512) >>> 10`` (18 bits, 2^-24 turn per symbol)
+- ``O = (E*KF + 2048) >>> 12`` (16 bits, 2^-16 turn)
+- the integrator ``I`` (24 bits) gains ``D`` for each valid block
+- ``F = I + FREQ_OFFSET*256`` (24 bits, 2^-24 turn per symbol)
+
+NCO. The accumulator ``acc`` (24 bits) holds the phase of symbol 0 of the
+block that it serves. For each block it gains ``8*LANES*F`` if that block is
+valid, and ``P*256`` if the block whose error ``P`` came from was valid.
+Invalid blocks move neither ``acc`` nor ``I``.
+
+Phases of one block. For tile ``t`` the top sends the base phase
+``B1[t] = (acc + LANES*t*F)[23:8]`` and the frequency ``F16 = F[23:8]``.
+Lane ``j`` turns its symbol by ``B1[t] + j*F16`` (16 bits, wrapping).
+
+Feedforward. The second rotation uses the same block's ``acc`` and ``F``,
+delayed to meet the block's error: ``acc2 = acc_delayed + O*256`` and
+``F2 = F_delayed``, so ``B2[t] = (acc2 + LANES*t*F2)[23:8]`` and lane ``j``
+turns the delayed copy of its symbol by ``B2[t] + j*F2[23:8]``. The offset
+goes to the phase only. The output symbol is the second rotator's result.
+With ``KF`` at zero the two rotations of a block use one phase.
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which the tile's input register holds a block. A
+register listed at cycle ``c`` holds that block's value during cycle ``c``,
+so each row is one rising edge after the row above.
+
+=====  ==========================================================  ===============
+Cycle  Register                                                    Where
+=====  ==========================================================  ===============
+-6     input register, ``eq_valid`` and ``eq_data``                top, west strip
+-5     feeder stage 1; valid relay to the NCO                      top
+-4     feeder stage 2; valid at the NCO; ``acc`` and ``F`` hold    top, spine
+       this block's phase
+-3     feeder stage 3; base phases ``B1``, one copy per tile        top, spine
+-2     feeder stage 4; tile phase input registers                  top; tile edge
+-1     feeder stage 5, which also drives the macros' write port;   top; lane
+       lane phase
+0      tile input register; sine and cosine registers              tile edge; lane
+1      rotator products                                            lane
+2      rotator sums, rounding and saturation                       lane
+3      slicer and detector products                                lane
+4      lane error ``e``                                            lane
+5      tile error sum ``S``                                        tile
+6      tile error output register                                  tile edge
+7      capture of the eight ``S``                                  top, spine
+8      ``E``                                                       top, spine
+9      ``P``, ``D`` and ``O``                                      top, spine
+10     ``acc``, ``I`` and ``F`` take this block's error; ``acc2``,  top, spine
+       ``F2``
+11     base phases ``B2``, one copy per tile                       top, spine
+12     tile phase input registers, second set; macro read address  tile edge; top
+13     lane phase, second set; macro read data                     lane; macro
+14     sine and cosine, second set; delayed symbol register        lane; tile edge
+15     second rotator products                                     lane
+16     second rotator sums, rounding and saturation                lane
+17     tile output register                                        tile edge
+18     output relay                                                top
+19     output register, ``dm_valid`` and ``dm_data``               top, east strip
+=====  ==========================================================  ===============
+
+A block sampled at the ``eq_`` port at edge ``n`` therefore leaves on the
+``dm_`` bus after edge ``n + 25``.
+
+Loop latency. The error of the block at cycle 0 reaches ``acc`` at cycle 10,
+and ``acc`` at cycle 10 holds the phase of the block whose cycle 0 comes 14
+cycles later. The first sine and cosine registers of every lane hold a phase
+that includes the error 14 cycles after the block was captured, within the
+16-cycle bound, with two cycles in hand. ``F`` takes the error at cycle
+10 as well, and reaches ``acc`` one edge later, so the integral path takes
+15 cycles.
+
+The loop registers, cycle by cycle. For the rising edge that ends cycle
+``c`` of a block ``b``:
+
+- ``acc`` (cycle -4 of block ``b``) becomes ``acc + (v[b] ? 8*LANES*F : 0)
+  + (vE ? P*256 : 0)``, where ``vE`` and ``P`` belong to the block at cycle
+  9, which is block ``b - 13`` when every cycle is valid.
+- ``I`` becomes ``I + (vE ? D : 0)`` at the same edge, and ``F`` becomes
+  that new ``I`` plus ``FREQ_OFFSET*256``, so ``F`` follows a change of
+  ``FREQ_OFFSET`` at the next edge even without valid blocks.
+- ``P``, ``D`` and ``O`` are computed from ``E`` and ``set_core`` as they
+  stand before the edge.
+
+``v[b]`` reaches the NCO at cycle -4 through two relay registers, so the
+NCO skips an invalid block before its phase is sent. ``acc`` and ``F`` at
+cycle -4 are delayed by 13 registers to cycle 9, where ``O`` joins them.
+
+Design constants. Both follow from the table above and are fixed in the
+RTL and the model.
+
+- Delay-line read offset: 13 rows. Feeder stage 5 presents a block's write
+  at cycle -1 and the macro writes it at the edge that ends that cycle. The
+  read address for the same block is presented at cycle 12, so the read
+  pointer trails the write pointer by 13 and the data reaches the delayed
+  symbol register at cycle 14.
+- Phase delay for the feedforward: 13 cycles, from ``acc`` and ``F`` at
+  cycle -4 to cycle 9.
+
+A one-row error in either constant pairs a block with its neighbour's phase,
+which a large frequency offset turns into wrong decisions on the corner
+symbols.
+
+The bench's ``FIGURE loop_cycles`` is measured at the ports with ``KF`` at
+zero and every cycle valid: a phase step enters on block ``s``, and the
+figure is the number of blocks from ``s`` to the first output block that
+every lane turns by a corrected phase. The pipeline above gives 14.
+
+Delay line
+----------
+
+Each row of the delay line is the 896-bit input block. Macro ``m`` (0 to 13)
+holds bits ``64m+63`` to ``64m`` of the row ordered by column: column ``c``
+(tiles ``c`` and ``c+4``) owns the 224 bits ``{tile c+4, tile c}``, and the
+four columns follow from west to east. Each tile's 112 bits thus sit in the
+three or four macros under its own column, and macros 3 and 10 are shared
+between neighbouring columns. The pointers count every cycle, valid or not;
+valid flags travel beside the data in flip-flops. The macro count follows
+``LANES`` as ``ceil(14*LANES/8)``.
+
+The kit's ``fakeregfile_64x64`` has a typical Liberty view only, so its paths
+take the 10% derate and every figure that rests on it is an estimate. Its
+clock pins hang on the register tree.
+
+Floorplan
+---------
+
+The die is 2:1, long east-west. Two rows of four tiles face each other
+across an east-west spine. Tiles 0 to 3 form the north row, tiles 4 to 7 the
+south row, each from west to east.
+
+::
+
+    +----+--------+--------+--------+--------+----+
+    |    | tile0  | tile1  | tile2  | tile3  |    |
+    | W  |  (MX)  |  (MX)  |  (MX)  |  (MX)  | E  |
+    | eq +--------+--------+--------+--------+ dm |
+    |    |  SRAMs, feeders, reduce, loop,    |    |
+    |    |  NCO, FFE, phase broadcast        |    |
+    |    +--------+--------+--------+--------+    |
+    |regs| tile4  | tile5  | tile6  | tile7  |    |
+    +clk-+--------+--------+--------+--------+----+
+      south edge: clk at the west corner, reg_ and scan_ beside it
+
+- Every tile pin lies on the tile's spine edge. The tile's abstract has its
+  pins on its north edge; the south row is placed R0 and the north row MX,
+  so one abstract serves both rows.
+- Symbols for the north row enter on the northern half of the west edge and
+  those for the south row on the southern half, in lane order. The east edge
+  mirrors this for the ``dm_`` bus. Every port has a buffer beside its pin.
+- Each row's symbols run east on M6 over their own tile row and drop into
+  each tile's spine edge. The spine keeps the loop, the macros and the
+  control traffic. The loop gathers at the spine centre and fans out from
+  it.
+- The macros stand in the spine, under the columns that own their bits,
+  pins facing the logic.
+- Channels between tiles in a row are plain routing channels of at most
+  12 um, with a placement blockage.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the southwest corner. A trunk runs north in the west strip
+to the spine and along it, with a tap at each column that feeds the clock
+pins of its two tiles (at the middle of each spine edge) and the top's
+registers there. The strip registers hang on the same spine tree. The
+macros' clock pins hang on the register tree. The tile's tree starts from
+its spine-edge pin.
+
+``reg_clk`` serves only the register block in the southwest corner.
+
+Both resets are synchronized (interface, Resets). ``rst_n`` reaches every
+part of the core through a pipeline of equal depth: the synchronizer and
+the first pipeline register sit in the southwest corner, the second beside
+each tile and in the top's groups, and the third inside each tile at its
+edge, so every register enters and leaves reset at one edge. The core uses
+synchronous resets, because ASAP7's scan flip-flops have no asynchronous
+reset.
+
+Test
+----
+
+Full scan with ASAP7 scan flip-flops, chains stitched by location within one
+clock domain and never ending on a synchronizer's first stage. The tile has
+two chains and the top three (two on ``clk``, one on ``reg_clk``), 19 at the
+ports. ``scan_en`` is buffered as a tree. Every pipeline group of every lane
+has a clock gate, enabled by that stage's valid flag, with its test enable
+on ``scan_en``.
+
+Sizes and margins
+-----------------
+
+Clock budget. Insertion delay is held to 595 ps and skew to 100 ps over
+every register of both levels at the slow corner with the 5% late derate.
+With the port driver's 25 ps, ``(25 + top + tile) * 1.05`` must stay at or
+below 575 ps, which leaves 20 ps for the skew between taps. We give the top
+330 ps to the tile pins, its pin buffer included, and the tile 190 ps:
+``(25 + 330 + 190) * 1.05 = 572 ps``.
+
+IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
+the top, since the two add. The tile's run is fed at the points where the
+top's M8 and M9 mesh lands on its M5 pins.
+
+Layers. Tiles route on M1 to M5, with their supply pins on M5. The top
+routes signals on M1 to M7 and its mesh on M8 and M9.
+
+Tile and die size. The tile is sized from its first synthesis at 58%
+utilization. The first estimate of 3,400 um2 of cells gives a tile of about
+80 by 74 um, a spine of about 36 um (a macro of 28 um plus halos) and strips
+of about 12 um, so a die of about 370 by 185 um. The figures from the first
+synthesis replace these below.

@@ -1,0 +1,46 @@
+include = "signoff/cpr.limits.toml"
+design = "designs/cpr.json"
+patience = 4
+
+[files]
+synth = "build/cpr/synth/cpr.v"
+def = "build/cpr/final/cpr.def"
+gds = "build/cpr/final/cpr.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "cpr_tile"
+lef = "build/cpr_tile/views/cpr_tile.lef"
+gds = "build/cpr_tile/final/cpr_tile.gds"
+lib = { slow = "build/cpr_tile/views/cpr_tile_slow.lib", fast = "build/cpr_tile/views/cpr_tile_fast.lib", typical = "build/cpr_tile/views/cpr_tile_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, synchronized by two flops in the southwest corner"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "register-port reset pin, synchronized by two flops on reg_clk"
+
+[power]
+mode = "func"
+macro_mw.fakeregfile_64x64 = 0.0

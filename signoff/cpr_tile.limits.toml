@@ -1,0 +1,24 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 0.5
+
+# CORE CLOCK
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.030]
+
+# SCAN SHIFT
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
