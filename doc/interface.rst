@@ -14,27 +14,27 @@ of the receiving clock.
 Ports
 -----
 
-==============  ====  ============  =========  =========================================================
-Port            Dir   Width         Clock      Function
-==============  ====  ============  =========  =========================================================
-``clk``         in    1                        core clock, 1.0625 GHz (941 ps)
-``rst_n``       in    1             ``clk``    core reset, active low, synchronized inside
-``eq_valid``    in    1             ``clk``    qualifies every symbol of ``eq_data`` in this cycle
-``eq_data``     in    14 x 8 x L    ``clk``    symbol ``k`` at ``[14k+13:14k]``
-``dm_valid``    out   1             ``clk``    qualifies every symbol of ``dm_data`` in this cycle
-``dm_data``     out   14 x 8 x L    ``clk``    symbol ``k`` at ``[14k+13:14k]``; zero while ``dm_valid`` is low
-``reg_clk``     in    1                        register-port clock, 250 MHz, asynchronous to ``clk``
-``reg_rst_n``   in    1             ``reg_clk``  register-port reset, active low, synchronized inside
-``reg_req``     in    1             ``reg_clk``  request, held until acknowledged
-``reg_we``      in    1             ``reg_clk``  1 for a write, 0 for a read; held with ``reg_req``
-``reg_addr``    in    8             ``reg_clk``  register address; held with ``reg_req``
-``reg_wdata``   in    32            ``reg_clk``  write data; held with ``reg_req``
-``reg_ack``     out   1             ``reg_clk``  high for one cycle per request
-``reg_rdata``   out   32            ``reg_clk``  read data, valid while ``reg_ack`` is high; zero otherwise
-``scan_en``     in    1                        scan shift enable; 0 in functional mode
-``scan_in``     in    19                       scan chain inputs
-``scan_out``    out   19                       scan chain outputs; tied low in the RTL
-==============  ====  ============  =========  =========================================================
+============== ==== ============ =========== ================================================================
+Port           Dir  Width        Clock       Function
+============== ==== ============ =========== ================================================================
+``clk``        in   1                        core clock, 1.0625 GHz (941 ps)
+``rst_n``      in   1            ``clk``     core reset, active low, synchronized inside
+``eq_valid``   in   1            ``clk``     qualifies every symbol of ``eq_data`` in this cycle
+``eq_data``    in   14 x 8 x L   ``clk``     symbol ``k`` at ``[14k+13:14k]``
+``dm_valid``   out  1            ``clk``     qualifies every symbol of ``dm_data`` in this cycle
+``dm_data``    out  14 x 8 x L   ``clk``     symbol ``k`` at ``[14k+13:14k]``; zero while ``dm_valid`` is low
+``reg_clk``    in   1                        register-port clock, 250 MHz, asynchronous to ``clk``
+``reg_rst_n``  in   1            ``reg_clk`` register-port reset, active low, synchronized inside
+``reg_req``    in   1            ``reg_clk`` request, held until acknowledged
+``reg_we``     in   1            ``reg_clk`` 1 for a write, 0 for a read; held with ``reg_req``
+``reg_addr``   in   8            ``reg_clk`` register address; held with ``reg_req``
+``reg_wdata``  in   32           ``reg_clk`` write data; held with ``reg_req``
+``reg_ack``    out  1            ``reg_clk`` high for one cycle per request
+``reg_rdata``  out  32           ``reg_clk`` read data, valid while ``reg_ack`` is high; zero otherwise
+``scan_en``    in   1                        scan shift enable; 0 in functional mode
+``scan_in``    in   19                       scan chain inputs
+``scan_out``   out  19                       scan chain outputs; tied low in the RTL
+============== ==== ============ =========== ================================================================
 
 L is ``LANES``. Each symbol holds I in its upper 7 bits and Q in its lower 7
 bits, both two's complement (-64 to 63). Symbol 0 (bits 13:0) is the earliest
@@ -79,19 +79,19 @@ Addresses not listed read as zero and ignore writes. Writes to read-only
 registers and to unused bits are acknowledged and ignored. Unused bits read
 as zero.
 
-=======  ================  ====  ==============  ==========================================================
-Address  Name              Type  Reset           Fields
-=======  ================  ====  ==============  ==========================================================
-0x00     ``ID``            RO    0x4350_5208     [31:8] 0x435052, [7:0] ``LANES``
-0x04     ``KP``            RW    0x100           [11:0] proportional gain, unsigned
-0x05     ``KI``            RW    0x004           [11:0] integral gain, unsigned
-0x06     ``KF``            RW    0x000           [11:0] feedforward gain, unsigned; zero turns it off
-0x07     ``FREQ_OFFSET``   RW    0x0000          [15:0] frequency offset, two's complement, 2^-16 turn per symbol
-0x10     ``STATUS``        RO    0x1             [0] ``CORE_DOWN``, [1] ``SYNC``
-0x11     ``FREQ``          RO    0               [23:0] loop frequency ``F``, sign-extended to 32 bits
-0x12     ``BLOCKS``        RO    0               [31:0] valid blocks counted by the core, wrapping
-0x13     ``ERROR``         RO    0               [15:0] last valid block's error sum ``E``, sign-extended
-=======  ================  ====  ==============  ==========================================================
+======= ================ ==== ============== ================================================================
+Address Name             Type Reset          Fields
+======= ================ ==== ============== ================================================================
+0x00    ``ID``           RO   0x4350_5208    [31:8] 0x435052, [7:0] ``LANES``
+0x04    ``KP``           RW   0x100          [11:0] proportional gain, unsigned
+0x05    ``KI``           RW   0x004          [11:0] integral gain, unsigned
+0x06    ``KF``           RW   0x000          [11:0] feedforward gain, unsigned; zero turns it off
+0x07    ``FREQ_OFFSET``  RW   0x0000         [15:0] frequency offset, two's complement, 2^-16 turn per symbol
+0x10    ``STATUS``       RO   0x1            [0] ``CORE_DOWN``, [1] ``SYNC``
+0x11    ``FREQ``         RO   0              [23:0] loop frequency ``F``, sign-extended to 32 bits
+0x12    ``BLOCKS``       RO   0              [31:0] valid blocks counted by the core, wrapping
+0x13    ``ERROR``        RO   0              [15:0] last valid block's error sum ``E``, sign-extended
+======= ================ ==== ============== ================================================================
 
 ``KP``, ``KI``, ``KF`` and ``FREQ_OFFSET`` form the settings set. They live
 on ``reg_clk`` and are copied as one set into the core (Settings copy).
@@ -211,22 +211,22 @@ A reset of one domain alone does this to the other:
 Collisions
 ----------
 
-===============================================  ====================================================================
-Case                                             Outcome
-===============================================  ====================================================================
-Write while a copy is in flight                  The register reads back the new value at once; a second copy follows
-                                                 the first, and the core ends with the new value
-Two writes before a copy starts                  The core gets the later value only
-Write to a setting, read of it next              The read returns the written value
-Read of status while a push lands                The read returns the copy as it stands at the acknowledging edge;
-                                                 one push updates all status registers at one edge, but two reads
-                                                 can see different pushes
-Request during register reset                    Not acknowledged; if still held at Y3, acknowledged then
-Request during core reset                        Served normally; status reads return the last pushed values and
-                                                 ``CORE_DOWN`` rises once the pushes stop
-``eq_`` transfer during core reset               Not accepted, and nothing appears on ``dm_`` for it
-Gain change while blocks stream                  The new set takes effect at one edge of ``clk``; every product
-                                                 stage after it uses all four new fields
-Settings copy against a core reset               A copy in flight when the core leaves reset is taken as it arrives;
-                                                 a status push with ``set_loaded`` low starts another one
-===============================================  ====================================================================
+=============================================== ====================================================================
+Case                                            Outcome
+=============================================== ====================================================================
+Write while a copy is in flight                 The register reads back the new value at once; a second copy follows
+                                                the first, and the core ends with the new value
+Two writes before a copy starts                 The core gets the later value only
+Write to a setting, read of it next             The read returns the written value
+Read of status while a push lands               The read returns the copy as it stands at the acknowledging edge;
+                                                one push updates all status registers at one edge, but two reads
+                                                can see different pushes
+Request during register reset                   Not acknowledged; if still held at Y3, acknowledged then
+Request during core reset                       Served normally; status reads return the last pushed values and
+                                                ``CORE_DOWN`` rises once the pushes stop
+``eq_`` transfer during core reset              Not accepted, and nothing appears on ``dm_`` for it
+Gain change while blocks stream                 The new set takes effect at one edge of ``clk``; every product
+                                                stage after it uses all four new fields
+Settings copy against a core reset              A copy in flight when the core leaves reset is taken as it arrives;
+                                                a status push with ``set_loaded`` low starts another one
+=============================================== ====================================================================

@@ -80,14 +80,14 @@ quarter-wave table has 65 unsigned 8-bit entries
     n 56-63: 250 251 252 253 254 254 255 255
     n 64:    255
 
-=====  ==============  ==============
+=====  ==============  ===============
 ``q``  sine ``s``      cosine ``c``
-=====  ==============  ==============
+=====  ==============  ===============
 0      ``+T[n]``       ``+T[64-n]``
 1      ``+T[64-n]``    ``-T[n]``
 2      ``-T[n]``       ``-T[64-n]``
 3      ``-T[64-n]``    ``+T[n]``
-=====  ==============  ==============
+=====  ==============  ===============
 
 ``s`` and ``c`` are 9-bit two's complement.
 
@@ -146,7 +146,7 @@ Cycle  Register                                                    Where
 -5     feeder stage 1; valid relay to the NCO                      top
 -4     feeder stage 2; valid at the NCO; ``acc`` and ``F`` hold    top, spine
        this block's phase
--3     feeder stage 3; base phases ``B1``, one copy per tile        top, spine
+-3     feeder stage 3; base phases ``B1``, one copy per tile       top, spine
 -2     feeder stage 4; tile phase input registers                  top; tile edge
 -1     feeder stage 5, which also drives the macros' write port;   top; lane
        lane phase
@@ -160,8 +160,8 @@ Cycle  Register                                                    Where
 7      capture of the eight ``S``                                  top, spine
 8      ``E``                                                       top, spine
 9      ``P``, ``D`` and ``O``                                      top, spine
-10     ``acc``, ``I`` and ``F`` take this block's error; ``acc2``,  top, spine
-       ``F2``
+10     ``acc``, ``I`` and ``F`` take this block's error;           top, spine
+       ``acc2`` and ``F2``
 11     base phases ``B2``, one copy per tile                       top, spine
 12     tile phase input registers, second set; macro read address  tile edge; top
 13     lane phase, second set; macro read data                     lane; macro

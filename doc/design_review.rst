@@ -1,0 +1,89 @@
+Corbridge-CPR design review
+===========================
+
+The plan was reviewed against the statement of work before any design work,
+by reviewers who had no part in it and were given only the requirements and
+the plan. They worked concrete cases by hand and reported fourteen faults,
+each with a failing case. Twelve changed the plan and two stand with a
+reason. The last column names the test or run that covers each finding and
+says where it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - R1
+     - high
+     - At a 50 MHz offset (16.9 degrees a block) a read pointer trailing by 15 instead of 13 turns block n-2 by block n's phase, so corner symbols are decided wrongly
+     - Read offset and phase delay derived from the stage table and stated in the plan (13 rows, 13 cycles)
+     - Bench run ``freq_offset``, every lane against the model (not yet run)
+   * - R2
+     - high
+     - The feedforward estimator cancels the loop's correction, so no port shows the loop latency
+     - ``KF`` register that can be zero; ``loop_cycles`` defined at the ports in blocks
+     - Bench run ``phase_step``, ``FIGURE loop_cycles`` held to 16 by the locked goal (not yet run)
+   * - R3
+     - medium
+     - The feedforward offset applied to the frequency turns lane k by (k+1) offsets
+     - The offset goes to the phase only, and ``F2`` is the delayed ``F``
+     - Bench run ``freq_offset`` (not yet run)
+   * - R4
+     - medium
+     - With the symbol order unstated, a reversed order gives lane k an error of (63-2k) steps with zero mean
+     - Symbol 0 (bits 13:0) is the earliest
+     - Interface document; bench run ``freq_offset`` (not yet run)
+   * - R5
+     - medium
+     - One phase input flop per bit feeds eight lanes, 22 to 33 sinks
+     - Phase inputs registered once per four lanes, and one valid chain per lane
+     - Fanout report on the placed tile (not yet run)
+   * - R6
+     - high
+     - Toggle-qualified settings survive a core reset only for an odd number of writes
+     - Settings live on ``reg_clk``, and the whole set is copied after every write and after either domain leaves reset
+     - Bench runs ``core_reset`` and ``reg_reset`` (not yet run)
+   * - R7
+     - high
+     - The NCO advances on empty blocks, adding 64 times the frequency per gap
+     - The NCO advances on valid blocks only, and the valid flag reaches it at cycle -4, two cycles before the tile phase registers
+     - Bench run ``gaps`` (not yet run)
+   * - R8
+     - medium
+     - A status read waits on a stopped ``clk`` and hangs the register master
+     - Status is pushed into copies on ``reg_clk``, with the ``CORE_DOWN`` flag
+     - Bench run ``status`` (not yet run)
+   * - R9
+     - medium
+     - Reset entry latency unstated, so a bench that expects an asynchronous stop fails
+     - Entry and exit stated in edges (E6, X6, R3, Y3)
+     - Bench runs ``core_reset`` and ``reg_reset`` (not yet run)
+   * - R10
+     - high
+     - (25 + 350 + 200) x 1.05 = 604 ps exceeds the 595 ps insertion target
+     - Top 330 ps to the tile pins and tile 190 ps, 572 ps in all; strip registers on the spine tree
+     - Flat insertion-delay and skew script at both corners (not yet written)
+   * - R11
+     - medium
+     - About 1,050 signals cross each column cut, and the spine gives 600 to 1,200 tracks
+     - Row data on M6 over the tile rows, mesh vias on a fixed pitch, and the spine widened before freeze if needed
+     - Top global-route congestion report and picture (not yet run)
+   * - R12
+     - medium
+     - Locking 2.5 mW on top of the kit's 5.7 mW counts about 8.2 mW a macro
+     - Taken out of the lock; the top's configuration models exactly 2.5 mW a macro
+     - Top IR run (not yet run)
+   * - R13
+     - medium
+     - The tile's M5 drop between mesh landings is counted at neither level
+     - The tile's IR run is fed at the mesh landing points
+     - Tile IR run (not yet run)
+   * - R14
+     - medium
+     - The cell ceilings are loose and the lock has no clock goals
+     - No change: the ceilings catch gross growth, and the clock targets are held by the flat script
+     - README size table; flat clock script (not yet written)
