@@ -1,0 +1,178 @@
+// Settings copy into the core and status push back to the register block.
+module cpr_cdc #(
+  parameter logic [51:0] SETTINGS_RESET        // {KP, KI, KF, FREQ_OFFSET}
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [23:0] frequency,
+  input  logic [31:0] block_count,
+  input  logic [15:0] error_sum,
+  output logic [51:0] set_core,
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        settings_written,
+  input  logic [51:0] settings,
+  output logic        copy_idle,              // no copy pending or in flight
+  output logic [23:0] status_frequency,
+  output logic [31:0] status_blocks,
+  output logic [15:0] status_error,
+  output logic        status_loaded,
+  output logic        core_down
+);
+
+  localparam logic [4:0] AGE_LIMIT = 5'd16;
+
+  // REGISTER SIDE OF THE SETTINGS COPY
+  logic        set_req;
+  logic        set_pending;
+  logic        set_ack_synced;
+  logic [51:0] set_hold;
+  logic        copy_start;
+
+  // CORE SIDE OF THE SETTINGS COPY
+  logic        set_req_synced;
+  logic        set_ack;
+  logic        set_loaded;
+
+  // CORE SIDE OF THE STATUS PUSH
+  logic        stat_req;
+  logic        stat_ack_synced;
+  logic [72:0] stat_hold;                     // {set_loaded, E, block count, F}
+  logic        push_start;
+
+  // REGISTER SIDE OF THE STATUS PUSH
+  logic        stat_req_synced;
+  logic        stat_ack;
+  logic [72:0] stat_copy;
+  logic [4:0]  stat_age;
+  logic        push_lands;
+
+  // SYNCHRONIZERS
+  cpr_sync u_set_req_sync (
+    .clk (clk),
+    .d   (set_req),
+    .q   (set_req_synced)
+  );
+
+  cpr_sync u_set_ack_sync (
+    .clk (reg_clk),
+    .d   (set_ack),
+    .q   (set_ack_synced)
+  );
+
+  cpr_sync u_stat_req_sync (
+    .clk (reg_clk),
+    .d   (stat_req),
+    .q   (stat_req_synced)
+  );
+
+  cpr_sync u_stat_ack_sync (
+    .clk (clk),
+    .d   (stat_ack),
+    .q   (stat_ack_synced)
+  );
+
+  // SETTINGS COPY, REGISTER CLOCK
+  // A write holds off the start of a copy for one edge, so set_hold always
+  // takes the written value.
+  assign copy_start = reg_rst_n && !settings_written && !set_req && !set_ack_synced && set_pending;
+  assign push_lands = stat_req_synced && !stat_ack;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      set_req <= 1'b0;
+      set_pending <= 1'b1;
+    end else begin
+      if (settings_written) begin
+        set_pending <= 1'b1;
+      end else if (copy_start) begin
+        set_req <= 1'b1;
+        set_pending <= 1'b0;
+      end
+      if (set_req && set_ack_synced) begin
+        set_req <= 1'b0;
+      end
+      if (push_lands && !stat_hold[72] && !set_req) begin
+        set_pending <= 1'b1;
+      end
+    end
+  end
+
+  // set_hold has no reset, so it stays still while the core may sample it.
+  always_ff @(posedge reg_clk) begin
+    if (copy_start) begin
+      set_hold <= settings;
+    end
+  end
+
+  assign copy_idle = !set_pending && !set_req && !set_ack_synced;
+
+  // SETTINGS COPY, CORE CLOCK
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_ack <= 1'b0;
+      set_loaded <= 1'b0;
+      set_core <= SETTINGS_RESET;
+    end else begin
+      if (set_req_synced && !set_ack) begin
+        set_core <= set_hold;
+        set_loaded <= 1'b1;
+        set_ack <= 1'b1;
+      end
+      if (!set_req_synced && set_ack) begin
+        set_ack <= 1'b0;
+      end
+    end
+  end
+
+  // STATUS PUSH, CORE CLOCK
+  assign push_start = rst_n && !stat_req && !stat_ack_synced;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_req <= 1'b0;
+    end else begin
+      if (push_start) begin
+        stat_req <= 1'b1;
+      end
+      if (stat_req && stat_ack_synced) begin
+        stat_req <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_start) begin
+      stat_hold <= {set_loaded, error_sum, block_count, frequency};
+    end
+  end
+
+  // STATUS PUSH, REGISTER CLOCK
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      stat_ack <= 1'b0;
+      stat_copy <= '0;
+      stat_age <= AGE_LIMIT;
+    end else begin
+      if (push_lands) begin
+        stat_ack <= 1'b1;
+        stat_copy <= stat_hold;
+        stat_age <= '0;
+      end else begin
+        if (!stat_req_synced && stat_ack) begin
+          stat_ack <= 1'b0;
+        end
+        if (stat_age != AGE_LIMIT) begin
+          stat_age <= stat_age + 5'd1;
+        end
+      end
+    end
+  end
+
+  assign status_loaded = stat_copy[72];
+  assign status_error = stat_copy[71:56];
+  assign status_blocks = stat_copy[55:24];
+  assign status_frequency = stat_copy[23:0];
+  assign core_down = stat_age == AGE_LIMIT;
+
+endmodule

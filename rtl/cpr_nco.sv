@@ -1,0 +1,52 @@
+// Loop frequency, phase accumulator and the first set of tile base phases.
+module cpr_nco
+  import cpr_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               relay_valid,       // cycle -5
+  input  logic               loop_valid,        // cycle 9
+  input  logic signed [15:0] proportional,      // P
+  input  logic [23:0]        integrator,        // I
+  input  logic [23:0]        integrator_step,
+  input  logic signed [15:0] freq_offset,
+  output logic [23:0]        phase,             // acc, cycle -4
+  output logic [23:0]        frequency,         // F, cycle -4
+  output logic [7:0][15:0]   base_phase,        // B1, from acc and F at cycle -4
+  output logic [31:0]        block_count
+);
+
+  logic        block_valid;                     // cycle -4
+  logic [23:0] block_step;
+  logic [23:0] loop_step;
+
+  // ACCUMULATOR AND FREQUENCY
+  // Both close in one cycle. A block with eq_valid low moves neither. F is
+  // summed from I and its step in one adder instead of from the new I, to
+  // keep the integrator path to a single carry chain.
+  assign block_step = block_valid ? 24'(frequency * 24'(8 * LANES)) : '0;
+  assign loop_step = loop_valid ? {proportional, 8'h00} : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+      phase <= '0;
+      frequency <= '0;
+      block_count <= '0;
+    end else begin
+      block_valid <= relay_valid;
+      phase <= phase + block_step + loop_step;
+      frequency <= integrator + integrator_step + {freq_offset, 8'h00};
+      block_count <= block_count + 32'(block_valid);
+    end
+  end
+
+  // TILE BASE PHASES
+  for (genvar tile = 0; tile < 8; tile++) begin : g_base
+    logic [23:0] tile_phase;
+
+    assign tile_phase = phase + 24'(frequency * 24'(LANES * tile));
+    assign base_phase[tile] = tile_phase[23:8];
+  end
+
+endmodule

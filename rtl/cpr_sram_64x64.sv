@@ -1,0 +1,25 @@
+// One 64-word by 64-bit row store of the delay line.
+module cpr_sram_64x64 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Rows are always written whole, so every mask bit is held high.
+  fakeregfile_64x64 u_macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rdata_out (read_data)
+  );
+
+endmodule
