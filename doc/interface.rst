@@ -71,6 +71,8 @@ one cycle per request. A write takes effect at that edge, and a read returns
 the register's value at that edge on ``reg_rdata`` while ``reg_ack`` is high.
 The master can raise its next request in the cycle after the acknowledge,
 which gives one access every two cycles. Reads never wait for ``clk``.
+``reg_rdata`` is zero except in the cycle in which ``reg_ack`` answers a
+read.
 
 Registers
 ---------
@@ -98,10 +100,13 @@ on ``reg_clk`` and are copied as one set into the core (Settings copy).
 ``FREQ``, ``BLOCKS``, ``ERROR`` and the core's set-loaded flag form the
 status set, which the core pushes into copies on ``reg_clk`` (Status push).
 
-``CORE_DOWN`` is high when no status push has landed in the last 16 cycles
-of ``reg_clk``, which happens when the core is in reset or ``clk`` has
-stopped. ``SYNC`` is high when no settings copy is pending or in flight and
-the last pushed status says that the core holds a copied set.
+``BLOCKS`` counts a block at the edge at which the NCO advances for it
+(plan, Pipeline, cycle -4). ``ERROR`` holds ``E`` of the last valid block,
+and the core's reset clears it. ``CORE_DOWN`` is high when no status push
+has landed in the last 16 cycles of ``reg_clk``, which happens when the core
+is in reset or ``clk`` has stopped. ``SYNC`` is high when ``set_pending``,
+``set_req`` and the synchronized ``set_ack`` are all low and the last pushed
+status says that the core holds a copied set.
 
 Settings copy
 -------------
@@ -111,7 +116,8 @@ request ``set_req``, the held set ``set_hold``, the flag ``set_pending`` and
 a two-flop synchronizer of the core's ``set_ack``. Its registers on ``clk``
 are a two-flop synchronizer of ``set_req``, ``set_ack``, the core's set
 ``set_core`` and the flag ``set_loaded``. At each rising edge of
-``reg_clk``, outside reset:
+``reg_clk``, outside reset, these rules apply in order, and a later one wins
+where two set the same register:
 
 - A write to a settings register sets ``set_pending``.
 - Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low and
@@ -218,7 +224,7 @@ Write while a copy is in flight                 The register reads back the new 
                                                 the first, and the core ends with the new value
 Two writes before a copy starts                 The core gets the later value only
 Write to a setting, read of it next             The read returns the written value
-Read of status while a push lands               The read returns the copy as it stands at the acknowledging edge;
+Read of status while a push lands               The read returns the copy as it stood before the acknowledging edge;
                                                 one push updates all status registers at one edge, but two reads
                                                 can see different pushes
 Request during register reset                   Not acknowledged; if still held at Y3, acknowledged then

@@ -23,7 +23,8 @@ module cpr_ffe
   logic [DELAY:1]   delay_clk;
   logic [23:0]      delay_phase [DELAY+1];
   logic [23:0]      delay_frequency [DELAY+1];
-  logic [23:0]      second_phase;               // acc2, cycle 10
+  logic [23:PHASE_LSB] second_phase_high;      // acc2, cycle 10
+  logic [23:0]      second_phase;
   logic             second_clk;
 
   // VALID FLAGS
@@ -49,15 +50,15 @@ module cpr_ffe
       .gated_clk (delay_clk[stage])
     );
 
-    logic [23:0] held_phase;
+    logic [23:PHASE_LSB] held_phase;
     logic [23:0] held_frequency;
 
     always_ff @(posedge delay_clk[stage]) begin
-      held_phase <= delay_phase[stage-1];
+      held_phase <= delay_phase[stage-1][23:PHASE_LSB];
       held_frequency <= delay_frequency[stage-1];
     end
 
-    assign delay_phase[stage] = held_phase;
+    assign delay_phase[stage] = {held_phase, PHASE_LSB'(0)};
     assign delay_frequency[stage] = held_frequency;
   end
 
@@ -71,9 +72,11 @@ module cpr_ffe
   );
 
   always_ff @(posedge second_clk) begin
-    second_phase <= delay_phase[DELAY] + {offset, 8'h00};
+    second_phase_high <= delay_phase[DELAY][23:PHASE_LSB] + {offset, (8 - PHASE_LSB)'(0)};
     second_frequency <= delay_frequency[DELAY];
   end
+
+  assign second_phase = {second_phase_high, PHASE_LSB'(0)};
 
   // TILE BASE PHASES
   for (genvar tile = 0; tile < 8; tile++) begin : g_base

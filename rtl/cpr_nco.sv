@@ -17,6 +17,7 @@ module cpr_nco
 );
 
   logic        block_valid;                     // cycle -4
+  logic [23:PHASE_LSB] phase_high;
   logic [23:0] block_step;
   logic [23:0] loop_step;
 
@@ -30,16 +31,18 @@ module cpr_nco
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_valid <= 1'b0;
-      phase <= '0;
+      phase_high <= '0;
       frequency <= '0;
       block_count <= '0;
     end else begin
       block_valid <= relay_valid;
-      phase <= phase + block_step + loop_step;
+      phase_high <= phase_high + block_step[23:PHASE_LSB] + loop_step[23:PHASE_LSB];
       frequency <= integrator + integrator_step + {freq_offset, 8'h00};
       block_count <= block_count + 32'(block_valid);
     end
   end
+
+  assign phase = {phase_high, PHASE_LSB'(0)};
 
   // TILE BASE PHASES
   for (genvar tile = 0; tile < 8; tile++) begin : g_base

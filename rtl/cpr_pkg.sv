@@ -3,6 +3,10 @@ package cpr_pkg;
 
   localparam int LANES = 8;
 
+  // Low bits of acc that no step reaches: 8*LANES*F and P*256 are both
+  // multiples of 2^PHASE_LSB, so acc and its delayed copies drop them.
+  localparam int PHASE_LSB = (LANES % 8 == 0) ? 6 : (LANES % 4 == 0) ? 5 : (LANES % 2 == 0) ? 4 : 3;
+
   // Quarter-wave table, floor(255 * sin(pi * n / 128) + 0.5) for n = 0 to 64
   localparam logic [7:0] SINE_TABLE [0:64] = '{
     8'd0,   8'd6,   8'd13,  8'd19,  8'd25,  8'd31,  8'd37,  8'd44,
