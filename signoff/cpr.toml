@@ -43,4 +43,13 @@ reason = "register-port reset pin, synchronized by two flops on reg_clk"
 
 [power]
 mode = "func"
-macro_mw.fakeregfile_64x64 = 0.0
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.set_req", "u_cdc.set_ack", "u_cdc.stat_req", "u_cdc.stat_ack"]
+reason = "request and acknowledge of the settings copy and the status push, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.set_hold", "u_cdc.stat_hold"]
+reason = "held sets, stable from the request's rise until its acknowledge, and taken only behind the synchronized request"
