@@ -39,7 +39,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=phase_step", "+test=freq_offset", "+test=gaps", "+test=core_reset", "+test=reg_reset", "+test=status", "+test=collisions", "+test=ranges"]
   },
   "spec": "doc/interface.rst",
   "model": "model/cpr_ref.sv",

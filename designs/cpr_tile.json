@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=phase_step", "+test=freq_offset", "+test=gaps", "+test=core_reset", "+test=reg_reset", "+test=status", "+test=collisions", "+test=ranges"]
   },
   "spec": "doc/plan.rst",
   "model": "model/cpr_ref.sv",
