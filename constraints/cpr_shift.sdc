@@ -1,0 +1,62 @@
+# SHIFT CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# SHIFT MODE
+# Every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+# The delay-line macro has a typical view only, so it takes twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# CROSSINGS BETWEEN CLK AND REG_CLK
+# The clocks stay asynchronous while the chains shift, each chain within one of them. The functional
+# crossings keep the bound of the functional mode, and hold is not checked.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# RESETS
+# Both resets are asynchronous at the pins and enter two-flop synchronizers, bounded by one shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CORE PORTS
+# Chains 0 to 17 run through clk registers and chain 18 through reg_clk registers, so each chain's
+# ports take the clock of its registers.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set core_inputs [get_ports {eq_* scan_en}]
+set core_outputs [get_ports dm_*]
+for {set chain 0} {$chain < 18} {incr chain} {
+    lappend core_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_clock -max 2000 $core_inputs
+set_input_delay {*}$core_clock -min 0 $core_inputs
+set_output_delay {*}$core_clock -max 2000 $core_outputs
+set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# REGISTER PORT AND CHAIN 18
+set register_clock [at_mean_arrival reg_clk]
+set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[18]}]
+set_input_delay {*}$register_clock -max 2000 $register_inputs
+set_input_delay {*}$register_clock -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata* scan_out[18]}]
+set_output_delay {*}$register_clock -max 2000 $register_outputs
+set_output_delay {*}$register_clock -min 0 $register_outputs

@@ -1,0 +1,26 @@
+# SHIFT CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# SHIFT MODE
+# Every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# PORTS
+source /opt/signoff/sdc.tcl
+set shift_clock [at_mean_arrival clk]
+set_input_delay {*}$shift_clock -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$shift_clock -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$shift_clock -max 2000 [all_outputs]
+set_output_delay {*}$shift_clock -min 0 [all_outputs]
