@@ -11,6 +11,9 @@ TOP := $(BUILD)/cpr
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 TILE_RTL := $(call design_files,designs/cpr_tile.json)
 TOP_RTL := $(call design_files,designs/cpr.json)
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/cpr.json)
+MACRO_MODELS := $(wildcard rtl/macros/*.sv)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: all synth-tile floorplan-tile place-tile synth-top early-tile early-top lint sim clean-tile FORCE
 all: place-tile synth-top
@@ -61,6 +64,17 @@ early-tile: $(TILE)/place/cpr_tile.odb
 
 early-top: $(TOP)/synth/cpr.v
 	signoff run signoff/cpr.toml --early $(TOP)/synth/cpr.v
+
+# LINT AND SIMULATION
+# The kit's sequential cell models give the clock gate its behaviour in both.
+lint:
+	verilator --lint-only -Wall flow/lint.vlt --top-module cpr $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS)
+
+TEST ?= workload
+sim:
+	@mkdir -p $(TOP)/sim
+	$(SIM_RUN) $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) $(BENCH_FILES) --top cpr_tb --seed 1 +test=$(TEST) > $(TOP)/sim/$(TEST).log 2>&1
+	@tail -n 1 $(TOP)/sim/$(TEST).log
 
 # TOP FLOW
 # The top level's floorplan and placement rules live with its scripts.
