@@ -1,6 +1,6 @@
 # FLOP TWINS
-# DFFHQNx1 to DFFHQNx3 and SDFHx1 to SDFHx3 share footprint, clock pin and QN, so the swap keeps
-# every functional connection. The scan flop adds SE and SI.
+# SDFHx1 to SDFHx3 behave as DFFHQNx1 to DFFHQNx3 while SE is low, with the same D, CLK and QN,
+# so the swap keeps every functional connection. The scan flop adds SE and SI.
 proc scan_twin {master_name} {
     if {[regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavor]} {
         return SDFHx${drive}_ASAP7_75t_${flavor}
@@ -8,6 +8,7 @@ proc scan_twin {master_name} {
     return ""
 }
 
+# SWAP
 # The twins differ in pin count, which swapMaster refuses, so each flop is rebuilt under its own
 # name on the scan master with the same nets.
 proc swap_scan_flops {enable_port} {
