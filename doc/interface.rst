@@ -4,8 +4,8 @@ Corbridge-CPR interface
 Corbridge-CPR takes 8 x ``LANES`` equalized 16QAM symbols per cycle of ``clk``
 on the ``eq_`` bus, removes the carrier phase, and returns the same number of
 corrected symbols per cycle on the ``dm_`` bus. Settings and status use a
-request and acknowledge register port on ``reg_clk``. ``LANES`` is 8, so the
-buses carry 64 symbols (896 bits) per cycle.
+request and acknowledge register port on ``reg_clk``. ``LANES`` is 9, so the
+buses carry 72 symbols (1008 bits) per cycle.
 
 All times in cycles below are exact in zero-delay RTL simulation. In silicon
 each crossing between ``clk`` and ``reg_clk`` can take one cycle more or less
@@ -84,7 +84,7 @@ as zero.
 ======= ================ ==== ============== ================================================================
 Address Name             Type Reset          Fields
 ======= ================ ==== ============== ================================================================
-0x00    ``ID``           RO   0x4350_5208    [31:8] 0x435052, [7:0] ``LANES``
+0x00    ``ID``           RO   0x4350_5209    [31:8] 0x435052, [7:0] ``LANES``
 0x04    ``KP``           RW   0x100          [11:0] proportional gain, unsigned
 0x05    ``KI``           RW   0x004          [11:0] integral gain, unsigned
 0x06    ``KF``           RW   0x000          [11:0] feedforward gain, unsigned; zero turns it off

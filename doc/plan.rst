@@ -7,13 +7,14 @@ coherent-lite DSP, hardened in ASAP7 at 1.0625 GHz (941 ps). It takes
 phase, and hands them to the demapper. Eight copies of one hardened tile
 (``cpr_tile``, instances ``u_tile0`` to ``u_tile7``) do the per-lane work.
 The top level (``cpr``) holds the input and output registers, a delay line of
-fourteen ``fakeregfile_64x64`` macros, the reduction of the tiles' errors,
+sixteen ``fakeregfile_64x64`` macros, the reduction of the tiles' errors,
 the loop filter, the NCO, the feedforward estimator and the register block.
 The ports and registers are specified in the interface document
 (Corbridge-CPR interface). This plan fixes the arithmetic, the pipeline, the
 floorplan, the clocks and the margins.
 
-``LANES`` is 8, so the block carries 64 symbols per cycle (68 GBd).
+``LANES`` is 9, so the block carries 72 symbols per cycle (76.5 GBd). The
+choice is derived under Sizes and margins.
 
 Units
 -----
@@ -23,9 +24,9 @@ Top level (``cpr``):
 - ``cpr_feed_in``: input registers on the west edge and the feeder pipeline
   that carries each tile's symbols to the tile and to its delay-line macros.
   ``eq_valid`` is sent ahead to the NCO.
-- ``cpr_delay_line``: write and read pointers and fourteen
-  ``cpr_sram_64x64`` wrappers; one 896-bit row is written and one read every
-  cycle.
+- ``cpr_delay_line``: write and read pointers and sixteen
+  ``cpr_sram_64x64`` wrappers; one 1008-bit row is written and one read
+  every cycle.
 - ``cpr_reduce``: capture registers for the eight tile error sums and their
   sum ``E``.
 - ``cpr_loop_filter``: proportional and integral products and the
@@ -104,8 +105,8 @@ Slicer and detector. Each axis of a rotated symbol ``y`` is decided as
 counter-clockwise, so the phase must grow.
 
 Sums. Each tile adds its lanes' errors into ``S`` (13 bits). The top adds the
-eight tile sums into ``E`` (16 bits). ``E`` is close to the block's mean
-phase error in 2^-16 turn when ``LANES`` is 8.
+eight tile sums into ``E`` (16 bits). ``E`` is about 8*LANES/64 times the
+block's mean phase error in 2^-16 turn.
 
 Loop filter. With ``KP``, ``KI`` and ``KF`` unsigned 12-bit gains and
 ``FREQ_OFFSET`` a signed 16-bit offset, taken from ``set_core``:
@@ -223,14 +224,15 @@ every lane turns by a corrected phase. The pipeline above gives 14.
 Delay line
 ----------
 
-Each row of the delay line is the 896-bit input block. Macro ``m`` (0 to 13)
-holds bits ``64m+63`` to ``64m`` of the row ordered by column: column ``c``
-(tiles ``c`` and ``c+4``) owns the 224 bits ``{tile c+4, tile c}``, and the
-four columns follow from west to east. Each tile's 112 bits thus sit in the
-three or four macros under its own column, and macros 3 and 10 are shared
-between neighbouring columns. The pointers count every cycle, valid or not;
+Each row of the delay line is the 1008-bit input block. Macro ``m`` (0 to
+15) holds bits ``64m+63`` to ``64m`` of the row ordered by column: column
+``c`` (tiles ``c`` and ``c+4``) owns the 252 bits ``{tile c+4, tile c}``,
+and the four columns follow from west to east. Each tile's 126 bits thus
+sit in the macros under its own column. Macros 3, 7 and 11 are shared
+between neighbouring columns, and the upper 16 bits of macro 15 are written
+with zeros and never read. The pointers count every cycle, valid or not;
 valid flags travel beside the data in flip-flops. The macro count follows
-``LANES`` as ``ceil(14*LANES/8)``.
+``LANES`` as ``ceil(14*LANES/8)``, 16 for nine lanes.
 
 The kit's ``fakeregfile_64x64`` has a typical Liberty view only, so its paths
 take the 10% derate and every figure that rests on it is an estimate. Its

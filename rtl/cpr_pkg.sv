@@ -1,7 +1,7 @@
 // Shared sizes and tables of the carrier phase recovery.
 package cpr_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 9;
 
   // Low bits of acc that no step reaches: 8*LANES*F and P*256 are both
   // multiples of 2^PHASE_LSB, so acc and its delayed copies drop them.
