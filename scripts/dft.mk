@@ -1,0 +1,55 @@
+# SCAN AND RESET CHECKS ON NETLISTS
+DFT_BUILD ?= $(BUILD)/dft
+
+# The kit models its RVT cells alone. dff.v repeats flop models of the sequential file.
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+
+.PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top
+
+# NETLISTS FROM THE PLACED DATABASES
+# Each database gives its netlist and a copy without scan_out for the equivalence check.
+$(DFT_BUILD)/cpr_tile/cpr_tile.v $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v &: $(TILE)/place/cpr_tile.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr_tile.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr/cpr_functional.v &: $(TOP)/place/cpr.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# SIMULATION COPIES
+# The LVT and SLVT cells are renamed to their RVT twins, which have the same function.
+$(DFT_BUILD)/%_sim.v: $(DFT_BUILD)/%.v
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $< > $@
+
+# SCAN CHAIN TABLES
+$(DFT_BUILD)/cpr_tile/scan_chains.svh: $(DFT_BUILD)/cpr_tile/cpr_tile.v scripts/scan_chains.tcl
+	SCAN_NETLISTS="$<" SCAN_TOP=cpr_tile SCAN_TABLE=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
+	  || { grep -E '^(scan chains|FAIL)' $(@D)/scan_chains.log; exit 1; }
+	@grep -E '^scan chains' $(@D)/scan_chains.log
+
+$(DFT_BUILD)/cpr/scan_chains.svh: $(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr_tile/cpr_tile.v scripts/scan_chains.tcl
+	SCAN_NETLISTS="$(filter %.v,$^)" SCAN_TOP=cpr SCAN_TABLE=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
+	  || { grep -E '^(scan chains|FAIL)' $(@D)/scan_chains.log; exit 1; }
+	@grep -E '^scan chains' $(@D)/scan_chains.log
+
+# NETLIST SIMULATION
+# A failed run shows its own report lines, or the end of its log when it stopped before them.
+define simulate
+	$(SIM_RUN) +nospecify $(2) $(3) $(addprefix -v ,$(CELL_MODELS)) > $(1) 2>&1 \
+	  || { grep -E '^(scan shift|reset x|FAIL)' $(1) || tail -n 20 $(1); exit 1; }
+	@grep -E '^PASS' $(1)
+endef
+
+# SCAN SHIFT
+scan-shift-tile: $(DFT_BUILD)/cpr_tile/scan_chains.svh $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_BUILD)/cpr_tile/scan_shift.log,+incdir+$(DFT_BUILD)/cpr_tile,tests/dft/scan_shift_tb.sv $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v)
+
+scan-shift-top: $(DFT_BUILD)/cpr/scan_chains.svh $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_BUILD)/cpr/scan_shift.log,+incdir+$(DFT_BUILD)/cpr +define+TOP_LEVEL,tests/dft/scan_shift_tb.sv $(filter %_sim.v,$^) rtl/macros/fakeregfile_64x64.sv)
+
+# RESET FROM UNKNOWN
+xcheck-tile: $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_BUILD)/cpr_tile/reset_x.log,,tests/dft/reset_x_tb.sv $<)
+
+xcheck-top: $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_BUILD)/cpr/reset_x.log,+define+TOP_LEVEL,tests/dft/reset_x_tb.sv $^ rtl/macros/fakeregfile_64x64.sv)
