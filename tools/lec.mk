@@ -1,0 +1,46 @@
+# EQUIVALENCE
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so each job runs in the
+# real folder behind the build link, with its inputs in in/. Only exit 0 passes.
+LEC_BUILD ?= $(BUILD)/lec
+LEC_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
+REGFILE_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: lec-tile lec-top
+
+# REFERENCES
+# The RTL ties scan_out low and the layout drives it from the chains, so it is left out of both sides.
+$(LEC_BUILD)/cpr_tile/in/ref.v: $(TILE_RTL) tools/lec.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top cpr_tile $(addprefix --lib ,$(LEC_LIBRARIES)) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(TILE_RTL) > $(LEC_BUILD)/cpr_tile/ref.log 2>&1
+
+$(LEC_BUILD)/cpr/in/ref.v: $(TOP_RTL) tools/lec.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top cpr $(addprefix --lib ,$(LEC_LIBRARIES) $(REGFILE_LIBRARY)) --blackbox cpr_tile \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(TOP_RTL) > $(LEC_BUILD)/cpr/ref.log 2>&1
+
+# NETLISTS
+$(LEC_BUILD)/cpr_tile/in/netlist.v: $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(LEC_BUILD)/cpr/in/netlist.v: $(DFT_BUILD)/cpr/cpr_functional.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# JOBS
+# The job file gets the libraries from the kit in place.
+define equivalence
+	cd "$$(realpath $(LEC_BUILD)/$(1))"; \
+	{ cat $(CURDIR)/tools/lec_$(1).yaml; echo "liberty_files:"; printf "  - '%s'\n" $(2); } > job.yaml; \
+	if $(LEC_RUN) job.yaml > eqcheck.out 2>&1; then status=0; else status=$$?; fi; \
+	sed -n '/Found difference for/{p;q}' eqcheck.out; \
+	sed -n '/Verdict: /{s/.*Verdict: /eqcheck $(1): /;p;q}' eqcheck.out; \
+	if [ $$status -eq 0 ]; then echo "PASS equivalence $(1)"; else echo "FAIL equivalence $(1): exit $$status"; exit 1; fi
+endef
+
+lec-tile: $(LEC_BUILD)/cpr_tile/in/ref.v $(LEC_BUILD)/cpr_tile/in/netlist.v tools/lec_cpr_tile.yaml
+	@$(call equivalence,cpr_tile,$(LEC_LIBRARIES))
+
+lec-top: $(LEC_BUILD)/cpr/in/ref.v $(LEC_BUILD)/cpr/in/netlist.v tools/lec_cpr.yaml
+	@$(call equivalence,cpr,$(LEC_LIBRARIES) $(REGFILE_LIBRARY))
