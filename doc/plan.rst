@@ -320,8 +320,26 @@ top's M8 and M9 mesh lands on its M5 pins.
 Layers. Tiles route on M1 to M5, with their supply pins on M5. The top
 routes signals on M1 to M7 and its mesh on M8 and M9.
 
-Tile and die size. The tile is sized from its first synthesis at 58%
-utilization. The first estimate of 3,400 um2 of cells gives a tile of about
-80 by 74 um, a spine of about 36 um (a macro of 28 um plus halos) and strips
-of about 12 um, so a die of about 370 by 185 um. The figures from the first
-synthesis replace these below.
+Tile and die size. The tile is sized from its synthesized cell area at 58%
+utilization, counting each flop at its scan flop's area. The planned sizes
+were a tile of about 26,000 cells, about 15,000 of the top's own, and about
+223,000 placed cells in all. The first synthesis (gatesyn, registers kept,
+slow corner, commit 8f0453c) gave:
+
+=========  ===========  ==================  ==================  ===========================
+``LANES``  Tile cells   Top's own cells     Whole design        Tile outline at 58%
+=========  ===========  ==================  ==================  ===========================
+8          18,082       21,187              165,843             73.2 x 68.0 um
+9          20,596       24,025              188,793             77.9 x 72.4 um
+=========  ===========  ==================  ==================  ===========================
+
+Placement added about 5% to the tile (18,967 placed cells at eight lanes),
+and the clock tree and hold repair add more, so nine lanes come nearest the
+planned tile and the planned whole. We set ``LANES`` to 9, which gives 72
+symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
+above its estimate because the feeder and output pipelines hold 7 x 1008
+and 3 x 1008 flops.
+
+A tile of about 78 by 72 um, a spine of about 36 um (a 28 um macro plus
+halos) and strips of about 12 um give a die of about 360 by 180 um. The
+outline is fixed at RTL freeze.
