@@ -337,8 +337,8 @@ Placement added about 5% to the tile (18,967 placed cells at eight lanes),
 and the clock tree and hold repair add more, so nine lanes come nearest the
 planned tile and the planned whole. We set ``LANES`` to 9, which gives 72
 symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
-above its estimate because the feeder and output pipelines hold 7 x 1008
-and 3 x 1008 flops.
+above its estimate because the input and feeder pipeline holds 6 x 1008
+flops and the output pipeline 2 x 1008.
 
 A tile of about 78 by 72 um, a spine of about 36 um (a 28 um macro plus
 halos) and strips of about 12 um give a die of about 360 by 180 um. The
