@@ -82,3 +82,13 @@ sim:
 
 clean-tile:
 	rm -rf $(TILE)/synth $(TILE)/floorplan $(TILE)/place
+
+# CHECKS AND CONTINUOUS INTEGRATION
+include flow/checks.mk
+-include scripts/dft.mk
+-include scripts/checks.mk
+-include tools/lec.mk
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
