@@ -2,7 +2,7 @@
 DFT_BUILD ?= $(BUILD)/dft
 
 # The kit models its RVT cells alone. dff.v repeats flop models of the sequential file.
-CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
+NETLIST_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
 
 .PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top
 
@@ -35,7 +35,7 @@ $(DFT_BUILD)/cpr/scan_chains.svh: $(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr_tile/c
 # NETLIST SIMULATION
 # A failed run shows its own report lines, or the end of its log when it stopped before them.
 define simulate
-	$(SIM_RUN) +nospecify $(2) $(3) $(addprefix -v ,$(CELL_MODELS)) > $(1) 2>&1 \
+	$(SIM_RUN) +nospecify $(2) $(3) $(addprefix -v ,$(NETLIST_CELL_MODELS)) > $(1) 2>&1 \
 	  || { grep -E '^(scan shift|reset x|FAIL)' $(1) || tail -n 20 $(1); exit 1; }
 	@grep -E '^PASS' $(1)
 endef
@@ -45,11 +45,11 @@ scan-shift-tile: $(DFT_BUILD)/cpr_tile/scan_chains.svh $(DFT_BUILD)/cpr_tile/cpr
 	$(call simulate,$(DFT_BUILD)/cpr_tile/scan_shift.log,+incdir+$(DFT_BUILD)/cpr_tile,tests/dft/scan_shift_tb.sv $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v)
 
 scan-shift-top: $(DFT_BUILD)/cpr/scan_chains.svh $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr/scan_shift.log,+incdir+$(DFT_BUILD)/cpr +define+TOP_LEVEL,tests/dft/scan_shift_tb.sv $(filter %_sim.v,$^) rtl/macros/fakeregfile_64x64.sv)
+	$(call simulate,$(DFT_BUILD)/cpr/scan_shift.log,+incdir+$(DFT_BUILD)/cpr +define+TOP_LEVEL,tests/dft/scan_shift_tb.sv $(filter %_sim.v,$^) $(MACRO_MODELS))
 
 # RESET FROM UNKNOWN
 xcheck-tile: $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
 	$(call simulate,$(DFT_BUILD)/cpr_tile/reset_x.log,,tests/dft/reset_x_tb.sv $<)
 
 xcheck-top: $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr/reset_x.log,+define+TOP_LEVEL,tests/dft/reset_x_tb.sv $^ rtl/macros/fakeregfile_64x64.sv)
+	$(call simulate,$(DFT_BUILD)/cpr/reset_x.log,+define+TOP_LEVEL,tests/dft/reset_x_tb.sv $^ $(MACRO_MODELS))
