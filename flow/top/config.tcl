@@ -1,0 +1,83 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set technology_lef $platform/lef/asap7_tech_1x_201209.lef
+set threshold_flavors {LVT RVT}
+set cell_lefs {}
+set slow_libraries {}
+foreach flavor $threshold_flavors {
+    set tag [string map {VT {}} $flavor]
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    lappend slow_libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_2*.lib*]]
+}
+set regfile_lef $platform/lef/fakeregfile_64x64.lef
+set regfile_library $platform/lib/NLDM/fakeregfile_64x64.lib
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# DESIGN
+# The netlist, the tile's views and the build folder can be pointed elsewhere through the environment.
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set design cpr
+set build_folder [setting TOP_BUILD build/cpr]
+set netlist [setting TOP_NETLIST $build_folder/synth/cpr.v]
+set tile_views [setting TILE_VIEWS build/cpr_tile/views]
+set tile_lef $tile_views/cpr_tile.lef
+set tile_library $tile_views/cpr_tile_slow.lib
+set func_sdc constraints/cpr_func.sdc
+set tile_master cpr_tile
+set regfile_master fakeregfile_64x64
+set tile_columns 4
+set column_bits 224
+set regfile_bits 64
+set scan_enable scan_en
+set scan_chains {
+    {clk scan_in[16] scan_out[16]}
+    {clk scan_in[17] scan_out[17]}
+    {reg_clk scan_in[18] scan_out[18]}
+}
+
+# FLOORPLAN
+set die_aspect 2.0                 ;# width over height
+set strip_width 12.0               ;# west and east strips
+set channel_max 12.0
+set channel_min 4.0
+set block_halo 2.0                 ;# rows kept clear around tiles and macros
+set block_step_x 0.432             ;# site width and M5 pitch both divide it
+set regfile_step_y 2.16            ;# row height and M4 pitch both divide it
+set tap_distance 25
+set register_block u_regs.*        ;# bound to the west strip
+
+# PINS
+set bus_pin_layer M4
+set south_pin_layer M3
+set bus_edge_margin 2.0            ;# kept free at the die corners and beside the spine centre
+set clock_pin_x 0.5
+
+# POWER GRID
+set rail_width 0.018
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 0.3
+set spine_strap_width 0.288
+set spine_strap_spacing 0.096
+set spine_strap_count 2
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 21.6
+set mesh_offset 5.4
+set stack_cut_rows 2
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set supply_top_layer M9
+
+# PLACEMENT
+set placement_density 0.55
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}

@@ -1,0 +1,263 @@
+source flow/top/config.tcl
+source flow/top/scan.tcl
+
+# DESIGN
+read_lef $technology_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $regfile_lef
+read_lef $tile_lef
+foreach library $slow_libraries {
+    read_liberty $library
+}
+read_liberty $regfile_library
+read_liberty $tile_library
+read_verilog $netlist
+link_design $design
+read_sdc $func_sdc
+source $platform/setRC.tcl
+
+# ROW HEIGHT
+set db [ord::get_db]
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+foreach library [$db getLibs] {
+    set site_master [$library findSite $site]
+    if {$site_master ne "NULL"} {
+        break
+    }
+}
+set row_height [expr {double([$site_master getHeight]) / $microns}]
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# BLOCK SIZES
+# The tile's outline comes from its abstract, so a new tile size moves everything below.
+set tile [$db findMaster $tile_master]
+set tile_width [expr {double([$tile getWidth]) / $microns}]
+set tile_height [expr {double([$tile getHeight]) / $microns}]
+set regfile [$db findMaster $regfile_master]
+set regfile_width [expr {double([$regfile getWidth]) / $microns}]
+set regfile_height [expr {double([$regfile getHeight]) / $microns}]
+puts [format "floorplan: tile %.3f x %.3f um, macro %.3f x %.3f um" $tile_width $tile_height $regfile_width $regfile_height]
+
+# OUTLINE
+# The spine holds one macro upright, with a halo to the macro and another to each tile row. The die
+# is twice as wide as it is high. The columns take what the strips leave, up to the widest channel,
+# and any rest widens the strips. Tiles and macros stand on whole steps, which keep them on the site
+# grid and their pins on the routing tracks.
+set spine_height [expr {ceil(($regfile_height + 4 * $block_halo) / $row_height) * $row_height}]
+set die_height [expr {2 * $tile_height + $spine_height}]
+set die_width [snap [expr {$die_aspect * $die_height}] $block_step_x]
+set column_pitch [expr {($die_width - 2 * $strip_width - $tile_width) / ($tile_columns - 1)}]
+set column_pitch [expr {floor(min($column_pitch, $tile_width + $channel_max) / $block_step_x) * $block_step_x}]
+set channel [expr {$column_pitch - $tile_width}]
+if {$channel < $channel_min} {
+    error "floorplan: tiles of $tile_width um leave channels of $channel um"
+}
+set west_strip [snap [expr {($die_width - ($tile_columns - 1) * $column_pitch - $tile_width) / 2}] $block_step_x]
+set spine_bottom $tile_height
+set spine_top [expr {$tile_height + $spine_height}]
+puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, channels %.3f um, west strip %.3f um" \
+    $die_width $die_height $spine_height $channel $west_strip]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# TILES
+# Tiles 0 to 3 form the north row and 4 to 7 the south row, west to east. The tile's pins are all
+# on its north edge, so the north row is mirrored about the x axis to face the spine.
+foreach inst [instances_of $tile_master] {
+    regexp {u_tile(\d+)} [$inst getName] -> index
+    set x [expr {$west_strip + ($index % $tile_columns) * $column_pitch}]
+    if {$index < $tile_columns} {
+        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
+    }
+}
+
+# DELAY-LINE MACROS
+# Macro m holds row bits 64m to 64m+63, and column c owns bits 224c to 224c+223 (tile c, then tile
+# c+4). A macro's bits are read off the tile pin that its first read-data bit drives, and the macro
+# stands under the centre of its bits, so macros 3 and 10 straddle channels. Even macros face east
+# and odd ones west: each pair shares one pin channel, and macros 6 and 7 face the loop at the
+# spine centre.
+set regfile_y [snap [expr {$spine_bottom + ($spine_height - $regfile_height) / 2}] $regfile_step_y]
+foreach inst [instances_of $regfile_master] {
+    set row_bit -1
+    foreach load [[[$inst findITerm {rdata_out[0]}] getNet] getITerms] {
+        set loaded [$load getInst]
+        if {[$loaded getMaster] eq $tile && [regexp {dly_data\[(\d+)\]} [[$load getMTerm] getName] -> tile_bit]} {
+            regexp {u_tile(\d+)} [$loaded getName] -> index
+            set row_bit [expr {$column_bits * ($index % $tile_columns) + $tile_bit}]
+            if {$index >= $tile_columns} {
+                incr row_bit [expr {$column_bits / 2}]
+            }
+        }
+    }
+    if {$row_bit < 0 || $row_bit % $regfile_bits != 0} {
+        error "floorplan: read data of [$inst getName] reaches no tile at a macro boundary"
+    }
+    set number [expr {$row_bit / $regfile_bits}]
+    set centre [expr {$west_strip - $channel / 2 + ($row_bit + $regfile_bits / 2.0) / $column_bits * $column_pitch}]
+    set x [snap [expr {$centre - $regfile_width / 2}] $block_step_x]
+    set orientation [expr {$number % 2 == 0 ? "MY" : "R0"}]
+    puts [format "floorplan: macro %2d at %.3f %.3f %s, %s" $number $x $regfile_y $orientation [$inst getName]]
+    place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation $orientation -exact
+}
+
+# CHANNELS
+# The channels between tiles carry wires only. Each gets a placement blockage and loses its rows,
+# so no tap or cell is put there.
+cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
+for {set column 1} {$column < $tile_columns} {incr column} {
+    set x0 [expr {$west_strip + $column * $column_pitch - $channel}]
+    set x1 [expr {$x0 + $channel}]
+    create_blockage -region [list $x0 0 $x1 $spine_bottom]
+    create_blockage -region [list $x0 $spine_top $x1 $die_height]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= round(($x0 - $block_halo) * $microns) && [$box xMax] <= round(($x1 + $block_halo) * $microns)} {
+            odb::dbRow_destroy $row
+        }
+    }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $block_halo -halo_width_y $block_halo
+
+# SCAN FLOPS
+swap_scan_flops $scan_enable
+
+# POWER GRID
+# Rails on M1 and M2 and M5 straps serve the strips and the spine, and the M5 straps also cross the
+# macros' M4 stripes. Two pairs of M6 straps run along the spine only, because the tile rows keep
+# M6 for the symbol buses. The M8 and M9 mesh covers the die and drops onto the tiles' M5 pins and
+# the top's M5 straps. Its stacks keep M6 and M7 at minimum width, so each blocks one track of each.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+set spine_strap_pitch [expr {$spine_height / $spine_strap_count}]
+add_pdn_stripe -grid core -layer M6 -width $spine_strap_width -spacing $spine_strap_spacing \
+    -pitch $spine_strap_pitch -offset [expr {$spine_bottom + $spine_strap_pitch / 2}] -number_of_straps $spine_strap_count
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
+
+define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CORE
+add_pdn_connect -grid regfiles -layers {M4 M5}
+pdngen
+
+# SYMBOL BUS PINS
+# Symbol k is at bits 14k to 14k+13. The north row's symbols enter on the northern half of the west
+# edge and the south row's on the southern half, symbol 0 at the top, and the demapper bus mirrors
+# this on the east edge. The valid pins sit at the spine centre, where the NCO takes eq_valid.
+set bus_bits [llength [get_ports eq_data*]]
+set half_bits [expr {$bus_bits / 2}]
+set bus_pitch [expr {($die_height / 2 - 2 * $bus_edge_margin) / $half_bits}]
+for {set bit 0} {$bit < $bus_bits} {incr bit} {
+    set y [expr {$die_height - $bus_edge_margin - ($bit + 0.5) * $bus_pitch}]
+    if {$bit >= $half_bits} {
+        set y [expr {$y - 2 * $bus_edge_margin}]
+    }
+    place_pin -pin_name "eq_data\[$bit\]" -layer $bus_pin_layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "dm_data\[$bit\]" -layer $bus_pin_layer -location [list $die_width $y] -force_to_die_boundary
+}
+place_pin -pin_name eq_valid -layer $bus_pin_layer -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+place_pin -pin_name dm_valid -layer $bus_pin_layer -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+
+# SOUTH PINS
+# The clock enters at the west corner. The resets, the register port and scan share the rest of the
+# west strip's south edge, under the register block and the reset synchronizers.
+place_pin -pin_name clk -layer $south_pin_layer -location [list $clock_pin_x 0] -force_to_die_boundary
+set south_pins [get_ports {rst_n reg_* scan_*}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {2 * $clock_pin_x}]-$west_strip
+place_pins -hor_layers $bus_pin_layer -ver_layers $south_pin_layer
+
+# STRIPS
+# Each strip is a region whose group holds what belongs beside its pins: on the west side the cells
+# at the symbol bus and reset pins (registers, synchronizers and clock gates, through any buffer or
+# inverter) and the register block, on the east side the cells at the demapper bus pins. The placer
+# keeps other cells out of a region, so the port buffers join these groups once they exist. Nothing
+# else is bound: the placer keeps each column's feeders and the loop near their loads.
+proc port_cells {pattern} {
+    set block [ord::get_db_block]
+    set nets [lmap port [get_ports $pattern] {[$block findBTerm [get_full_name $port]] getNet}]
+    set cells {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isBlock] || [dict exists $cells $inst]} {
+                continue
+            }
+            dict set cells $inst 1
+            set signal_pins [lsearch -all -inline -not -regexp [lmap pin [$inst getITerms] {$pin getSigType}] {POWER|GROUND}]
+            if {[llength $signal_pins] == 2 && [$inst findITerm CLK] eq "NULL"} {
+                foreach pin [$inst getITerms] {
+                    if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ne $net} {
+                        lappend nets [$pin getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [dict keys $cells]
+}
+
+proc bind_to_region {name box insts} {
+    set microns [[ord::get_db_block] getDbUnitsPerMicron]
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    odb::dbBox_create $region {*}[lmap corner $box {expr {round($corner * $microns)}}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength $insts] cells bound to $name"
+}
+
+set west_cells [port_cells {eq_* rst_n reg_rst_n}]
+foreach inst [$block getInsts] {
+    if {[string match $register_block [$inst getName]]} {
+        lappend west_cells $inst
+    }
+}
+set east_strip [expr {$die_width - $west_strip - ($tile_columns - 1) * $column_pitch - $tile_width}]
+bind_to_region west_strip [list 0 0 $west_strip $die_height] [lsort -unique $west_cells]
+bind_to_region east_strip [list [expr {$die_width - $east_strip}] 0 $die_width $die_height] [port_cells {dm_*}]
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+write_db $build_folder/floorplan/$design.odb
+write_def $build_folder/floorplan/$design.def

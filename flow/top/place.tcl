@@ -1,0 +1,97 @@
+source flow/top/config.tcl
+source flow/top/scan.tcl
+
+# DESIGN
+foreach library $slow_libraries {
+    read_liberty $library
+}
+read_liberty $regfile_library
+read_liberty $tile_library
+read_db $build_folder/floorplan/$design.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# SCAN ENABLE
+# The enable is left free here, so that it gets a buffer port and a buffer tree. Its paths are cut
+# from setup, because sign-off holds it at 0 in the functional mode and shift runs at 10 ns.
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
+
+# SCAN CHAINS
+global_placement -density $placement_density
+stitch_top_chains $scan_chains
+
+# PORT BUFFERS
+# The port buffers go in ahead of the timing-driven placement, which then puts each beside its pin.
+# Each joins the strip group on its pin's side, since the placer keeps other cells out of a strip.
+buffer_ports
+set block [ord::get_db_block]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set side [expr {[[$port getBBox] xMin] < $middle ? "west_strip" : "east_strip"}]
+    [$block findGroup $side] addInst [[lindex [$net getITerms] 0] getInst]
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $placement_density
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $build_folder/place/$design.odb
+write_def $build_folder/place/$design.def
+
+# REPORTS
+set report_folder $build_folder/place
+report_worst_slack -max -digits 1 > $report_folder/summary.rpt
+report_tns -digits 1 >> $report_folder/summary.rpt
+report_worst_slack -min -digits 1 >> $report_folder/summary.rpt
+report_design_area >> $report_folder/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_folder/summary.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $report_folder/setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_folder/hold.rpt
+
+# LOOP STAGES
+# One worst path into each register stage of the loop, from the tiles' error outputs (cycle 6) to
+# the tiles' second phase inputs (cycle 12).
+set loop_stages {
+    capture       u_reduce.*
+    loop_filter   u_loop_filter.*
+    nco           u_nco.*
+    feedforward   u_ffe.*
+    broadcast     u_feed_phase.*
+}
+set report [open $report_folder/loop.rpt w]
+foreach {stage pattern} $loop_stages {
+    set endpoints [get_pins -quiet $pattern/D]
+    if {![llength $endpoints]} {
+        error "place: no registers match $pattern"
+    }
+    set path [lindex [find_timing_paths -path_delay max -to $endpoints] 0]
+    puts $report [format "%-12s %8.1f ps  %s -> %s" $stage [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+foreach tile_pin {ph1_base ph2_base} {
+    set path [lindex [find_timing_paths -path_delay max -to [get_pins u_tile*/$tile_pin*]] 0]
+    puts $report [format "%-12s %8.1f ps  %s -> %s" $tile_pin [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+close $report
+
+# CONGESTION
+# A first global route of the placed design shows whether the spine carries its traffic. The routes
+# are not kept.
+global_route -allow_congestion -congestion_report_file $report_folder/congestion.rpt
+report_wire_length -global_route -summary > $report_folder/wire_length.rpt
