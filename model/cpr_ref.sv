@@ -1,6 +1,10 @@
-module cpr_ref #(
-  parameter int LANES = 8
-) (
+package cpr_ref_pkg;
+  localparam int LANES = 9;
+endpackage
+
+module cpr_ref
+  import cpr_ref_pkg::*;
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  eq_valid,
@@ -19,7 +23,6 @@ module cpr_ref #(
 
   localparam int SYMBOLS = 8 * LANES;
   localparam int BUS = 14 * SYMBOLS;
-  localparam int HISTORY = 8192;
 
   // REGISTER MAP
   localparam logic [7:0] ADDR_ID          = 8'h00;
@@ -200,52 +203,14 @@ module cpr_ref #(
   logic [4:0] stat_age;
   logic [1:0] stat_req_sync = 2'b00;
 
-  // state of the register block at the last acknowledging edge, for the status checks
-  typedef struct {
-    logic [4:0] age;
-    int         quiet;
-    logic       sync_now;
-    int         sync_edges;
-    logic       loaded;
-    int         unloaded;
-    logic       busy;
-    logic       cleared;
-    longint     copy_cycle;
-    longint     hold_cycle;
-    longint     now;
-  } snapshot_t;
-
-  snapshot_t snapshot = '{age: 5'd16, quiet: 0, sync_now: 1'b0, sync_edges: 0, loaded: 1'b0, unloaded: 0,
-                          busy: 1'b0, cleared: 1'b1,
-                          copy_cycle: 0, hold_cycle: 0, now: 0};
-
   // REGISTER RESET
   logic [1:0] reg_reset_sync = 2'b00;
   wire        reg_running = reg_reset_sync[1];
 
-  // BOOKKEEPING FOR STATUS CHECKS
-  longint      core_cycle = 0;
-  longint      stat_hold_cycle = 0;
-  longint      stat_copy_cycle = 0;
-  int          quiet_edges = 0;
-  int          sync_edges = 0;
-  int          unloaded_edges = 0;
-  logic        copy_cleared = 1'b1;
-  logic [23:0] freq_history [HISTORY];
-  logic [31:0] blocks_history [HISTORY];
-  logic [15:0] error_history [HISTORY];
-
-  function automatic int slot(longint cycle);
-    return int'(cycle % longint'(HISTORY));
-  endfunction
-
-  initial begin
-    for (int i = 0; i < HISTORY; i++) begin
-      freq_history[i] = '0;
-      blocks_history[i] = '0;
-      error_history[i] = '0;
-    end
-  end
+  // CORE_DOWN BOUNDS
+  int         quiet_edges = 0;
+  logic [4:0] age_at_access = 5'd16;
+  int         quiet_at_access = 0;
 
   // CORE
   always @(posedge clk) begin
@@ -258,11 +223,6 @@ module cpr_ref #(
     core_reset_pipe <= {core_reset_pipe[1:0], core_reset_sync[1]};
     set_req_sync <= {set_req_sync[0], set_req};
     stat_ack_sync <= {stat_ack_sync[0], stat_ack};
-
-    freq_history[slot(core_cycle)] <= freq;
-    blocks_history[slot(core_cycle)] <= block_count;
-    error_history[slot(core_cycle)] <= last_error;
-    core_cycle <= core_cycle + 1;
 
     if (!core_running) begin
       for (int c = -6; c <= 18; c++)
@@ -292,7 +252,10 @@ module cpr_ref #(
             moved.acc = acc;
             moved.freq = freq;
           end
-          8: if (moved.valid) moved.error = block_error(moved.data, moved.acc, moved.freq);
+          8: if (moved.valid) begin
+            moved.error = block_error(moved.data, moved.acc, moved.freq);
+            last_error <= moved.error;
+          end
           9: begin
             moved.p = 16'(scale(moved.error, set_core.kp, 12));
             moved.d = 18'(scale(moved.error, set_core.ki, 10));
@@ -318,10 +281,8 @@ module cpr_ref #(
       freq <= integrated + {set_core.freq_offset, 8'd0};
 
       // status sources
-      if (eq_valid)
+      if (stage[-4].valid)
         block_count <= block_count + 1;
-      if (stage[8].valid)
-        last_error <= stage[8].error;
 
       // settings copy
       if (set_req_sync[1] && !set_ack) begin
@@ -335,7 +296,6 @@ module cpr_ref #(
       // status push
       if (!stat_req && !stat_ack_sync[1]) begin
         stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded};
-        stat_hold_cycle <= core_cycle;
         stat_req <= 1'b1;
       end else if (stat_req && stat_ack_sync[1]) begin
         stat_req <= 1'b0;
@@ -385,19 +345,15 @@ module cpr_ref #(
       stat_copy <= '0;
       stat_age <= 5'd16;
       quiet_edges <= 0;
-      sync_edges <= 0;
-      unloaded_edges <= 0;
-      copy_cleared <= 1'b1;
     end else begin
       access = reg_req && !reg_ack;
       setting_write = access && reg_we && is_setting(reg_addr);
       reg_ack <= access;
       reg_rdata <= (access && !reg_we) ? read_value(reg_addr) : 32'd0;
-      if (access)
-        snapshot <= '{age: stat_age, quiet: quiet_edges, sync_now: sync_flag, sync_edges: sync_edges,
-                      loaded: stat_copy.loaded, unloaded: unloaded_edges,
-                      busy: set_pending || set_req, cleared: copy_cleared, copy_cycle: stat_copy_cycle,
-                      hold_cycle: stat_hold_cycle, now: core_cycle};
+      if (access) begin
+        age_at_access <= stat_age;
+        quiet_at_access <= quiet_edges;
+      end
 
       // writes
       if (access && reg_we) begin
@@ -424,8 +380,6 @@ module cpr_ref #(
       // status push
       if (stat_req_sync[1] && !stat_ack) begin
         stat_copy <= stat_hold;
-        stat_copy_cycle <= stat_hold_cycle;
-        copy_cleared <= 1'b0;
         stat_ack <= 1'b1;
         stat_age <= 5'd0;
         quiet_edges <= 0;
@@ -439,79 +393,19 @@ module cpr_ref #(
         else if (stat_age != 5'd16)
           stat_age <= stat_age + 5'd1;
       end
-
-      sync_edges <= sync_flag ? sync_edges + 1 : 0;
-      unloaded_edges <= stat_copy.loaded ? 0 : unloaded_edges + 1;
     end
   end
 
-  // STATUS PLAUSIBILITY
-  // Where the core counts blocks and takes the last error is left open, and the flags depend on the
-  // push instant, so a status read is held to values that the core held around the capture of the
-  // copy that this model returns, and each flag only where the model has held it for several edges.
-  localparam longint WINDOW_BEFORE = 40;
-  localparam longint WINDOW_AFTER = 30;
-
-  function automatic string status_fault(logic [7:0] addr, logic [31:0] value);
-    longint first;
-    longint last;
-    logic   seen;
-    logic [31:0] lowest;
-    logic [31:0] highest;
-    first = (snapshot.cleared ? snapshot.hold_cycle : snapshot.copy_cycle) - WINDOW_BEFORE;
-    last = (snapshot.cleared ? snapshot.hold_cycle : snapshot.copy_cycle) + WINDOW_AFTER;
-    if (first < 0)
-      first = 0;
-    if (last >= snapshot.now)
-      last = snapshot.now - 1;
-    seen = snapshot.cleared && value == 0;
-    lowest = '1;
-    highest = '0;
-    case (addr)
-      ADDR_STATUS: begin
-        if (value[31:2] != '0)
-          return "unused STATUS bits set";
-        if (snapshot.age <= 5'd10 && value[0])
-          return "CORE_DOWN high although pushes are landing";
-        if (snapshot.quiet >= 22 && !value[0])
-          return "CORE_DOWN low although no push has landed for 22 cycles";
-        if (snapshot.busy && value[1])
-          return "SYNC high while a settings copy is pending or in flight";
-        if (!snapshot.loaded && snapshot.unloaded >= 4 && value[1])
-          return "SYNC high while the pushed status shows no copied set";
-        if (snapshot.sync_now && snapshot.sync_edges >= 4 && !value[1])
-          return "SYNC low although the copy has settled";
-        return "";
-      end
-      ADDR_FREQ: begin
-        if (value[31:24] != {8{value[23]}})
-          return "FREQ not sign-extended";
-        for (longint c = first; c <= last; c++)
-          if (freq_history[slot(c)] == value[23:0])
-            seen = 1'b1;
-        return seen ? "" : "FREQ matches no loop frequency around the push";
-      end
-      ADDR_BLOCKS: begin
-        for (longint c = first; c <= last; c++) begin
-          if (blocks_history[slot(c)] < lowest)
-            lowest = blocks_history[slot(c)];
-          if (blocks_history[slot(c)] > highest)
-            highest = blocks_history[slot(c)];
-        end
-        if (value >= lowest && value <= highest)
-          seen = 1'b1;
-        return seen ? "" : "BLOCKS outside the counts around the push";
-      end
-      ADDR_ERROR: begin
-        if (value[31:16] != {16{value[15]}})
-          return "ERROR not sign-extended";
-        for (longint c = first; c <= last; c++)
-          if (error_history[slot(c)] == value[15:0])
-            seen = 1'b1;
-        return seen ? "" : "ERROR matches no block error around the push";
-      end
-      default: return "";
-    endcase
+  // CORE_DOWN CHECK
+  // Whether stat_age also counts at the edge where stat_ack falls is open, which moves the rise of
+  // CORE_DOWN by a cycle or two after the pushes stop. The flag is therefore held only where every
+  // reading agrees: low while the age is small, high once no push has landed for 22 edges.
+  function automatic string core_down_fault(logic value);
+    if (age_at_access <= 5'd10 && value)
+      return "CORE_DOWN high although pushes are landing";
+    if (quiet_at_access >= 22 && !value)
+      return "CORE_DOWN low although no push has landed for 22 cycles";
+    return "";
   endfunction
 
 endmodule

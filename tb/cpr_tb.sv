@@ -2,7 +2,8 @@
 
 module cpr_tb;
 
-  localparam int LANES = 8;
+  import cpr_ref_pkg::*;
+
   localparam int SYMBOLS = 8 * LANES;
   localparam int BUS = 14 * SYMBOLS;
   localparam real TWO_PI = 6.283185307179586;
@@ -20,7 +21,7 @@ module cpr_tb;
   localparam logic [7:0] ADDR_FREQ        = 8'h11;
   localparam logic [7:0] ADDR_BLOCKS      = 8'h12;
   localparam logic [7:0] ADDR_ERROR       = 8'h13;
-  localparam logic [31:0] ID_VALUE = 32'h4350_5208;
+  localparam logic [31:0] ID_VALUE = {24'h435052, 8'(LANES)};
 
   // CASE FILE WORDS
   localparam int CASE_SEED          = 0;
@@ -138,8 +139,8 @@ module cpr_tb;
     bit     clk_rose;
 
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_ps = longint'(period_ns * 1000.0 + 0.5) / 2;
-    low_ps = longint'(period_ns * 1000.0 + 0.5) - high_ps;
+    high_ps = longint'(period_ns * 1000.0) / 2;
+    low_ps = longint'(period_ns * 1000.0) - high_ps;
     now_ps = 0;
     clk_next_ps = 1000;
     reg_next_ps = 1700;
@@ -252,8 +253,8 @@ module cpr_tb;
       end
     end else begin
       eq_valid = 1'b0;
-      for (int w = 0; w < BUS / 32; w++)
-        eq_data[32*w +: 32] = random_word();
+      for (int w = 0; w < (BUS + 31) / 32; w++)
+        eq_data = {eq_data[BUS-33:0], random_word()};
     end
   end
 
@@ -393,16 +394,17 @@ module cpr_tb;
       if (reg_ack !== model_reg_ack) begin
         fail($sformatf("reg_clk edge: reg_ack %b, model %b (address 0x%02h)", reg_ack, model_reg_ack, sampled_addr));
       end else if (reg_ack === 1'b1 && sampled_we === 1'b0) begin
-        if (is_status(sampled_addr)) begin
+        if (is_status(sampled_addr))
           status_compares++;
-          fault = model.status_fault(sampled_addr, reg_rdata);
-          if (fault != "")
-            fail($sformatf("read of 0x%02h returned 0x%08h: %s", sampled_addr, reg_rdata, fault));
-        end else if (reg_rdata !== model_reg_rdata) begin
+        fault = (sampled_addr == ADDR_STATUS) ? model.core_down_fault(reg_rdata[0]) : "";
+        if (sampled_addr == ADDR_STATUS && reg_rdata[31:1] !== model_reg_rdata[31:1])
+          fail($sformatf("read of STATUS returned 0x%08h, expected 0x%08h apart from CORE_DOWN", reg_rdata, model_reg_rdata));
+        else if (fault != "")
+          fail($sformatf("read of STATUS returned 0x%08h: %s", reg_rdata, fault));
+        else if (sampled_addr != ADDR_STATUS && reg_rdata !== model_reg_rdata)
           fail($sformatf("read of 0x%02h returned 0x%08h, expected 0x%08h", sampled_addr, reg_rdata, model_reg_rdata));
-        end
-      end else if (reg_ack === 1'b0 && reg_rdata !== 32'd0) begin
-        fail($sformatf("reg_rdata 0x%08h while reg_ack is low", reg_rdata));
+      end else if (reg_rdata !== 32'd0) begin
+        fail($sformatf("reg_rdata 0x%08h outside a read acknowledge", reg_rdata));
       end
     end
   end
