@@ -1,0 +1,61 @@
+# PROJECT CHECKS
+# Each script prints one PASS or FAIL line, which is shown here. Its tables go to the log beside it.
+CHECK_TCL ?= $(PNR_RUN)
+CHECK_LEVELS ?= cpr_tile cpr
+CHECK_FOLDER ?= $(BUILD)/checks
+CHECK_CORNERS := slow fast
+FLAT_DESIGN = $(lastword $(CHECK_LEVELS))
+PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef)
+TILE_LEF = $(BUILD)/cpr_tile/views/cpr_tile.lef
+
+# INPUTS BY LEVEL
+# Layout checks read the final DEF, or the placed one until the level is routed. Timing checks read
+# the netlist and parasitics that sign-off writes for each level.
+check_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/place/$(1).def)
+check_lefs = $(if $(filter cpr,$(1)),$(TILE_LEF))
+check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
+check_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+flat_inputs = CHECK_CORNER=$(1) CHECK_DESIGN=$(FLAT_DESIGN) \
+    CHECK_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))" \
+    CHECK_SDC=constraints/$(FLAT_DESIGN)_func.sdc \
+    CHECK_SPEF=$(call check_spef,$(FLAT_DESIGN),$(1)) CHECK_TILE_SPEF=$(call check_spef,cpr_tile,$(1))
+
+# ONE TCL CHECK
+# A script that stops without a verdict fails too.
+run_check = $(1) $(CHECK_TCL) scripts/$(2) > $(CHECK_FOLDER)/$(3).log 2>&1 || status=1; \
+    grep -E '^(PASS|FAIL) ' $(CHECK_FOLDER)/$(3).log || { echo "FAIL $(3): no verdict in $(CHECK_FOLDER)/$(3).log"; status=1; };
+
+.PHONY: check-fanout check-clock check-flat check-slvt check-geometry check-stages test-checks
+
+check-fanout:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call run_check,CHECK_DEF=$(call check_def,$(level)) CHECK_LEFS="$(call check_lefs,$(level))",fanout_report.tcl,fanout_$(level))) \
+	exit $$status
+
+check-geometry:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach level,$(CHECK_LEVELS),$(call run_check,CHECK_DEF=$(call check_def,$(level)) CHECK_LEFS="$(call check_lefs,$(level))",tile_geometry.tcl,geometry_$(level))) \
+	exit $$status
+
+check-slvt:
+	@python3 scripts/slvt_share.py $(addprefix --lef ,$(PLATFORM_LEFS)) $(foreach level,$(CHECK_LEVELS),$(call check_def,$(level)))
+
+check-clock:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)),clock_report.tcl,clock_$(corner))) \
+	exit $$status
+
+check-flat:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)),flat_timing.tcl,flat_$(corner))) \
+	exit $$status
+
+check-stages:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)) CHECK_TABLE=$(CHECK_FOLDER)/stages_$(corner).tsv,stage_table.tcl,stages_$(corner))) \
+	python3 scripts/stage_table.py $(foreach corner,$(CHECK_CORNERS),$(CHECK_FOLDER)/stages_$(corner).tsv) || status=1; \
+	exit $$status
+
+test-checks:
+	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest tests/test_checks.py

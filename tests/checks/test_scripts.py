@@ -1,0 +1,114 @@
+import os
+import re
+import shlex
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests/cases/checks"
+TCL = shlex.split(os.environ.get("CHECK_TCL", "openroad -no_init -no_splash -exit"))
+LEFS = [f"{os.environ['FLOW_HOME']}/platforms/asap7/lef/asap7sc7p5t_28_{tag}_1x_220121a.lef" for tag in "L R SL".split()]
+
+
+def run(command, **variables):
+    result = subprocess.run(command, cwd=ROOT, env={**os.environ, **variables}, capture_output=True, text=True)
+    verdicts = re.findall(r"^(?:PASS|FAIL) .*$", result.stdout, re.M)
+    return result.returncode, verdicts[-1] if verdicts else ""
+
+
+def edited(text, folder, name):
+    path = Path(folder) / name
+    path.write_text(text)
+    return str(path)
+
+
+class FanoutReport(unittest.TestCase):
+    def test_seventeen_sinks_fail(self):
+        status, verdict = run(TCL + ["scripts/fanout_report.tcl"], CHECK_DESIGN="cpr_tile",
+                              CHECK_NETLISTS=str(CASES / "fanout_tile.v"))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL fanout: 1 registers drive more than 16 sinks.*worst 17 sinks \(first_base\)")
+
+    def test_sixteen_sinks_pass(self):
+        text = (CASES / "fanout_tile.v").read_text()
+        with tempfile.TemporaryDirectory() as folder:
+            netlist = edited(re.sub(r"^.* g16 .*\n", "", text, flags=re.M), folder, "fanout_tile.v")
+            status, verdict = run(TCL + ["scripts/fanout_report.tcl"], CHECK_DESIGN="cpr_tile", CHECK_NETLISTS=netlist)
+        self.assertEqual(status, 0)
+        self.assertRegex(verdict, r"^PASS fanout: cpr_tile: worst 16 sinks")
+
+
+class TileGeometry(unittest.TestCase):
+    def test_wide_channel_fails(self):
+        status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "channels.def"),
+                              CHECK_LEFS=str(CASES / "cpr_tile_block.lef"))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL geometry: 1 channels .* widest channel 15\.00 um")
+
+    def test_full_row_fails_and_lighter_row_passes(self):
+        status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "utilization.def"))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL geometry: cpr_tile utilization 66\.0%")
+        text = (CASES / "utilization.def").read_text()
+        text = re.sub(r"^\s*- cell(19|20|21) .*\n", "", text, flags=re.M).replace("COMPONENTS 22", "COMPONENTS 19")
+        with tempfile.TemporaryDirectory() as folder:
+            status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=edited(text, folder, "utilization.def"))
+        self.assertEqual(status, 0)
+        self.assertRegex(verdict, r"^PASS geometry: cpr_tile utilization 57\.0%")
+
+
+class SlvtShare(unittest.TestCase):
+    command = [sys.executable, "scripts/slvt_share.py"] + [argument for lef in LEFS for argument in ("--lef", lef)]
+
+    def test_tile_over_limit_fails(self):
+        status, verdict = run(self.command + [str(CASES / "slvt_top.def"), str(CASES / "slvt_tile.def")])
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL slvt: cpr_tile 33\.3% over 25%; cpr \(whole\) 25\.0% SLVT of 8 cells")
+
+    def test_missing_def_fails(self):
+        status, verdict = run(self.command + [str(CASES / "absent.def")])
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL slvt: cannot read .*absent\.def")
+
+
+class TimingInputs(unittest.TestCase):
+    def test_missing_parasitics_fail(self):
+        for script in ["clock_report.tcl", "flat_timing.tcl", "stage_table.tcl"]:
+            with self.subTest(script=script):
+                status, verdict = run(TCL + [f"scripts/{script}"], CHECK_CORNER="slow", CHECK_DESIGN="cpr_tile",
+                                      CHECK_NETLISTS=str(CASES / "fanout_tile.v"), CHECK_SDC="constraints/cpr_tile_func.sdc",
+                                      CHECK_SPEF=str(CASES / "absent.spef"), CHECK_TABLE=os.devnull)
+                self.assertNotEqual(status, 0)
+                self.assertRegex(verdict, r"^FAIL .*: cannot read .*absent\.spef \(CHECK_SPEF\)")
+
+
+class StageTable(unittest.TestCase):
+    header = "cycle\tstage\tregisters\tstartpoint\tendpoint\tsetup\thold\n"
+
+    def merge(self, slow, fast):
+        with tempfile.TemporaryDirectory() as folder:
+            return run([sys.executable, "scripts/stage_table.py", edited(self.header + slow, folder, "slow.tsv"),
+                        edited(self.header + fast, folder, "fast.tsv")])
+
+    def test_stage_without_path_fails(self):
+        status, verdict = self.merge("0\tinput\t4\ta/QN\tb/D\t12.0\t3.0\n1\tproducts\t0\t-\t-\tnone\tnone\n",
+                                     "0\tinput\t4\ta/QN\tb/D\t300.0\t1.0\n1\tproducts\t0\t-\t-\tnone\tnone\n")
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL stages: stages at cycles 1 have no path")
+
+    def test_negative_fast_hold_fails(self):
+        status, verdict = self.merge("0\tinput\t4\ta/QN\tb/D\t12.0\t3.0\n", "0\tinput\t4\ta/QN\tb/D\t300.0\t-0.5\n")
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL stages: stages at cycles 0")
+
+    def test_positive_slacks_pass(self):
+        status, verdict = self.merge("0\tinput\t4\ta/QN\tb/D\t12.0\t3.0\n", "0\tinput\t4\ta/QN\tb/D\t300.0\t1.0\n")
+        self.assertEqual(status, 0)
+        self.assertEqual(verdict, "PASS stages: 1 stages, worst setup 12.0 ps")
+
+
+if __name__ == "__main__":
+    unittest.main()
