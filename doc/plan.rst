@@ -152,7 +152,7 @@ Cycle  Register                                                    Where
 -1     feeder stage 5, which also drives the macros' write port;   top; lane
        lane phase
 0      tile input register; sine and cosine registers              tile edge; lane
-1      rotator products                                            lane
+1      rotator products, held as carry-save sum and carry rows     lane
 2      rotator sums, rounding and saturation                       lane
 3      slicer and detector products                                lane
 4      lane error ``e``                                            lane
@@ -167,7 +167,7 @@ Cycle  Register                                                    Where
 12     tile phase input registers, second set; macro read address  tile edge; top
 13     lane phase, second set; macro read data                     lane; macro
 14     sine and cosine, second set; delayed symbol register        lane; tile edge
-15     second rotator products                                     lane
+15     second rotator products, carry-save                         lane
 16     second rotator sums, rounding and saturation                lane
 17     tile output register                                        tile edge
 18     output relay                                                top
