@@ -48,6 +48,7 @@ set strip_width 12.0               ;# west and east strips
 set channel_max 12.0
 set channel_min 4.0
 set block_halo 2.0                 ;# rows kept clear around tiles and macros
+set spine_band 4.0                 ;# rows above and below the macros, for the spine's own wires
 set block_step_x 0.432             ;# site width and M5 pitch both divide it
 set regfile_step_y 2.16            ;# row height and M4 pitch both divide it
 set tap_distance 25
@@ -76,6 +77,7 @@ set stack_cut_rows 2
 
 # ROUTING LAYERS
 set signal_layers M2-M7
+set routing_adjustment 0.25
 set supply_top_layer M9
 
 # PLACEMENT

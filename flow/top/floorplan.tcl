@@ -59,7 +59,7 @@ puts [format "floorplan: tile %.3f x %.3f um, macro %.3f x %.3f um" $tile_width 
 # is twice as wide as it is high. The columns take what the strips leave, up to the widest channel,
 # and any rest widens the strips. Tiles and macros stand on whole steps, which keep them on the site
 # grid and their pins on the routing tracks.
-set spine_height [expr {ceil(($regfile_height + 4 * $block_halo) / $row_height) * $row_height}]
+set spine_height [expr {ceil(($regfile_height + 4 * $block_halo + 2 * $spine_band) / $row_height) * $row_height}]
 set die_height [expr {2 * $tile_height + $spine_height}]
 set die_width [snap [expr {$die_aspect * $die_height}] $block_step_x]
 set column_pitch [expr {($die_width - 2 * $strip_width - $tile_width) / ($tile_columns - 1)}]

@@ -93,5 +93,6 @@ close $report
 # CONGESTION
 # A first global route of the placed design shows whether the spine carries its traffic. The routes
 # are not kept.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -allow_congestion -congestion_report_file $report_folder/congestion.rpt
 report_wire_length -global_route -summary > $report_folder/wire_length.rpt
