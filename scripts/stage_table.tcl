@@ -13,9 +13,9 @@ set stages [string map [list @lane {(^|/)g_lane\[[0-9]+\]\.u_lane\.}] {
     -2 "tile phase inputs, first set"           {(^|/)first_(base|freq|valid)\[}
     -1 "lane phase, first set"                  {@lane(u_lane_phase\.first_phase|first_phase_valid)}
     0  "tile input, first sine and cosine"      {(^|/)symbol_(data|valid)\[|@laneu_first_sincos\.}
-    1  "rotator products"                       {@lane(u_first_rotator\.[iq]_(sine|cosine)|product_valid)}
-    2  "rotator sums"                           {@lane(u_first_rotator\.out_[iq]|rotated_valid)}
-    3  "slicer and detector products"           {@lane(u_phase_detector\.(i_by_decision_q|q_by_decision_i)|detector_valid)}
+    1  "rotator products"                       {@lane(u_first_rotator\.(?!out_)|product_valid)}
+    2  "rotator sums"                           {@lane(u_first_rotator\.out_|rotated_valid)}
+    3  "slicer and detector products"           {@lane(u_phase_detector\.(?!error)|detector_valid)}
     4  "lane error"                             {@lane(u_phase_detector\.error|error_valid)}
     5  "tile error sum S"                       {(^|/)u_tile_sum\.}
     6  "tile error output"                      {(^|/)err_(sum|valid)}
@@ -27,8 +27,8 @@ set stages [string map [list @lane {(^|/)g_lane\[[0-9]+\]\.u_lane\.}] {
     12 "tile phase inputs, second set"          {(^|/)second_(base|freq|valid)\[|^u_delay_line\.(read_pointer|address_valid)}
     13 "lane phase, second set; macro read"     {@lane(u_lane_phase\.second_phase|second_phase_valid)|^u_delay_line\.(g_macro|read_valid)}
     14 "second sine and cosine, delayed symbol" {@laneu_second_sincos\.|(^|/)delayed_(data|valid)\[}
-    15 "second rotator products"                {@lane(u_second_rotator\.[iq]_(sine|cosine)|second_product_valid)}
-    16 "second rotator sums"                    {@lane(u_second_rotator\.out_[iq]|result_valid)}
+    15 "second rotator products"                {@lane(u_second_rotator\.(?!out_)|second_product_valid)}
+    16 "second rotator sums"                    {@lane(u_second_rotator\.out_|result_valid)}
     17 "tile output"                            {(^|/)out_(data\[|valid)}
 }]
 
