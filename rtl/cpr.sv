@@ -46,6 +46,7 @@ module cpr
   logic [7:0][12:0]           err_sum;
   logic                       error_valid;          // cycle 8
   logic signed [15:0]         error_sum;
+  logic [2:0][15:0]           product_error;
   logic                       loop_valid;           // cycle 9
   logic signed [15:0]         proportional;
   logic signed [15:0]         offset;
@@ -73,6 +74,10 @@ module cpr
 
   // SETTINGS AND STATUS
   logic [51:0]                set_core;
+  logic [1:0][2:0][5:0]       gain_one;             // digits of KP, KI and KF
+  logic [1:0][2:0][5:0]       gain_two;
+  logic [1:0][2:0][5:0]       gain_negative;
+  logic [1:0][2:0]            gain_top;
   logic [51:0]                settings;
   logic                       settings_written;
   logic                       copy_idle;
@@ -128,13 +133,14 @@ module cpr
 
   // LOOP
   cpr_reduce u_reduce (
-    .clk         (clk),
-    .rst_n       (spine_rst_n),
-    .scan_en     (scan_en),
-    .err_valid   (err_valid),
-    .err_sum     (err_sum),
-    .error_valid (error_valid),
-    .error_sum   (error_sum)
+    .clk           (clk),
+    .rst_n         (spine_rst_n),
+    .scan_en       (scan_en),
+    .err_valid     (err_valid),
+    .err_sum       (err_sum),
+    .error_valid   (error_valid),
+    .error_sum     (error_sum),
+    .product_error (product_error)
   );
 
   cpr_loop_filter u_loop_filter (
@@ -142,10 +148,11 @@ module cpr
     .rst_n           (spine_rst_n),
     .scan_en         (scan_en),
     .error_valid     (error_valid),
-    .error_sum       (error_sum),
-    .kp              (set_core[51:40]),
-    .ki              (set_core[39:28]),
-    .kf              (set_core[27:16]),
+    .product_error   (product_error),
+    .gain_one        (gain_one),
+    .gain_two        (gain_two),
+    .gain_negative   (gain_negative),
+    .gain_top        (gain_top),
     .loop_valid      (loop_valid),
     .proportional    (proportional),
     .offset          (offset),
@@ -231,6 +238,10 @@ module cpr
     .block_count      (block_count),
     .error_sum        (error_sum),
     .set_core         (set_core),
+    .gain_one         (gain_one),
+    .gain_two         (gain_two),
+    .gain_negative    (gain_negative),
+    .gain_top         (gain_top),
     .reg_clk          (reg_clk),
     .reg_rst_n        (reg_block_rst_n),
     .settings_written (settings_written),

@@ -8,6 +8,10 @@ module cpr_cdc #(
   input  logic [31:0] block_count,
   input  logic [15:0] error_sum,
   output logic [51:0] set_core,
+  output logic [1:0][2:0][5:0] gain_one,      // two copies of digits 0 to 5 of KP, KI and KF
+  output logic [1:0][2:0][5:0] gain_two,
+  output logic [1:0][2:0][5:0] gain_negative,
+  output logic [1:0][2:0]      gain_top,      // digit 6, which is bit 11 of the gain
   input  logic        reg_clk,
   input  logic        reg_rst_n,
   input  logic        settings_written,
@@ -22,6 +26,35 @@ module cpr_cdc #(
 
   localparam logic [4:0] AGE_LIMIT = 5'd16;
 
+  // RADIX-4 DIGITS OF THE GAINS
+  // Digit d of a gain g is g[2d-1] + g[2d] - 2*g[2d+1], from -2 to 2. A zero
+  // digit is never marked negative, so its row adds nothing.
+  typedef struct packed {
+    logic [2:0][5:0] one;
+    logic [2:0][5:0] two;
+    logic [2:0][5:0] negative;
+    logic [2:0]      top;
+  } gain_digits_t;
+
+  function automatic gain_digits_t recode(input logic [51:0] held);
+    gain_digits_t digits;
+    logic [2:0][11:0] gains;
+    logic [12:0] bits;
+
+    gains = {held[27:16], held[39:28], held[51:40]};
+    for (int gain = 0; gain < 3; gain++) begin
+      bits = {gains[gain], 1'b0};
+      for (int digit = 0; digit < 6; digit++) begin
+        digits.one[gain][digit] = bits[2*digit+1] ^ bits[2*digit];
+        digits.two[gain][digit] = (bits[2*digit+2] & ~bits[2*digit+1] & ~bits[2*digit])
+                                | (~bits[2*digit+2] & bits[2*digit+1] & bits[2*digit]);
+        digits.negative[gain][digit] = bits[2*digit+2] & ~(bits[2*digit+1] & bits[2*digit]);
+      end
+      digits.top[gain] = gains[gain][11];
+    end
+    return digits;
+  endfunction
+
   // REGISTER SIDE OF THE SETTINGS COPY
   logic        set_req;
   logic        set_pending;
@@ -33,6 +66,10 @@ module cpr_cdc #(
   logic        set_req_synced;
   logic        set_ack;
   logic        set_loaded;
+
+  // Each digit selects a row of 17 bits, and each copy drives half of it.
+  // The attribute keeps synthesis from joining the copies.
+  (* dont_touch = "true" *) gain_digits_t [1:0] gain_digits;
 
   // CORE SIDE OF THE STATUS PUSH
   logic        stat_req;
@@ -107,15 +144,26 @@ module cpr_cdc #(
 
   assign copy_idle = !set_pending && !set_req && !set_ack_synced;
 
+  for (genvar copy = 0; copy < 2; copy++) begin : g_digit_copy
+    assign gain_one[copy] = gain_digits[copy].one;
+    assign gain_two[copy] = gain_digits[copy].two;
+    assign gain_negative[copy] = gain_digits[copy].negative;
+    assign gain_top[copy] = gain_digits[copy].top;
+  end
+
   // SETTINGS COPY, CORE CLOCK
+  // The gains are also held as radix-4 digits, loaded at the same edge as
+  // set_core, so that the products need not recode them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_ack <= 1'b0;
       set_loaded <= 1'b0;
       set_core <= SETTINGS_RESET;
+      gain_digits <= {2{recode(SETTINGS_RESET)}};
     end else begin
       if (set_req_synced && !set_ack) begin
         set_core <= set_hold;
+        gain_digits <= {2{recode(set_hold)}};
         set_loaded <= 1'b1;
         set_ack <= 1'b1;
       end

@@ -25,6 +25,7 @@ module cpr_ffe
   logic [23:0]      delay_frequency [DELAY+1];
   logic [23:PHASE_LSB] second_phase_high;      // acc2, cycle 10
   logic [23:0]      second_phase;
+  logic [23:0]      second_frequency_per_tile;  // LANES*F2, cycle 10
   logic             second_clk;
 
   // VALID FLAGS
@@ -74,6 +75,7 @@ module cpr_ffe
   always_ff @(posedge second_clk) begin
     second_phase_high <= delay_phase[DELAY][23:PHASE_LSB] + {offset, (8 - PHASE_LSB)'(0)};
     second_frequency <= delay_frequency[DELAY];
+    second_frequency_per_tile <= 24'(LANES * delay_frequency[DELAY]);
   end
 
   assign second_phase = {second_phase_high, PHASE_LSB'(0)};
@@ -82,7 +84,7 @@ module cpr_ffe
   for (genvar tile = 0; tile < 8; tile++) begin : g_base
     logic [23:0] tile_phase;
 
-    assign tile_phase = second_phase + 24'(second_frequency * 24'(LANES * tile));
+    assign tile_phase = second_phase + 24'(second_frequency_per_tile * 24'(tile));
     assign base_phase[tile] = tile_phase[23:8];
   end
 

@@ -18,6 +18,7 @@ module cpr_nco
 
   logic        block_valid;                     // cycle -4
   logic [23:PHASE_LSB] phase_high;
+  logic [23:0] frequency_per_tile;              // LANES*F, cycle -4
   logic [23:0] block_step;
   logic [23:0] loop_step;
 
@@ -25,7 +26,9 @@ module cpr_nco
   // Both close in one cycle. A block with eq_valid low moves neither. F is
   // summed from I and its step in one adder instead of from the new I, to
   // keep the integrator path to a single carry chain.
-  assign block_step = block_valid ? 24'(frequency * 24'(8 * LANES)) : '0;
+  // LANES*F is held beside F and loaded from the same terms at the same edge,
+  // so the base phases and the block step need no constant multiply of F.
+  assign block_step = block_valid ? {frequency_per_tile[20:0], 3'b000} : '0;
   assign loop_step = loop_valid ? {proportional, 8'h00} : '0;
 
   always_ff @(posedge clk) begin
@@ -33,11 +36,13 @@ module cpr_nco
       block_valid <= 1'b0;
       phase_high <= '0;
       frequency <= '0;
+      frequency_per_tile <= '0;
       block_count <= '0;
     end else begin
       block_valid <= relay_valid;
       phase_high <= phase_high + block_step[23:PHASE_LSB] + loop_step[23:PHASE_LSB];
       frequency <= integrator + integrator_step + {freq_offset, 8'h00};
+      frequency_per_tile <= 24'(LANES * integrator) + 24'(LANES * integrator_step) + 24'(LANES * {freq_offset, 8'h00});
       block_count <= block_count + 32'(block_valid);
     end
   end
@@ -48,7 +53,7 @@ module cpr_nco
   for (genvar tile = 0; tile < 8; tile++) begin : g_base
     logic [23:0] tile_phase;
 
-    assign tile_phase = phase + 24'(frequency * 24'(LANES * tile));
+    assign tile_phase = phase + 24'(frequency_per_tile * 24'(tile));
     assign base_phase[tile] = tile_phase[23:8];
   end
 

@@ -6,13 +6,18 @@ module cpr_reduce (
   input  logic [7:0]        err_valid,     // cycle 6
   input  logic [7:0][12:0]  err_sum,
   output logic              error_valid,   // cycle 8
-  output logic signed [15:0] error_sum     // E, held from the last valid block
+  output logic signed [15:0] error_sum,    // E, held from the last valid block
+  output logic [2:0][15:0]  product_error  // copies of E, one for each product
 );
 
   logic              capture_valid;        // cycle 7
   logic [7:0]        capture_clk;
   logic signed [12:0] capture_sum [8];
   logic signed [15:0] total;
+
+  // Every product reads its own copy of E, so no bit of E drives all three
+  // multipliers. The attribute keeps synthesis from joining the copies.
+  (* dont_touch = "true" *) logic [2:0][15:0] error_copy;
 
   // CAPTURE
   for (genvar tile = 0; tile < 8; tile++) begin : g_capture
@@ -55,5 +60,14 @@ module cpr_reduce (
       end
     end
   end
+
+  // The copies are read only behind error_valid, so they need no reset.
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      error_copy <= {3{total}};
+    end
+  end
+
+  assign product_error = error_copy;
 
 endmodule
