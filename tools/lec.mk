@@ -19,14 +19,24 @@ $(LEC_BUILD)/cpr/in/ref.v: $(TOP_RTL) tools/lec.mk
 	$(SYNTH) ref --top cpr $(addprefix --lib ,$(LEC_LIBRARIES) $(REGFILE_LIBRARY)) --blackbox cpr_tile \
 	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(TOP_RTL) > $(LEC_BUILD)/cpr/ref.log 2>&1
 
-# NETLISTS
-$(LEC_BUILD)/cpr_tile/in/netlist.v: $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v
+# NETLISTS AND HINTS
+# Each netlist comes with the inner stages of the synthesis run that it was built from, which the
+# checker follows as hints. Without them the sums of the nine-lane tile stayed undecided (exit 2).
+$(LEC_BUILD)/cpr_tile/in/netlist.v: $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v $(TILE)/synth/stages/hints.lec
 	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r $(TILE)/synth/stages $(@D)/stages
 	cp $< $@
 
-$(LEC_BUILD)/cpr/in/netlist.v: $(DFT_BUILD)/cpr/cpr_functional.v
+$(LEC_BUILD)/cpr/in/netlist.v: $(DFT_BUILD)/cpr/cpr_functional.v $(TOP)/synth/stages/hints.lec
 	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r $(TOP)/synth/stages $(@D)/stages
 	cp $< $@
+
+$(TILE)/synth/stages/hints.lec $(TOP)/synth/stages/hints.lec:
+	@echo "FAIL equivalence: synthesis wrote no stages in $(@D)"
+	@exit 1
 
 # JOBS
 # The job file gets the libraries from the kit in place.
