@@ -8,6 +8,11 @@ LEC := eqcheck
 THREADS := 4
 export SYNTH_THREADS := $(THREADS)
 
+# LAYOUT HOOKS
+# Each layout stage sources the file of its own name from this folder, for what laypnr takes beyond
+# OpenROAD's commands.
+export FLOW_HOOKS := tools/hooks
+
 # COMMAND LINES
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
