@@ -267,8 +267,11 @@ def main():
         wrong = [f"{ORIENTATIONS[r['orient']]} at {r['x']:.3f},{r['y']:.3f}" for r in regfiles
                  if ORIENTATIONS[r["orient"]] not in ("R0", "MY") or not spine[0] <= r["y"] <= spine[1] - masters["fakeregfile_64x64"]["size"][1]]
         off_grid = [r for r in regfiles if abs(r["x"] / 0.054 - round(r["x"] / 0.054)) > 1e-3 or abs(r["y"] / 0.27 - round(r["y"] / 0.27)) > 1e-3]
-        checker.check("macro orientation", len(regfiles) == 14 and not wrong and not off_grid,
-                      f"{len(regfiles)} macros upright in the spine, pins east or west, on the site grid; wrong {wrong[:3]}, off grid {len(off_grid)}")
+        lanes = len([p for p in masters["cpr_tile"]["pins"] if p.startswith("dly_data[")]) // 14
+        planned = -(-14 * lanes // 8)
+        checker.check("macro orientation", len(regfiles) == planned and not wrong and not off_grid,
+                      f"{len(regfiles)} macros of {planned} upright in the spine, pins east or west, on the site grid; "
+                      f"wrong {wrong[:3]}, off grid {len(off_grid)}")
 
     # SCAN CHAINS
     pin_of = {}

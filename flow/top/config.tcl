@@ -33,8 +33,6 @@ set func_sdc constraints/cpr_func.sdc
 set tile_master cpr_tile
 set regfile_master fakeregfile_64x64
 set tile_columns 4
-set column_bits 224
-set regfile_bits 64
 set scan_enable scan_en
 set scan_chains {
     {clk scan_in[16] scan_out[16]}

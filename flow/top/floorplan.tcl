@@ -93,11 +93,16 @@ foreach inst [instances_of $tile_master] {
 }
 
 # DELAY-LINE MACROS
-# Macro m holds row bits 64m to 64m+63, and column c owns bits 224c to 224c+223 (tile c, then tile
-# c+4). A macro's bits are read off the tile pin that its first read-data bit drives, and the macro
-# stands under the centre of its bits, so macros 3 and 10 straddle channels. Even macros face east
-# and odd ones west: each pair shares one pin channel, and macros 6 and 7 face the loop at the
-# spine centre.
+# Macro m holds row bits 64m to 64m+63, and column c owns the bits of tiles c and c+4, in that
+# order. A macro's bits are read off the tile pin that its first read-data bit drives, and the macro
+# stands under the centre of the bits it holds, within the columns, so a macro shared by two
+# columns straddles their channel.
+# Even macros face east and odd ones west: each pair shares one pin channel, and the gaps between
+# pairs, which no macro pins face, take the rest of the spine's logic.
+set tile_bits [llength [lsearch -all [lmap term [$tile getMTerms] {$term getName}] {dly_data*}]]
+set column_bits [expr {2 * $tile_bits}]
+set regfile_bits [llength [lsearch -all [lmap term [$regfile getMTerms] {$term getName}] {rdata_out*}]]
+set east_edge [expr {$west_strip + ($tile_columns - 1) * $column_pitch + $tile_width}]
 set regfile_y [snap [expr {$spine_bottom + ($spine_height - $regfile_height) / 2}] $regfile_step_y]
 foreach inst [instances_of $regfile_master] {
     set row_bit -1
@@ -107,7 +112,7 @@ foreach inst [instances_of $regfile_master] {
             regexp {u_tile(\d+)} [$loaded getName] -> index
             set row_bit [expr {$column_bits * ($index % $tile_columns) + $tile_bit}]
             if {$index >= $tile_columns} {
-                incr row_bit [expr {$column_bits / 2}]
+                incr row_bit $tile_bits
             }
         }
     }
@@ -115,8 +120,10 @@ foreach inst [instances_of $regfile_master] {
         error "floorplan: read data of [$inst getName] reaches no tile at a macro boundary"
     }
     set number [expr {$row_bit / $regfile_bits}]
-    set centre [expr {$west_strip - $channel / 2 + ($row_bit + $regfile_bits / 2.0) / $column_bits * $column_pitch}]
-    set x [snap [expr {$centre - $regfile_width / 2}] $block_step_x]
+    set last_bit [expr {min($row_bit + $regfile_bits, $tile_columns * $column_bits)}]
+    set centre [expr {$west_strip - $channel / 2 + ($row_bit + $last_bit) / 2.0 / $column_bits * $column_pitch}]
+    set x [expr {min(max($centre - $regfile_width / 2, $west_strip), $east_edge - $regfile_width)}]
+    set x [snap $x $block_step_x]
     set orientation [expr {$number % 2 == 0 ? "MY" : "R0"}]
     puts [format "floorplan: macro %2d at %.3f %.3f %s, %s" $number $x $regfile_y $orientation [$inst getName]]
     place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation $orientation -exact
@@ -133,7 +140,9 @@ for {set column 1} {$column < $tile_columns} {incr column} {
     create_blockage -region [list $x0 $spine_top $x1 $die_height]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box xMin] >= round(($x0 - $block_halo) * $microns) && [$box xMax] <= round(($x1 + $block_halo) * $microns)} {
+        set in_channel [expr {[$box xMin] >= round(($x0 - $block_halo) * $microns) && [$box xMax] <= round(($x1 + $block_halo) * $microns)}]
+        set in_tile_row [expr {[$box yMax] <= round($spine_bottom * $microns) || [$box yMin] >= round($spine_top * $microns)}]
+        if {$in_channel && $in_tile_row} {
             odb::dbRow_destroy $row
         }
     }
@@ -252,9 +261,8 @@ foreach inst [$block getInsts] {
         lappend west_cells $inst
     }
 }
-set east_strip [expr {$die_width - $west_strip - ($tile_columns - 1) * $column_pitch - $tile_width}]
 bind_to_region west_strip [list 0 0 $west_strip $die_height] [lsort -unique $west_cells]
-bind_to_region east_strip [list [expr {$die_width - $east_strip}] 0 $die_width $die_height] [port_cells {dm_*}]
+bind_to_region east_strip [list $east_edge 0 $die_width $die_height] [port_cells {dm_*}]
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $signal_layers
