@@ -48,6 +48,7 @@ module cpr
   logic signed [15:0]         error_sum;
   logic [2:0][15:0]           product_error;
   logic                       loop_valid;           // cycle 9
+  logic                       proportional_valid;
   logic signed [15:0]         proportional;
   logic signed [15:0]         offset;
   logic [23:0]                integrator;
@@ -154,6 +155,7 @@ module cpr
     .gain_negative   (gain_negative),
     .gain_top        (gain_top),
     .loop_valid      (loop_valid),
+    .proportional_valid (proportional_valid),
     .proportional    (proportional),
     .offset          (offset),
     .integrator      (integrator),
@@ -164,7 +166,7 @@ module cpr
     .clk             (clk),
     .rst_n           (spine_rst_n),
     .relay_valid     (relay_valid),
-    .loop_valid      (loop_valid),
+    .proportional_valid (proportional_valid),
     .proportional    (proportional),
     .integrator      (integrator),
     .integrator_step (integrator_step),

@@ -10,6 +10,7 @@ module cpr_loop_filter (
   input  logic [1:0][2:0][5:0] gain_negative,
   input  logic [1:0][2:0]      gain_top,
   output logic               loop_valid,       // cycle 9
+  output logic               proportional_valid, // copy of loop_valid for the NCO's step
   output logic signed [15:0] proportional,     // P, 2^-16 turn
   output logic signed [15:0] offset,           // O, 2^-16 turn
   output logic [23:0]        integrator,       // I
@@ -30,6 +31,7 @@ module cpr_loop_filter (
   logic [2:0][27:0]   product_sum;             // E*gain plus rounding, modulo 2^28
   logic signed [17:0] integral_step;           // D, 2^-24 turn per symbol
   logic               product_clk;
+  (* dont_touch = "true" *) logic [1:0] step_valid;
 
   // PRODUCTS
   for (genvar gain = 0; gain < 3; gain++) begin : g_product
@@ -85,14 +87,21 @@ module cpr_loop_filter (
   end
 
   // INTEGRATOR
-  assign integrator_step = loop_valid ? 24'(integral_step) : '0;
+  // The valid flag is copied, one copy for each half of the step and one for
+  // the NCO, so that no copy drives more than 16 gates.
+  assign integrator_step[11:0] = step_valid[0] ? integral_step[11:0] : '0;
+  assign integrator_step[23:12] = step_valid[1] ? {{6{integral_step[17]}}, integral_step[17:12]} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loop_valid <= 1'b0;
+      proportional_valid <= 1'b0;
+      step_valid <= '0;
       integrator <= '0;
     end else begin
       loop_valid <= error_valid;
+      proportional_valid <= error_valid;
+      step_valid <= {2{error_valid}};
       integrator <= integrator + integrator_step;
     end
   end

@@ -5,7 +5,7 @@ module cpr_nco
   input  logic               clk,
   input  logic               rst_n,
   input  logic               relay_valid,       // cycle -5
-  input  logic               loop_valid,        // cycle 9
+  input  logic               proportional_valid, // cycle 9
   input  logic signed [15:0] proportional,      // P
   input  logic [23:0]        integrator,        // I
   input  logic [23:0]        integrator_step,
@@ -16,7 +16,7 @@ module cpr_nco
   output logic [31:0]        block_count
 );
 
-  logic        block_valid;                     // cycle -4
+  (* dont_touch = "true" *) logic [1:0] block_valid; // cycle -4, one copy per half of the step
   logic [23:PHASE_LSB] phase_high;
   logic [23:0] frequency_per_tile;              // LANES*F, cycle -4
   logic [23:0] block_step;
@@ -28,22 +28,23 @@ module cpr_nco
   // keep the integrator path to a single carry chain.
   // LANES*F is held beside F and loaded from the same terms at the same edge,
   // so the base phases and the block step need no constant multiply of F.
-  assign block_step = block_valid ? {frequency_per_tile[20:0], 3'b000} : '0;
-  assign loop_step = loop_valid ? {proportional, 8'h00} : '0;
+  assign block_step[11:0] = block_valid[0] ? {frequency_per_tile[8:0], 3'b000} : '0;
+  assign block_step[23:12] = block_valid[1] ? frequency_per_tile[20:9] : '0;
+  assign loop_step = proportional_valid ? {proportional, 8'h00} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_valid <= 1'b0;
+      block_valid <= '0;
       phase_high <= '0;
       frequency <= '0;
       frequency_per_tile <= '0;
       block_count <= '0;
     end else begin
-      block_valid <= relay_valid;
+      block_valid <= {2{relay_valid}};
       phase_high <= phase_high + block_step[23:PHASE_LSB] + loop_step[23:PHASE_LSB];
       frequency <= integrator + integrator_step + {freq_offset, 8'h00};
       frequency_per_tile <= 24'(LANES * integrator) + 24'(LANES * integrator_step) + 24'(LANES * {freq_offset, 8'h00});
-      block_count <= block_count + 32'(block_valid);
+      block_count <= block_count + 32'(block_valid[0]);
     end
   end
 
