@@ -39,7 +39,7 @@ if {$top eq "cpr"} {
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD
-synthesize -effort high
+synthesize -effort high -stages $report_folder/stages
 write_netlist $netlist
 
 # REPORTS
