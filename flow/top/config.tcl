@@ -50,7 +50,8 @@ set spine_band 4.0                 ;# rows above and below the macros, for the s
 set block_step_x 0.432             ;# site width and M5 pitch both divide it
 set regfile_step_y 2.16            ;# row height and M4 pitch both divide it
 set tap_distance 25
-set register_block u_regs.*        ;# bound to the west strip
+set register_block u_regs.*
+set register_block_height 24.0     ;# south end of the west strip
 
 # PINS
 set bus_pin_layer M4

@@ -214,11 +214,12 @@ set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {2 * $clock_pi
 place_pins -hor_layers $bus_pin_layer -ver_layers $south_pin_layer
 
 # STRIPS
-# Each strip is a region whose group holds what belongs beside its pins: on the west side the cells
-# at the symbol bus and reset pins (registers, synchronizers and clock gates, through any buffer or
-# inverter) and the register block, on the east side the cells at the demapper bus pins. The placer
-# keeps other cells out of a region, so the port buffers join these groups once they exist. Nothing
-# else is bound: the placer keeps each column's feeders and the loop near their loads.
+# The west strip's south end holds the register block, every other register on reg_clk and the
+# reset synchronizers, under the register port. The rest of the west strip holds the cells at the
+# symbol bus pins (registers and clock gates, through any buffer or inverter), and the east strip
+# those at the demapper bus pins. Each is a region whose group the placer keeps other cells out of,
+# so the port buffers join these groups once they exist. Nothing else is bound: the placer keeps
+# each column's feeders and the loop near their loads.
 proc port_cells {pattern} {
     set block [ord::get_db_block]
     set nets [lmap port [get_ports $pattern] {[$block findBTerm [get_full_name $port]] getNet}]
@@ -255,13 +256,16 @@ proc bind_to_region {name box insts} {
     puts "floorplan: [llength $insts] cells bound to $name"
 }
 
-set west_cells [port_cells {eq_* rst_n reg_rst_n}]
+set register_cells [port_cells {rst_n reg_rst_n}]
 foreach inst [$block getInsts] {
-    if {[string match $register_block [$inst getName]]} {
-        lappend west_cells $inst
+    set clock_pin [$inst findITerm CLK]
+    if {[string match $register_block [$inst getName]] ||
+        ($clock_pin ne "NULL" && ![$inst isBlock] && [clock_root $clock_pin] eq "reg_clk")} {
+        lappend register_cells $inst
     }
 }
-bind_to_region west_strip [list 0 0 $west_strip $die_height] [lsort -unique $west_cells]
+bind_to_region register_block [list 0 0 $west_strip $register_block_height] [lsort -unique $register_cells]
+bind_to_region west_strip [list 0 $register_block_height $west_strip $die_height] [port_cells {eq_*}]
 bind_to_region east_strip [list $east_edge 0 $die_width $die_height] [port_cells {dm_*}]
 
 # ROUTING LAYERS

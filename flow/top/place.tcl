@@ -25,17 +25,34 @@ stitch_top_chains $scan_chains
 
 # PORT BUFFERS
 # The port buffers go in ahead of the timing-driven placement, which then puts each beside its pin.
-# Each joins the strip group on its pin's side, since the placer keeps other cells out of a strip.
+# Each joins the group of the region nearest its pin, since the placer keeps other cells out of a
+# region.
+proc nearest_group {point} {
+    set block [ord::get_db_block]
+    set nearest ""
+    set least ""
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set dx [expr {max([$box xMin] - [lindex $point 0], 0, [lindex $point 0] - [$box xMax])}]
+            set dy [expr {max([$box yMin] - [lindex $point 1], 0, [lindex $point 1] - [$box yMax])}]
+            if {$least eq "" || $dx + $dy < $least} {
+                set least [expr {$dx + $dy}]
+                set nearest [$block findGroup [$region getName]]
+            }
+        }
+    }
+    return $nearest
+}
+
 buffer_ports
 set block [ord::get_db_block]
-set middle [expr {[[$block getDieArea] xMax] / 2}]
 foreach port [$block getBTerms] {
     set net [$port getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
         continue
     }
-    set side [expr {[[$port getBBox] xMin] < $middle ? "west_strip" : "east_strip"}]
-    [$block findGroup $side] addInst [[lindex [$net getITerms] 0] getInst]
+    set pin [$port getBBox]
+    [nearest_group [list [$pin xCenter] [$pin yCenter]]] addInst [[lindex [$net getITerms] 0] getInst]
 }
 
 # GLOBAL PLACEMENT
