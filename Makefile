@@ -15,7 +15,7 @@ BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all synth-tile floorplan-tile place-tile synth-top early-tile early-top lint sim clean-tile FORCE
+.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile tile synth-top early-tile early-top lint sim clean-tile FORCE
 all: place-tile synth-top
 
 # CONTENT STAMPS
@@ -27,6 +27,12 @@ $(1)/inputs.sha256: $(2) FORCE
 	@{ sha256sum $(2); echo "$$(TOOL_VERSIONS)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
+
+# OPEN TOOLS
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+tile_setting = $(shell echo 'source flow/tile/config.tcl; puts [set $(1)]' | tclsh)
+stage_hooks = $(wildcard $(addprefix $(FLOW_HOOKS)/,$(addsuffix .tcl,$(1))))
 
 # TILE SYNTHESIS
 TILE_SYNTH_INPUTS := $(TILE_RTL) constraints/cpr_tile_func.sdc tools/synth.tcl
@@ -47,8 +53,60 @@ TILE_PLACE_INPUTS := $(TILE)/floorplan/cpr_tile.odb constraints/cpr_tile_func.sd
 $(eval $(call content_stamp,$(TILE)/place,$(TILE_PLACE_INPUTS)))
 $(TILE)/place/cpr_tile.odb: $(TILE)/place/inputs.sha256
 	$(PNR_RUN) flow/tile/place.tcl > $(@D)/place.log 2>&1
-	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/tile/picture.tcl > $(@D)/picture.log 2>&1
+	PICTURE_STAGE=place $(PICTURE_RUN) flow/tile/picture.tcl > $(@D)/picture.log 2>&1
 place-tile: $(TILE)/place/cpr_tile.odb
+
+# TILE CLOCK TREE
+TILE_CTS_INPUTS := $(TILE)/place/cpr_tile.odb constraints/cpr_tile_func.sdc flow/tile/config.tcl flow/tile/reports.tcl flow/tile/cts.tcl $(call stage_hooks,cts)
+$(eval $(call content_stamp,$(TILE)/cts,$(TILE_CTS_INPUTS)))
+$(TILE)/cts/cpr_tile.odb: $(TILE)/cts/inputs.sha256
+	$(PNR_RUN) flow/tile/cts.tcl > $(@D)/cts.log 2>&1
+cts-tile: $(TILE)/cts/cpr_tile.odb
+
+# TILE ROUTING
+# The congestion map and the picture come from OpenROAD, which reads the router's DEF files.
+TILE_ROUTE_INPUTS := $(TILE)/cts/cpr_tile.odb constraints/cpr_tile_func.sdc flow/tile/config.tcl flow/tile/reports.tcl flow/tile/route.tcl flow/tile/congestion.tcl flow/tile/picture.tcl $(call stage_hooks,route route_checks)
+$(eval $(call content_stamp,$(TILE)/route,$(TILE_ROUTE_INPUTS)))
+$(TILE)/route/cpr_tile.odb: $(TILE)/route/inputs.sha256
+	$(PNR_RUN) flow/tile/route.tcl > $(@D)/route.log 2>&1
+	$(PICTURE_RUN) flow/tile/congestion.tcl > $(@D)/congestion.log 2>&1
+	PICTURE_STAGE=route $(PICTURE_RUN) flow/tile/picture.tcl > $(@D)/picture.log 2>&1
+route-tile: $(TILE)/route/cpr_tile.odb
+
+# TILE FINAL LAYOUT
+# One session writes the final database, DEF, netlist, constraints, parasitics and the abstract.
+TILE_FINAL_INPUTS := $(TILE)/route/cpr_tile.odb constraints/cpr_tile_func.sdc flow/tile/config.tcl flow/tile/finish.tcl
+$(eval $(call content_stamp,$(TILE)/final,$(TILE_FINAL_INPUTS)))
+$(TILE)/final/cpr_tile.def $(TILE)/final/cpr_tile.spef $(TILE)/views/cpr_tile.lef &: $(TILE)/final/inputs.sha256
+	@mkdir -p $(TILE)/views
+	$(PNR_RUN) flow/tile/finish.tcl > $(TILE)/final/finish.log 2>&1
+final-tile: $(TILE)/final/cpr_tile.def
+
+# TILE GDS
+# KLayout streams the DEF with the platform's layer map and keeps each cell as an instance of the
+# kit's own layout.
+TILE_GDS_INPUTS := $(TILE)/final/cpr_tile.def flow/tile/config.tcl flow/tile/gds.py
+$(eval $(call content_stamp,$(TILE)/gds,$(TILE_GDS_INPUTS)))
+$(TILE)/final/cpr_tile.gds: $(TILE)/gds/inputs.sha256
+	$(PYTHON_EXE) flow/tile/gds.py --def $(TILE)/final/cpr_tile.def --tech $(call tile_setting,layer_map_tech) \
+	  $(addprefix --lef ,$(call tile_setting,technology_lef) $(call tile_setting,cell_lefs)) \
+	  $(addprefix --gds ,$(call tile_setting,cell_gds)) --top cpr_tile --out $@ > $(TILE)/gds/gds.log 2>&1
+gds-tile: $(TILE)/final/cpr_tile.gds
+
+# TILE TIMING VIEWS
+# Each corner is written in a session of its own, from a copy of the constraints without the
+# driving cell, which would add the port driver to every arc.
+$(TILE)/views/cpr_tile_func.sdc: constraints/cpr_tile_func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+TILE_VIEW_INPUTS := $(TILE)/final/cpr_tile.def $(TILE)/final/cpr_tile.spef $(TILE)/views/cpr_tile_func.sdc flow/tile/config.tcl flow/tile/views.tcl
+$(eval $(call content_stamp,$(TILE)/views,$(TILE_VIEW_INPUTS)))
+$(TILE)/views/cpr_tile_%.lib: $(TILE)/views/inputs.sha256
+	VIEW_CORNER=$* $(PNR_RUN) flow/tile/views.tcl > $(@D)/views_$*.log 2>&1
+views-tile: $(TILE)/views/cpr_tile.lef $(TILE)/views/cpr_tile_slow.lib $(TILE)/views/cpr_tile_fast.lib $(TILE)/views/cpr_tile_typical.lib
+
+tile: gds-tile views-tile
 
 # TOP SYNTHESIS
 # The tile stays a black box, timed by its own view once the tile has one.
@@ -81,7 +139,7 @@ sim:
 -include flow/top/top.mk
 
 clean-tile:
-	rm -rf $(TILE)/synth $(TILE)/floorplan $(TILE)/place
+	rm -rf $(TILE)/synth $(TILE)/floorplan $(TILE)/place $(TILE)/cts $(TILE)/route $(TILE)/final $(TILE)/gds $(TILE)/views
 
 # CHECKS AND CONTINUOUS INTEGRATION
 include flow/checks.mk

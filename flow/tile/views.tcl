@@ -1,0 +1,21 @@
+source flow/tile/config.tcl
+
+# CORNER
+# One corner per session, since a session with several gives every view the slow clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach library [set ${corner}_libraries] {
+    read_liberty $library
+}
+
+# DESIGN
+# The constraints are a copy without set_driving_cell, which would count the port driver into
+# every arc of the view.
+set views_folder $build_folder/views
+read_db $build_folder/final/$design.odb
+set ::clock_tree_built 1
+read_sdc $views_folder/${design}_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_folder/final/$design.spef
+
+# TIMING VIEW
+write_timing_model -library_name ${design}_$corner $views_folder/${design}_$corner.lib
