@@ -161,6 +161,21 @@ proc keep_synchronizers {order first_stage_pattern} {
     return $order
 }
 
+# OUTPUT GATE
+# The last flop of a chain holds data without a reset, so its scan output is ANDed with the scan
+# enable. The port then reads low in functional mode, as the RTL ties it, and is never unknown
+# after reset.
+proc gate_scan_output {chain_net scan_out} {
+    set block [ord::get_db_block]
+    set gate_name "[string map {[ _ ] {}} $scan_out]_gate"
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] $gate_name]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect [[$block findBTerm $::scan_enable] getNet]
+    set output_net [odb::dbNet_create $block "${gate_name}_out"]
+    [$gate findITerm Y] connect $output_net
+    return $output_net
+}
+
 # STITCHING
 # Each chain entry is {clock_port scan_in_port scan_out_port}. Chains on one clock share its flops.
 # The RTL ties every scan output low, so its tie cell goes once no port uses it.
@@ -194,7 +209,7 @@ proc stitch_scan_chains {chains {first_stage_pattern *first_stage*} {band_height
             set port [$block findBTerm $scan_out]
             set tied [$port getNet]
             $port disconnect
-            $port connect $previous
+            $port connect [gate_scan_output $previous $scan_out]
             set loads [lmap term [$tied getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
             if {![llength $loads] && ![llength [$tied getBTerms]]} {
                 foreach term [$tied getITerms] {
