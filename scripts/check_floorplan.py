@@ -9,8 +9,9 @@ import tomllib
 
 # TARGETS
 # Pin sides are edges of the die (N, S, E, W), matched in order. Chains name the scan ports and
-# clocks; the flow's configuration must list the same. Utilization counts standard cells and taps
-# over the placement rows.
+# clocks, and the flow's configuration must list the same. Utilization counts standard cells and
+# taps over the placement rows. It is held to 75% after placement, because the clock tree and hold
+# repair still add about ten points before routing.
 TARGETS = {
     "cpr_tile": {
         "pin_sides": [("*", "N")],
@@ -266,7 +267,9 @@ def main():
         spine = (max(tiles[i]["y"] for i in range(4, 8)) + masters["cpr_tile"]["size"][1], min(tiles[i]["y"] for i in range(4)))
         wrong = [f"{ORIENTATIONS[r['orient']]} at {r['x']:.3f},{r['y']:.3f}" for r in regfiles
                  if ORIENTATIONS[r["orient"]] not in ("R0", "MY") or not spine[0] <= r["y"] <= spine[1] - masters["fakeregfile_64x64"]["size"][1]]
-        off_grid = [r for r in regfiles if abs(r["x"] / 0.054 - round(r["x"] / 0.054)) > 1e-3 or abs(r["y"] / 0.27 - round(r["y"] / 0.27)) > 1e-3]
+        site_width, row_height = sites[design["rows"][0]["site"]]
+        off_grid = [r for r in regfiles if abs(r["x"] / site_width - round(r["x"] / site_width)) > 1e-3
+                    or abs(r["y"] / row_height - round(r["y"] / row_height)) > 1e-3]
         lanes = len([p for p in masters["cpr_tile"]["pins"] if p.startswith("dly_data[")]) // 14
         planned = -(-14 * lanes // 8)
         checker.check("macro orientation", len(regfiles) == planned and not wrong and not off_grid,
@@ -304,6 +307,7 @@ def main():
         expected[int(re.search(r"\[(\d+)\]", entry[1]).group(1))] = entry[0]
     checker.check("chain setting", expected == target["chains"], f"flow stitches {expected}, planned {target['chains']}")
     flops = {n for n, c in components.items() if "SI" in masters[c["master"]]["pins"] and not masters[c["master"]]["class"].startswith("BLOCK")}
+
     def is_repeater(inst):
         pins = masters[components[inst]["master"]]["pins"]
         signals = [p for p in pins if p not in ("VDD", "VSS")]

@@ -73,6 +73,8 @@ set mesh_spacing 1.6
 set mesh_pitch 21.6
 set mesh_offset 5.4
 set stack_cut_rows 2
+set regfile_strap_pitch 2.16
+set regfile_strap_offset 0.6
 
 # ROUTING LAYERS
 set signal_layers M2-M7

@@ -156,9 +156,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 swap_scan_flops $scan_enable
 
 # POWER GRID
-# Rails on M1 and M2 and M5 straps serve the strips and the spine, and the M5 straps also cross the
-# macros' M4 stripes. Two pairs of M6 straps run along the spine only, because the tile rows keep
-# M6 for the symbol buses. The M8 and M9 mesh covers the die and drops onto the tiles' M5 pins and
+# Rails on M1 and M2 and M5 straps serve the strips and the spine. Each macro gets M5 straps of its
+# own across its M4 stripes, at a pitch that gives every stripe four vias wherever the macro
+# stands. Two pairs of M6 straps run along the spine only, because the tile rows keep M6 for the
+# symbol buses. The M8 and M9 mesh covers the die and drops onto the tiles' M5 pins and
 # the top's M5 straps. Its stacks keep M6 and M7 at minimum width, so each blocks one track of each.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -184,7 +185,9 @@ define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
 
 define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 -width $strap_width -spacing $strap_spacing -pitch $regfile_strap_pitch -offset $regfile_strap_offset
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
 pdngen
 
 # SYMBOL BUS PINS
