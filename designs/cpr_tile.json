@@ -14,13 +14,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cpr_tb",
     "files": [
       "rtl/cpr_sync.sv",
+      "rtl/macros/fakeregfile_64x64.sv",
       "rtl/cpr_sram_64x64.sv",
       "rtl/cpr_feed_in.sv",
       "rtl/cpr_delay_line.sv",
@@ -38,15 +47,38 @@
       "tb/cpr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_tile0",
-    "plusargs": ["+test=workload", "+test=phase_step", "+test=freq_offset", "+test=gaps", "+test=core_reset", "+test=reg_reset", "+test=status", "+test=collisions", "+test=ranges"]
+    "plusargs": [
+      "+test=workload",
+      "+test=phase_step",
+      "+test=freq_offset",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=status",
+      "+test=collisions",
+      "+test=ranges"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cpr_ref.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.tcl", "sdc": ["constraints/cpr_tile_func.sdc"]},
-  "goal": {"figure": "bench_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.tcl",
+    "sdc": [
+      "constraints/cpr_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
