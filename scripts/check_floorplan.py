@@ -313,8 +313,26 @@ def main():
         signals = [p for p in pins if p not in ("VDD", "VSS")]
         return len(signals) == 2 and "CLK" not in pins
 
+    enable_nets = set()
+    frontier = [net_of_port.get("scan_en")]
+    while frontier:
+        current = frontier.pop()
+        enable_nets.add(current)
+        for inst, pin in design["nets"].get(current, []):
+            if inst != "PIN" and is_repeater(inst) and masters[components[inst]["master"]]["pins"].get(pin) != "OUTPUT":
+                frontier += [pin_of[(inst, p)] for p, d in masters[components[inst]["master"]]["pins"].items()
+                             if d == "OUTPUT" and (inst, p) in pin_of and pin_of[(inst, p)] not in enable_nets]
+
+    def passes(inst, pin):
+        # A buffer or inverter, or a gate whose other input is the scan enable, carries the chain on.
+        cell = masters[components[inst]["master"]]["pins"]
+        if cell.get(pin) == "OUTPUT" or "CLK" in cell:
+            return False
+        others = [p for p, d in cell.items() if d == "INPUT" and p != pin]
+        return is_repeater(inst) or (len(others) == 1 and pin_of.get((inst, others[0])) in enable_nets)
+
     def next_link(net_name):
-        # The next scan input or scan output port, through buffers and inverters only.
+        # The next scan input or scan output port.
         frontier = [net_name]
         for _ in range(16):
             following = []
@@ -324,7 +342,7 @@ def main():
                         return ("PIN", unescape(pin))
                     if inst != "PIN" and pin == "SI" and inst in flops:
                         return (inst, pin)
-                    if inst != "PIN" and is_repeater(inst) and masters[components[inst]["master"]]["pins"].get(pin) != "OUTPUT":
+                    if inst != "PIN" and inst not in flops and inst not in blocks and passes(inst, pin):
                         following += [pin_of[(inst, p)] for p, d in masters[components[inst]["master"]]["pins"].items()
                                       if d == "OUTPUT" and (inst, p) in pin_of]
             frontier = following

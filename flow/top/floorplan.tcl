@@ -122,8 +122,9 @@ foreach inst [instances_of $regfile_master] {
     set number [expr {$row_bit / $regfile_bits}]
     set last_bit [expr {min($row_bit + $regfile_bits, $tile_columns * $column_bits)}]
     set centre [expr {$west_strip - $channel / 2 + ($row_bit + $last_bit) / 2.0 / $column_bits * $column_pitch}]
-    set x [expr {min(max($centre - $regfile_width / 2, $west_strip), $east_edge - $regfile_width)}]
-    set x [snap $x $block_step_x]
+    set west_limit [expr {ceil($west_strip / $block_step_x) * $block_step_x}]
+    set east_limit [expr {floor(($east_edge - $regfile_width) / $block_step_x) * $block_step_x}]
+    set x [expr {min(max([snap [expr {$centre - $regfile_width / 2}] $block_step_x], $west_limit), $east_limit)}]
     set orientation [expr {$number % 2 == 0 ? "MY" : "R0"}]
     puts [format "floorplan: macro %2d at %.3f %.3f %s, %s" $number $x $regfile_y $orientation [$inst getName]]
     place_macro -macro_name [$inst getName] -location [list $x $regfile_y] -orientation $orientation -exact

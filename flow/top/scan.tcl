@@ -53,7 +53,8 @@ proc loop_orders {insts chains column_width} {
 
 # STITCHING
 # Each chain entry is {clock_port scan_in_port scan_out_port}, and chains on one clock share its
-# flops. The RTL ties every scan output low, so its tie cell goes once no port uses it.
+# flops. Each chain leaves through an AND with the scan enable, as in the tile. The RTL ties every
+# scan output low, so its tie cell goes once no port uses it.
 proc stitch_top_chains {chains {column_width 5.4} {first_stage_pattern *first_stage*}} {
     set block [ord::get_db_block]
     set domains {}
@@ -84,7 +85,7 @@ proc stitch_top_chains {chains {column_width 5.4} {first_stage_pattern *first_st
             set port [$block findBTerm $scan_out]
             set tied [$port getNet]
             $port disconnect
-            $port connect $previous
+            $port connect [gate_scan_output $previous $scan_out]
             set loads [lmap term [$tied getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
             if {![llength $loads] && ![llength [$tied getBTerms]]} {
                 foreach term [$tied getITerms] {
