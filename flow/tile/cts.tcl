@@ -14,9 +14,10 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 
 # CLOCK GATES
-# The RTL's gates are ICGx1, which needs a buffer behind it for the 14 to 18 registers of a
+# The RTL's gates are ICGx1, which needs a buffer behind it for the 9 to 64 registers of a
 # pipeline group. That buffer is a level of the tree that the free registers must match, so the
-# gates are sized up to drive their registers directly. This comes before the cells are barred.
+# gates are sized up, and those of up to 18 registers then drive them directly. This comes before
+# the cells are barred.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         replace_cell [$inst getName] $clock_gate_cell
