@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # SCAN ENABLE
-# The enable is left free here, so that it gets a buffer port and a buffer tree. Its paths are cut
+# The enable is left free here, so that it gets a port buffer and a buffer tree. Its paths are cut
 # from setup, because sign-off holds it at 0 in the functional mode and shift runs at 10 ns.
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -setup -from [get_ports $scan_enable]
@@ -24,9 +24,11 @@ global_placement -density $placement_density
 stitch_top_chains $scan_chains
 
 # PORT BUFFERS
-# The port buffers go in ahead of the timing-driven placement, which then puts each beside its pin.
-# Each joins the group of the region nearest its pin, since the placer keeps other cells out of a
-# region.
+# Every port gets a buffer ahead of the timing-driven placement. The placer keeps other cells out of
+# a region, so each port buffer joins the group of the region nearest its pin. The placer also draws
+# port buffers toward their registers, up to 40 um along a strip, and rebuffers some ports, so after
+# placement each port's buffer is put back at its pin, and detailed placement settles it on the
+# nearest free site.
 proc nearest_group {point} {
     set block [ord::get_db_block]
     set nearest ""
@@ -44,19 +46,32 @@ proc nearest_group {point} {
     return $nearest
 }
 
-buffer_ports
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-        continue
+proc settle_port_buffers {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set pin [$port getBBox]
+        set buffer [[lindex [$net getITerms] 0] getInst]
+        if {[$buffer getGroup] eq "NULL"} {
+            [nearest_group [list [$pin xCenter] [$pin yCenter]]] addInst $buffer
+        }
+        set box [$buffer getBBox]
+        set x [expr {min(max([$pin xCenter], [$die xMin]), [$die xMax] - [$box getDX])}]
+        set y [expr {min(max([$pin yCenter], [$die yMin]), [$die yMax] - [$box getDY])}]
+        $buffer setLocation $x $y
     }
-    set pin [$port getBBox]
-    [nearest_group [list [$pin xCenter] [$pin yCenter]]] addInst [[lindex [$net getITerms] 0] getInst]
 }
+
+buffer_ports
+settle_port_buffers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $placement_density
+settle_port_buffers
 
 # REPAIR
 estimate_parasitics -placement
