@@ -42,7 +42,7 @@ report_stage $report_folder/global {slow fast}
 
 # ROUTING GATE
 # Detailed routing starts only with setup within 1% of the period and hold met at both corners.
-set least_setup [expr {-0.01 * 941}]
+set least_setup [expr {-0.01 * [get_property [get_clocks clk] period]}]
 foreach corner {slow fast} {
     set setup [corner_slack $corner max]
     set hold [corner_slack $corner min]
