@@ -268,8 +268,13 @@ south row, each from west to east.
   each tile's spine edge. The spine keeps the loop, the macros and the
   control traffic. The loop gathers at the spine centre and fans out from
   it.
-- The macros stand in the spine, under the columns that own their bits,
-  pins facing the logic.
+- The macros stand upright in one row in the spine, each under the centre
+  of the row bits that it holds. Even macros are mirrored so that their
+  pins face east and odd ones face west, so each pair shares one pin
+  channel.
+- The register block, every ``reg_clk`` register and the reset
+  synchronizers are bound to the south 24 um of the west strip, beside
+  their pins.
 - Channels between tiles in a row are plain routing channels of at most
   12 um, with a placement blockage.
 
@@ -340,6 +345,11 @@ symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
 above its estimate because the input and feeder pipeline holds 6 x 1008
 flops and the output pipeline 2 x 1008.
 
-A tile of about 78 by 72 um, a spine of about 36 um (a 28 um macro plus
-halos) and strips of about 12 um give a die of about 360 by 180 um. The
-outline is fixed at RTL freeze.
+The routed nine-lane tile is 79.164 by 73.440 um (62% of its core holds
+cells once the clock tree and repair are in). The spine was planned at
+36 um (a 28 um macro plus halos). The first global route of the top left
+about a tenth of the die short of tracks at that width, worst at the west
+end of the spine, so the spine was widened by a 4 um band of rows above and
+below the macros to 44.01 um, as the plan allowed. With channels of
+11.988 um and strips of 14.688 um, the die is 381.888 by 190.890 um, exactly
+2:1. The outline is fixed at RTL freeze.
