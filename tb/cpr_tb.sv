@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ps/1ps
 
 module cpr_tb;
 
@@ -146,7 +146,7 @@ module cpr_tb;
     reg_next_ps = 1700;
     forever begin
       next_ps = (clk_next_ps < reg_next_ps) ? clk_next_ps : reg_next_ps;
-      #(real'(next_ps - now_ps) / 1000.0);
+      #(next_ps - now_ps);
       now_ps = next_ps;
       clk_rose = 1'b0;
       if (clk_next_ps == now_ps) begin
@@ -580,8 +580,10 @@ module cpr_tb;
     if (reg_ack !== 1'b1 || reg_rdata !== {20'd0, case_words[CASE_KP][11:0]})
       fail($sformatf("a read sampled at R2 must be served: ack %b data 0x%08h", reg_ack, reg_rdata));
 
-    // a request held through the reset is acknowledged at Y3 and not before
+    // a write held through the reset is acknowledged at Y3 and not before
+    reg_we = 1'b1;
     reg_addr = ADDR_KF;
+    reg_wdata = case_words[CASE_KF_LATER];
     edges = 0;
     acknowledged = 1'b0;
     repeat (case_words[CASE_EVENT_LENGTH]) begin
@@ -597,21 +599,22 @@ module cpr_tb;
     end
     if (edges != 3 || !acknowledged)
       fail($sformatf("a request held through register reset was acknowledged at Y%0d, not Y3", edges));
-    if (reg_rdata !== 32'd0)
-      fail($sformatf("KF must read its reset value 0 at Y3, got 0x%08h", reg_rdata));
     reg_req = 1'b0;
+    reg_we = 1'b0;
     reg_addr = '0;
+    reg_wdata = '0;
 
-    // reset values reach the core, then the written set
+    // the write at Y3 holds off the copy of the reset values, so the core gets both in one set
+    read_expect(ADDR_KF, {20'd0, case_words[CASE_KF_LATER][11:0]}, "KF written at Y3");
     read_expect(ADDR_KP, 32'h100, "KP after register reset");
     read_expect(ADDR_KI, 32'h004, "KI after register reset");
     read_expect(ADDR_FREQ_OFFSET, 32'h0, "FREQ_OFFSET after register reset");
-    wait_sync("copy of the reset values");
-    reg_cycles(20);
-    reg_write(ADDR_KF, case_words[CASE_KF_LATER]);
-    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
-    read_expect(ADDR_KF, {20'd0, case_words[CASE_KF_LATER][11:0]}, "KF after register reset");
     wait_sync("copy after register reset");
+    reg_cycles(20);
+    reg_write(ADDR_KP, case_words[CASE_KP]);
+    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
+    read_expect(ADDR_FREQ_OFFSET, {16'd0, case_words[CASE_FREQ_OFFSET_LATER][15:0]}, "FREQ_OFFSET after register reset");
+    wait_sync("second copy after register reset");
     stream(case_words[CASE_BLOCKS]);
   endtask
 
