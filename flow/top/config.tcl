@@ -1,16 +1,24 @@
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set technology_lef $platform/lef/asap7_tech_1x_201209.lef
-set threshold_flavors {LVT RVT}
+set threshold_flavors {LVT RVT SLVT}
 set cell_lefs {}
+set cell_gds {}
+set filler_cells {}
 set slow_libraries {}
+set fast_libraries {}
 foreach flavor $threshold_flavors {
     set tag [string map {VT {}} $flavor]
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    lappend cell_gds $platform/gds/asap7sc7p5t_28_${tag}_220121a.gds
+    lappend filler_cells FILLER_ASAP7_75t_${tag} FILLERxp5_ASAP7_75t_${tag}
     lappend slow_libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_SS_nldm_2*.lib*]]
+    lappend fast_libraries {*}[lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_FF_nldm_2*.lib*]]
 }
 set regfile_lef $platform/lef/fakeregfile_64x64.lef
 set regfile_library $platform/lib/NLDM/fakeregfile_64x64.lib
+set extraction_rules $platform/rcx_patterns.rules
+set layer_map_tech $platform/KLayout/asap7.lyt
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
@@ -29,6 +37,8 @@ set netlist [setting TOP_NETLIST $build_folder/synth/cpr.v]
 set tile_views [setting TILE_VIEWS build/cpr_tile/views]
 set tile_lef $tile_views/cpr_tile.lef
 set tile_library $tile_views/cpr_tile_slow.lib
+set tile_fast_library $tile_views/cpr_tile_fast.lib
+set tile_gds [setting TILE_GDS build/cpr_tile/final/cpr_tile.gds]
 set func_sdc constraints/cpr_func.sdc
 set tile_master cpr_tile
 set regfile_master fakeregfile_64x64
@@ -78,9 +88,46 @@ set regfile_strap_offset 0.6
 
 # ROUTING LAYERS
 set signal_layers M2-M7
+set top_routing_layer M7
 set routing_adjustment 0.25
 set supply_top_layer M9
 
 # PLACEMENT
+# SLVT serves the clock tree alone, whose stage frees its cells.
 set placement_density 0.55
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL}
+
+# CLOCK TREE
+# The trunk and the tree are SLVT, as in the tile, so that the tile pins are reached within the
+# top's 330 ps. The timer adds the port driver's 25 ps and the 5% late derate to that, so it may
+# show the latest tile pin at up to 1.05 x (25 + 330) ps.
+set clock_layers M4-M7
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set trunk_step 120                 ;# longest trunk wire between two buffers
+set clock_buffer BUFx12_ASAP7_75t_SL
+set tile_pin_budget 330
+set port_driver_delay 25
+set late_derate 1.05
+set insertion_limit 595
+set skew_limit 100
+set clock_skew_limit 30
+set clock_slew_limit 85
+set regfile_clock_pins {rclk wclk}
+
+# TIMING REPAIR
+set setup_margin 5
+set hold_margin 5
+
+# TOOL HOOKS
+# The make include may name a folder of files, one per stage, that give the router what it takes
+# beyond OpenROAD's own commands. A stage runs the same without them.
+proc stage_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return
+    }
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}

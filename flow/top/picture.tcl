@@ -6,5 +6,6 @@ foreach lef $cell_lefs {
 }
 read_lef $regfile_lef
 read_lef $tile_lef
-read_def $build_folder/place/$design.def
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_folder/place/$design.png
+set stage [setting PICTURE_STAGE place]
+read_def $build_folder/$stage/$design.def
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_folder/$stage/$design.png

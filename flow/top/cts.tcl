@@ -1,0 +1,291 @@
+source flow/top/config.tcl
+source flow/top/reports.tcl
+
+# DESIGN
+# The macro has a typical view only, which both corners read.
+define_corners slow fast
+foreach library [concat $slow_libraries [list $regfile_library $tile_library]] {
+    read_liberty -corner slow $library
+}
+foreach library [concat $fast_libraries [list $regfile_library $tile_fast_library]] {
+    read_liberty -corner fast $library
+}
+read_db $build_folder/place/$design.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+
+# SETTINGS
+set_dont_use $dont_use_cells
+unset_dont_use [list $trunk_buffer $clock_buffer]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SCAN ENABLE
+# Left free for its buffer tree and cut from setup, because sign-off holds it at 0 in the
+# functional mode and shift runs at 10 ns.
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
+
+# GEOMETRY
+set db [ord::get_db]
+set block [ord::get_db_block]
+set microns [expr {double([$block getDbUnitsPerMicron])}]
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master && [regexp {u_tile(\d+)} [$inst getName] -> index]} {
+        dict set tiles $index $inst
+    }
+}
+set spine_bottom [expr {[[[dict get $tiles $tile_columns] getBBox] yMax] / $microns}]
+set spine_top [expr {[[[dict get $tiles 0] getBBox] yMin] / $microns}]
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+set tap_x {}
+for {set column 0} {$column < $tile_columns} {incr column} {
+    lappend tap_x [expr {[[[[dict get $tiles $column] findITerm clk] getBBox] xCenter] / $microns}]
+}
+set strip_x [expr {[[[dict get $tiles 0] getBBox] xMin] / 2 / $microns}]
+
+# FENCES
+# The strips' regions kept the spine's logic out of them during placement. Kept any longer, they
+# would keep out the tree's buffers and the repairs' buffers too, so they are dissolved here.
+# Legalization moves the placed cells only locally.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# MACRO CLOCK PINS
+# The tree builder would give the macros a tree of their own, clocked apart from the registers
+# that feed them, so their clock pins are taken off until the register tree stands.
+set regfile_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $regfile_master} {
+        foreach pin $regfile_clock_pins {
+            set iterm [$inst findITerm $pin]
+            lappend regfile_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $regfile_pins] macro clock pins taken off clk"
+
+# TRUNK CELLS
+# Trunk buffers are placed by hand, with no wire between two of them longer than trunk_step, and
+# the later steps leave them as they are.
+proc trunk_buffer {name point input} {
+    set block [ord::get_db_block]
+    set microns [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trunk_buffer] $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round([lindex $point 0] * $microns)}] [expr {round([lindex $point 1] * $microns)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::trunk_cells $name
+    return $output
+}
+
+proc trunk_leg {name from to input} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set stages [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::trunk_step)))}]
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set share [expr {double($stage) / $stages}]
+        set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+        set input [trunk_buffer [expr {$stage < $stages ? "${name}_$stage" : $name}] $point $input]
+    }
+    return $input
+}
+
+# CLOCK TRUNK
+# The root buffer stands beside the clk pin at the southwest corner. The trunk runs north through
+# the west strip to the spine, east along the spine to its centre, and back out through one branch
+# for each half to a tap at each column, so every tap lies behind the same number of buffers and
+# the same length of wire. Each tap sits on the spine between the clk pins of its two tiles.
+set trunk_cells {}
+set clock_net [$block findNet clk]
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_point [list [expr {[$pin_box xCenter] / $microns}] [expr {[$pin_box yCenter] / $microns}]]
+set root [trunk_buffer clk_root $pin_point $clock_net]
+set corner [list $strip_x $spine_y]
+set centre [list [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}] $spine_y]
+set trunk [trunk_leg clk_corner $pin_point $corner $root]
+set trunk [trunk_leg clk_centre $corner $centre $trunk]
+set taps {}
+for {set column 0} {$column < $tile_columns} {incr column 2} {
+    set branch [list [expr {([lindex $tap_x $column] + [lindex $tap_x [expr {$column + 1}]]) / 2}] $spine_y]
+    set branch_net [trunk_leg clk_branch$column $centre $branch $trunk]
+    foreach side {0 1} {
+        set tap_column [expr {$column + $side}]
+        lappend taps [trunk_leg clk_tap$tap_column $branch [list [lindex $tap_x $tap_column] $spine_y] $branch_net]
+    }
+}
+puts "cts: trunk of [llength $trunk_cells] buffers to [llength $taps] taps"
+
+# SINKS BY COLUMN
+# Each tap drives the clk pins of its column's two tiles and the top's registers and clock gates
+# nearest to it. The strips' registers take the end columns' taps, so they share the spine tree.
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "clk_root"} {
+        continue
+    }
+    if {[regexp {^u_tile(\d+)$} [$inst getName] -> index]} {
+        set column [expr {$index % $tile_columns}]
+    } else {
+        set x [expr {[[$inst getBBox] xCenter] / $microns}]
+        set column 0
+        for {set candidate 1} {$candidate < $tile_columns} {incr candidate} {
+            if {abs($x - [lindex $tap_x $candidate]) < abs($x - [lindex $tap_x $column])} {
+                set column $candidate
+            }
+        }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $taps $column]
+    incr moved
+}
+puts "cts: $moved clk sinks moved to the taps"
+
+# REGISTER-PORT CLOCK
+# reg_clk serves the register block beside its pin, and gets a root buffer there too.
+set register_clock_net [$block findNet reg_clk]
+set register_pin_box [[$block findBTerm reg_clk] getBBox]
+set register_root [trunk_buffer reg_clk_root [list [expr {[$register_pin_box xCenter] / $microns}] \
+    [expr {[$register_pin_box yCenter] / $microns}]] $register_clock_net]
+foreach iterm [$register_clock_net getITerms] {
+    if {[[$iterm getInst] getName] ne "reg_clk_root"} {
+        $iterm disconnect
+        $iterm connect $register_root
+    }
+}
+
+# TRUNK PLACEMENT
+# The trunk buffers take legal sites near their points, then stay fixed.
+detailed_placement
+foreach name $trunk_cells {
+    set buffer [$block findInst $name]
+    $buffer setPlacementStatus FIRM
+    set_dont_touch $name
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ni $taps && $output ne $register_root} {
+        set_dont_touch [$output getName]
+    }
+    puts [format "cts: %-16s at %7.2f %7.2f" $name [expr {[[$buffer getBBox] xMin] / $microns}] [expr {[[$buffer getBBox] yMin] / $microns}]]
+}
+
+# CLOCK TREE
+# The trees behind the clock gates are built first. The taps' trees are then built with each gate
+# as a sink whose own tree is counted, so gated and free registers are balanced, and the tile pins
+# count with the insertion delay of the tile's view, so the top's registers are balanced to the
+# tile's. Built in one call, the gates' trees would hang below a balanced tap tree and reach their
+# registers over 100 ps late. The second call sizes the first call's buffers again.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+set tap_nets [lmap net [concat $taps [list $register_root]] {$net getName}]
+set_wire_rc -clock -layer $clock_wire_layer
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+set cts_arguments [list -root_buf $clock_buffer -buf_list $clock_buffer -apply_ndr none]
+stage_hook cts
+clock_tree_synthesis -clk_nets $gated_nets {*}$cts_arguments
+clock_tree_synthesis -clk_nets $tap_nets {*}$cts_arguments
+
+# MACROS ON THE REGISTER TREE
+# Each macro is clocked from the leaf level of the register tree nearest its clock pins, outside
+# any clock gate, since the delay line is written and read every cycle. Its two clock pins load
+# a leaf with 50 fF, which would make that leaf 80 ps late, so the macro gets a buffer of its own
+# beside the leaf's buffer, driven by the same net.
+proc register_leaves {roots} {
+    set leaves {}
+    set nets $roots
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match SDFH* $master] && $net ni $leaves} {
+                lappend leaves $net
+            }
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set leaves [register_leaves $taps]
+foreach inst [lsort -unique [lmap iterm $regfile_pins {$iterm getInst}]] {
+    set pin_box [[$inst findITerm [lindex $regfile_clock_pins 0]] getBBox]
+    set nearest ""
+    set least ""
+    foreach leaf $leaves {
+        set driver [[net_driver $leaf] getBBox]
+        set distance [expr {abs([$driver xCenter] - [$pin_box xCenter]) + abs([$driver yCenter] - [$pin_box yCenter])}]
+        if {$least eq "" || $distance < $least} {
+            set least $distance
+            set nearest $leaf
+        }
+    }
+    regexp {\[(\d+)\\?\]} [$inst getName] -> number
+    set parent [[[net_driver $nearest] findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] regfile_clock_$number]
+    set net [odb::dbNet_create $block regfile_clock_$number]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $regfile_clock_pins {
+        [$inst findITerm $pin] connect $net
+    }
+    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: macro %s beside %s, %.1f um away" $number [$nearest getName] [expr {$least / $microns}]]
+}
+detailed_placement
+
+# PORT BUDGETS
+# Port delays count from the mean arrival at the registers, which exists only once the tree is
+# built, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db $build_folder/cts/$design.odb
+write_def $build_folder/cts/$design.def
+
+# REPORTS
+report_stage $build_folder/cts {slow fast}
+report_top_clock $build_folder/cts
+report_cts -out_file $build_folder/cts/tree.rpt
