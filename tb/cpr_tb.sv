@@ -524,7 +524,6 @@ module cpr_tb;
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] value;
     logic        core_down;
     logic        sync;
     configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
