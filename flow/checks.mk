@@ -14,3 +14,10 @@ check-flow-tile: $(TILE)/place/cpr_tile.odb
 
 check-flow-top: $(TOP)/place/cpr.odb
 	$(call flow_checks,flow/top/config.tcl,$(TOP)/place/cpr.def,$(TOP)/place/checks.log)
+
+# TILE SUPPLY LANDINGS
+# The tile's IR run is fed where the top's mesh lands on its M5 pins. The generated list is
+# committed, and this rule renews it from the top's floorplan.
+.PHONY: tile-landings
+tile-landings: $(TOP)/floorplan/cpr.odb $(TILE)/views/cpr_tile.lef
+	python3 scripts/tile_supply_landings.py $(TOP)/floorplan/cpr.def $(TILE)/views/cpr_tile.lef signoff/cpr_tile_power.toml

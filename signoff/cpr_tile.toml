@@ -1,4 +1,4 @@
-include = "signoff/cpr_tile.limits.toml"
+include = ["signoff/cpr_tile.limits.toml", "signoff/cpr_tile_power.toml"]
 design = "designs/cpr_tile.json"
 
 [files]
