@@ -28,24 +28,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "cpr_tb",
-    "files": ["model/cpr_ref.sv", "tb/cpr_tb.sv"],
+    "files": [
+      "model/cpr_ref.sv",
+      "tb/cpr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=phase_step", "+test=freq_offset", "+test=gaps", "+test=core_reset", "+test=reg_reset", "+test=status", "+test=collisions", "+test=ranges"]
+    "plusargs": [
+      "+test=workload",
+      "+test=phase_step",
+      "+test=freq_offset",
+      "+test=gaps",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=status",
+      "+test=collisions",
+      "+test=ranges"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/cpr_ref.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "cpr_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/cpr_func.sdc"]},
-  "goal": {"figure": "bench_symbols_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.tcl",
+    "sdc": [
+      "constraints/cpr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -21,57 +21,57 @@ says where it stands.
      - high
      - At a 50 MHz offset (16.9 degrees a block) a read pointer trailing by 15 instead of 13 turns block n-2 by block n's phase, so corner symbols are decided wrongly
      - Read offset and phase delay derived from the stage table and stated in the plan (13 rows, 13 cycles)
-     - Bench run ``freq_offset``, every lane against the model (not yet run)
+     - Bench run ``freq_offset``, every lane against the model: passes, and fails on a read offset of 12 or 14 and on a feedforward tap one stage early
    * - R2
      - high
      - The feedforward estimator cancels the loop's correction, so no port shows the loop latency
      - ``KF`` register that can be zero; ``loop_cycles`` defined at the ports in blocks
-     - Bench run ``phase_step``, ``FIGURE loop_cycles`` held to 16 by the locked goal (not yet run)
+     - Bench run ``phase_step``: ``FIGURE loop_cycles 14``, held to 16 by the locked goal
    * - R3
      - medium
      - The feedforward offset applied to the frequency turns lane k by (k+1) offsets
      - The offset goes to the phase only, and ``F2`` is the delayed ``F``
-     - Bench run ``freq_offset`` (not yet run)
+     - Bench run ``freq_offset``: passes, checking all 72 lanes
    * - R4
      - medium
      - With the symbol order unstated, a reversed order gives lane k an error of (63-2k) steps with zero mean
      - Symbol 0 (bits 13:0) is the earliest
-     - Interface document; bench run ``freq_offset`` (not yet run)
+     - Interface document; bench run ``freq_offset``: passes
    * - R5
      - medium
      - One phase input flop per bit feeds eight lanes, 22 to 33 sinks
      - Phase inputs registered once per four lanes, and one valid chain per lane
-     - Fanout report on the placed tile (not yet run)
+     - Fanout report (``make check-fanout``): routed tile passes, worst 14 sinks; the top's first netlist failed on ``loop_valid`` (41) and the NCO's valid (23), both since copied; top not yet rerun
    * - R6
      - high
      - Toggle-qualified settings survive a core reset only for an odd number of writes
      - Settings live on ``reg_clk``, and the whole set is copied after every write and after either domain leaves reset
-     - Bench runs ``core_reset`` and ``reg_reset`` (not yet run)
+     - Bench runs ``core_reset`` and ``reg_reset``: pass
    * - R7
      - high
      - The NCO advances on empty blocks, adding 64 times the frequency per gap
      - The NCO advances on valid blocks only, and the valid flag reaches it at cycle -4, two cycles before the tile phase registers
-     - Bench run ``gaps`` (not yet run)
+     - Bench run ``gaps``: passes
    * - R8
      - medium
      - A status read waits on a stopped ``clk`` and hangs the register master
      - Status is pushed into copies on ``reg_clk``, with the ``CORE_DOWN`` flag
-     - Bench run ``status`` (not yet run)
+     - Bench run ``status``: passes
    * - R9
      - medium
      - Reset entry latency unstated, so a bench that expects an asynchronous stop fails
      - Entry and exit stated in edges (E6, X6, R3, Y3)
-     - Bench runs ``core_reset`` and ``reg_reset`` (not yet run)
+     - Bench runs ``core_reset`` and ``reg_reset``: pass
    * - R10
      - high
      - (25 + 350 + 200) x 1.05 = 604 ps exceeds the 595 ps insertion target
      - Top 330 ps to the tile pins and tile 190 ps, 572 ps in all; strip registers on the spine tree
-     - Flat insertion-delay and skew script at both corners (not yet written)
+     - Flat insertion-delay and skew script (``make check-clock``): written; the tile alone reads 147.6 ps mean insertion; not yet run on both routed levels
    * - R11
      - medium
      - About 1,050 signals cross each column cut, and the spine gives 600 to 1,200 tracks
      - Row data on M6 over the tile rows, mesh vias on a fixed pitch, and the spine widened before freeze if needed
-     - Top global-route congestion report and picture (not yet run)
+     - Top global-route congestion: at 36 um the spine ran short of tracks, so it was widened to 44 um (run ``top_place_1``); the routed top's picture is still to come
    * - R12
      - medium
      - Locking 2.5 mW on top of the kit's 5.7 mW counts about 8.2 mW a macro
@@ -81,9 +81,9 @@ says where it stands.
      - medium
      - The tile's M5 drop between mesh landings is counted at neither level
      - The tile's IR run is fed at the mesh landing points
-     - Tile IR run (not yet run)
+     - Tile IR run fed at the landings (``signoff/cpr_tile_power.toml``): fails at 2.16% on VDD against 0.5%; wider tile straps and a mesh that lands at each tile's edge are being tried
    * - R14
      - medium
      - The cell ceilings are loose and the lock has no clock goals
      - No change: the ceilings catch gross growth, and the clock targets are held by the flat script
-     - README size table; flat clock script (not yet written)
+     - README size table; flat clock script (written, not yet run on both levels)

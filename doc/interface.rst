@@ -138,7 +138,9 @@ At each rising edge of ``clk``, outside reset:
 
 A register reset clears ``set_req`` and returns the settings to their reset
 values, and sets ``set_pending``, so a copy of the reset values starts at the
-first edge after the reset ends. A core reset clears ``set_ack`` and
+first edge after the reset ends (one edge later if a settings write is
+acknowledged at Y3, by the rules above). ``set_hold`` has no reset and keeps
+its value through either reset. A core reset clears ``set_ack`` and
 ``set_loaded``, and returns ``set_core`` to the reset values of the settings
 registers. The synchronizers have no reset, so they follow their inputs
 through either reset.
@@ -165,9 +167,10 @@ edge of ``clk``, outside reset, if ``stat_req`` is low and the synchronized
 and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
 rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
 is high and ``stat_ack`` is low, the copies take ``stat_hold`` at once,
-``stat_ack`` rises and ``stat_age`` clears; if the synchronized
-``stat_req`` is low and ``stat_ack`` is high, ``stat_ack`` falls. Otherwise
-``stat_age`` counts up and holds at 16. ``CORE_DOWN`` is ``stat_age`` equal
+``stat_ack`` rises and ``stat_age`` clears. At every other edge
+``stat_age`` counts up and holds at 16, and if the synchronized
+``stat_req`` is low and ``stat_ack`` is high, ``stat_ack`` falls at that
+same edge. ``CORE_DOWN`` is ``stat_age`` equal
 to 16. A register reset clears the copies and ``stat_ack`` and sets
 ``stat_age`` to 16. A core reset clears ``stat_req``.
 
