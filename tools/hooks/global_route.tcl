@@ -1,0 +1,5 @@
+# NOISE CURES
+# Repairs on global routes would buffer every net that runs over or into a hardened block against
+# its switching neighbours, which no limit of sign-off asks for. At the top that took 63,000 buffers
+# and filled the core, so those cures are left out.
+set_signoff_parts -noise_cures 0
