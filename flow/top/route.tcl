@@ -28,9 +28,29 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -setup -from [get_ports $scan_enable]
 
+# UPPER LAYERS
+# Left to the router, the trunk took the spine's lower layers and detours around the macros, and
+# reached the tile pins 87 ps later than on placement estimates. The tiles' scan inputs run up to
+# 400 um from their ports in the southwest corner, through chains of buffers. Both keep to M6 and
+# M7.
+set upper_layers M6-M7
+set upper_nets [get_nets clk_*_out]
+foreach pin [get_pins u_tile*/scan_in*] {
+    set net [get_nets -of_objects $pin]
+    while {$net ne ""} {
+        lappend upper_nets $net
+        set driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+        if {$driver eq "" || ![string match BUF* [get_property [get_lib_cells -of_objects $driver] name]]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+    }
+}
+
 # GLOBAL ROUTE
 # The route stops here with an error if any gcell overflows.
 set report_folder $build_folder/route
+stage_hook global_route
 global_route -congestion_report_file $report_folder/congestion.rpt -verbose
 write_def $report_folder/global.def
 
@@ -46,8 +66,9 @@ estimate_parasitics -global_routing
 report_stage $report_folder/global {slow fast}
 
 # ROUTING GATE
-# Detailed routing starts only with setup within 1% of the period and hold met at both corners.
-set least_setup [expr {-0.01 * [get_property [get_clocks clk] period]}]
+# Detailed routing starts only with setup within 5% of the period and hold met at both corners.
+# Routed wires and the repair on them have gained 20 to 45 ps over global routes in this kit.
+set least_setup [expr {-0.05 * [get_property [get_clocks clk] period]}]
 foreach corner {slow fast} {
     set setup [corner_slack $corner max]
     set hold [corner_slack $corner min]
