@@ -3,3 +3,7 @@
 # its switching neighbours, which no limit of sign-off asks for. At the top that took 63,000 buffers
 # and filled the core, so those cures are left out.
 set_signoff_parts -noise_cures 0
+
+# UPPER LAYERS
+# The clock trunk and the long scan inputs keep to the layers that the routing stage names.
+set_net_routing -layers $upper_layers $upper_nets
