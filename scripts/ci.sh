@@ -25,14 +25,14 @@ step() {
 }
 
 # FUNCTION
-step tile_function signoff run signoff/cpr_tile.toml --only lock,design,bench --out "$LOGS/tile_function" -j 4
-step top_function signoff run signoff/cpr.toml --only lock,design,bench,mutants --out "$LOGS/top_function" -j 4
+step tile_function signoff run signoff/cpr_tile.toml --only lock,design,bench,mutants --out "$LOGS/tile_function" -j 8
+step top_function signoff run signoff/cpr.toml --only lock,design,bench,mutants --out "$LOGS/top_function" -j 8
 
 # TILE FLOW THROUGH PLACEMENT
 step tile_place make place-tile
 step tile_flow_checks make check-flow-tile
 step tile_equivalence make lec-tile
-step tile_floorplan make check-floorplan-tile
+step tile_floorplan make check-place-tile
 
 # EARLY SIGN-OFF OF EVERY LEVEL
 step tile_early signoff run signoff/cpr_tile.toml --early build/cpr_tile/place/cpr_tile.def --out "$LOGS/tile_early" -j 4
