@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 
 import klayout.db as db
@@ -14,15 +15,16 @@ parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
 # READER
-# The platform's .lyt gives the layer map. Its LEF paths count from the DEF's folder, so the
-# absolute ones replace them, or the routed vias would be lost with only a warning.
+# The platform's .lyt gives the layer map. Its LEF paths count from the DEF's folder, and so would
+# relative paths given here, so every path is made absolute, or the routed vias and the tile
+# would be lost with only a warning.
 technology = db.Technology()
 technology.load(arguments.tech)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = arguments.lef
+lefdef.lef_files = [os.path.abspath(path) for path in arguments.lef]
 lefdef.read_lef_with_def = False
-lefdef.macro_layout_files = arguments.gds
+lefdef.macro_layout_files = [os.path.abspath(path) for path in arguments.gds]
 lefdef.macro_resolution_mode = 0
 
 # LAYOUT
@@ -34,23 +36,23 @@ top = layout.cell(arguments.top)
 if top is None:
     raise SystemExit(f"gds: no cell {arguments.top} in {arguments.def_file}")
 
-# MACROS WITHOUT LAYOUT
-# The kit ships no layout of the delay-line macro, so the reader draws its LEF pins and
-# obstructions instead. Those shapes are taken out and the cell stays empty, as sign-off's
-# black box, so that no obstruction reads as metal.
+# EMPTY CELLS
+# A leaf cell without shapes has no layout in the GDS files, which the layout check would miss.
+# Only the cells that --allow-empty names may stay so, such as the delay-line macro, whose kit
+# ships no layout and which sign-off takes as a black box.
 allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
-emptied = []
+empty = []
 missing = []
 for index in top.each_child_cell():
     cell = layout.cell(index)
-    if allowed is not None and allowed.fullmatch(cell.name):
-        cell.clear()
-        emptied.append(cell.name)
-    elif cell.is_leaf() and cell.bbox().empty():
-        missing.append(cell.name)
+    if cell.is_leaf() and cell.bbox().empty():
+        if allowed is not None and allowed.fullmatch(cell.name):
+            empty.append(cell.name)
+        else:
+            missing.append(cell.name)
 if missing:
     raise SystemExit(f"gds: no layout for {', '.join(sorted(missing))}")
 
 layout.write(arguments.out)
 print(f"gds: {arguments.out}, {len(list(top.each_child_cell()))} cells under {arguments.top}, "
-      f"left empty: {', '.join(sorted(emptied)) or 'none'}")
+      f"left empty: {', '.join(sorted(empty)) or 'none'}")

@@ -49,6 +49,7 @@ foreach pin [get_pins u_tile*/scan_in*] {
 
 # GLOBAL ROUTE
 # The route stops here with an error if any gcell overflows.
+set block [ord::get_db_block]
 set report_folder $build_folder/route
 stage_hook global_route
 global_route -congestion_report_file $report_folder/congestion.rpt -verbose
@@ -80,6 +81,28 @@ foreach corner {slow fast} {
 # DETAILED ROUTE
 detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
 stage_hook route
+
+# MARKERS AT TILE PINS
+# A wire that ends in a tile's obstruction beside one of its pins stays a marker, because the
+# router does not move what meets an obstruction. Each net that a marker names loses its wires
+# and is routed again.
+detailed_route -check_only -output_drc $report_folder/drc_routed.rpt
+set marked {}
+set file [open $report_folder/drc_routed.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend marked $name
+}
+close $file
+foreach name [lsort -unique $marked] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+if {[llength $marked]} {
+    puts "route: [llength [lsort -unique $marked]] nets routed again for markers"
+    detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
+}
 
 # ANTENNAS
 check_antennas -report_file $report_folder/antenna.rpt

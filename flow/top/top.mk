@@ -33,12 +33,15 @@ $(TOP)/cts/cpr.odb: $(TOP)/cts/inputs.sha256
 cts-top: $(TOP)/cts/cpr.odb
 
 # TOP ROUTING
-# The congestion map and the picture come from OpenROAD, which reads the router's DEF files.
-TOP_ROUTE_INPUTS := $(TOP)/cts/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/route.tcl flow/top/congestion.tcl flow/top/picture.tcl $(call stage_hooks,global_route route route_checks)
+# KLayout draws the congestion map from the router's own report over the floorplan, because
+# OpenROAD's global route of the top, which the tile's map uses, had not ended after 50 minutes.
+# The picture comes from OpenROAD, which reads the router's DEF.
+TOP_ROUTE_INPUTS := $(TOP)/cts/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/route.tcl flow/top/congestion.py flow/top/picture.tcl $(call stage_hooks,global_route route route_checks)
 $(eval $(call content_stamp,$(TOP)/route,$(TOP_ROUTE_INPUTS)))
 $(TOP)/route/cpr.odb: $(TOP)/route/inputs.sha256
 	$(TOP_ENV) $(PNR_RUN) flow/top/route.tcl > $(@D)/route.log 2>&1
-	$(TOP_ENV) $(PICTURE_RUN) flow/top/congestion.tcl > $(@D)/congestion.log 2>&1
+	$(PYTHON) flow/top/congestion.py --report $(@D)/congestion.rpt --def $(@D)/global.def \
+	  --lef $(TILE_VIEWS)/cpr_tile.lef --lef $(call top_setting,regfile_lef) --out $(@D)/congestion.png > $(@D)/congestion.log 2>&1
 	$(TOP_ENV) PICTURE_STAGE=route $(PICTURE_RUN) flow/top/picture.tcl > $(@D)/picture.log 2>&1
 route-top: $(TOP)/route/cpr.odb
 
