@@ -93,7 +93,8 @@ set routing_adjustment 0.25
 set supply_top_layer M9
 
 # PLACEMENT
-# SLVT serves the clock tree alone, whose stage frees its cells.
+# SLVT is barred until the clock tree, whose stage frees its two buffers. The later repairs may use
+# them too.
 set placement_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL}
 
