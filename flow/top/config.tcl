@@ -113,7 +113,11 @@ set late_derate 1.05
 set insertion_limit 595
 set skew_limit 100
 set clock_skew_limit 30
-set clock_slew_limit 85
+
+# The tree aims its leaves at 4/5 of this limit at the slow corner. Sign-off holds clock pins to
+# 60 ps at the typical corner, and on the top's longer leaves, whose edges the wire sets, that
+# corner reads only 6% below the slow one.
+set clock_slew_limit 70
 set regfile_clock_pins {rclk wclk}
 
 # TIMING REPAIR

@@ -15,6 +15,7 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
 # SETTINGS
 set_dont_use $dont_use_cells
