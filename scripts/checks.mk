@@ -58,7 +58,7 @@ check-stages:
 	exit $$status
 
 test-checks:
-	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest tests/test_checks.py
+	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest discover -s tests/checks -p "test_*.py"
 
 # TILE IR AT THE MESH LANDINGS
 # Sign-off's drop at the landing points rises when feed points are added, so this estimate of the

@@ -34,6 +34,9 @@ step tile_flow_checks make check-flow-tile
 step tile_equivalence make lec-tile
 step tile_floorplan make check-place-tile
 
+# OWN CHECKS ON BAD INPUTS
+step own_checks make test-checks
+
 # EARLY SIGN-OFF OF EVERY LEVEL
 step tile_early signoff run signoff/cpr_tile.toml --early build/cpr_tile/place/cpr_tile.def --out "$LOGS/tile_early" -j 4
 step top_synthesis make synth-top
