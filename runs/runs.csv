@@ -13,3 +13,18 @@ tile_signoff_2,2026-12-19,0106fc0,cpr_tile,signoff timing,28.4,0.0,7.3,,,,,"slac
 tile_route_3,2026-12-19,7281b96,cpr_tile,route,11.0,0.0,9.3,0,0,23654,3377,rotator sums in carry-save form; worst register path 31.5 ps
 tile_signoff_3,2026-12-19,7281b96,cpr_tile,signoff timing,36.1,0.0,11.7,,,,,"slack, electrical and clocks pass; latency 147.6 ps, skew 25.2 ps"
 top_place_1,2026-12-19,603bb00,cpr,place,-70.6,-698,18.3,0,,,,"spine widened from 36 to 44 um; loop filter -52.8, base phases -24.7; ideal clocks"
+top_place_2,2026-12-19,63d314f,cpr,place,-32.3,-140.9,18.1,0,,44519,6504,"netlist of the current RTL, ideal clocks, slow corner, area is the top's own cells and taps"
+top_place_3,2026-12-19,f948539,cpr,place,-91.2,-174.0,18.2,0,,44787,6610,"SLVT libraries read and barred, worst path scan_in[6] to tile 3 in the functional mode"
+top_cts_1,2026-12-19,f948539,cpr,cts,-127.6,-1303.1,-142.9,,,,,"tree built in one call below four taps, gated registers up to 666 ps, 9655 hold buffers"
+top_cts_2,2026-12-19,f948539,cpr,cts,12.2,0.0,3.5,,,,,"trees behind the clock gates built first, macros on register leaves at 511 ps, 9754 hold buffers"
+top_cts_3,2026-12-19,f948539,cpr,cts,14.6,0.0,7.2,,,49555,7162,"each macro gets a buffer beside its leaf, tile pins 262 to 267 ps, registers 414 to 465 ps, 7224 hold buffers, kept"
+top_route_1,2026-12-19,f948539,cpr,global route,,,,124737,,,,"repair on global routes added 63034 buffers against crosstalk over the tiles, core 86% full, stopped"
+top_route_2,2026-12-19,c9832a9,cpr,global route,-49.6,-405.2,0.8,0,,,,"crosstalk cures off, trunk detoured on lower layers, tile pins at 349 ps, stopped at the gate"
+top_route_3,2026-12-19,c9832a9,cpr,global route,-84.3,-2025.4,-1.5,0,,,,"trunk on M6 and M7, tile pins back at 266 ps, SLVT barred from repairs, not kept"
+top_route_4,2026-12-19,88a0535,cpr,route,14.3,0.0,8.4,0,1,,,"one marker where a wire ends in tile 1's M5 obstruction beside sym_data[110], stopped at the rule check"
+top_route_5,2026-12-19,b32018c,cpr,route,14.3,0.0,8.4,0,0,52239,7392,"nets of markers routed again, no marker, gate at global route -41.0 ps on scan inputs"
+top_signoff_1,2026-12-19,b32018c,cpr,signoff timing,8.7,0.0,8.3,,,,,"slack and electrical pass, clocks fail on clock slew 63.5 ps at TT against 60 at two pins of one leaf"
+top_route_6,2026-12-19,b32018c,cpr,route,11.9,0.0,7.6,0,0,,,"clock slew limit also read by the routing stage, which leaves clock nets alone, leaf still 61.7 ps at TT"
+top_cts_4,2026-12-19,4ed99e1,cpr,cts,8.0,0.0,6.9,,,,,"clock slew limit 70 ps, leaves aim at 53.9 ps, registers 413 to 457 ps, 6886 hold buffers"
+top_route_7,2026-12-19,4ed99e1,cpr,route,10.6,0.0,8.8,0,0,52557,7426,"no register clock pin over 33 ps at TT, flat clock 481.7 ps insertion and 68.2 ps skew at SS"
+top_signoff_2,2026-12-19,4ed99e1,cpr,signoff timing,17.8,0.0,4.5,,,,,"slack, electrical and clocks pass, latency 421.2 ps, skew 47.1 ps, port skew 19.7 ps, clock slew 31.8 ps"
