@@ -49,12 +49,13 @@ routes in this kit.
 Detailed route
 --------------
 
-- Detailed routing on M1 to M7 takes about two minutes. In ``top_route_4`` it left one marker: a
+- Detailed routing on M1 to M7 takes two to four minutes. In ``top_route_4`` it left one marker: a
   wire of the net into ``u_tile1/sym_data[110]`` ended 0.1 um inside the tile's M5 obstruction
   beside the pin. The router does not move what meets an obstruction, so the stage now takes the
   wires off every net that a marker names and routes them again. That left no marker in
   ``top_route_5`` (one net) and ``top_route_7`` (two nets).
-- The repair on extracted wires ended at 10.6 ps of setup and 8.8 ps of hold in ``top_route_7``.
+- After the repair on extracted wires and the second route of the marked nets, the stage's own
+  extraction read 10.6 ps of setup and 8.8 ps of hold in ``top_route_7``.
 - The antenna check, the wiring check and the router's check of the filled layout found nothing.
   The rows hold 184,976 fillers.
 
