@@ -40,7 +40,7 @@ set scan_chains {
 # FLOORPLAN
 # The core is sized from the netlist with scan flops in at the specification's 58%, in the
 # plan's 80:74 outline. Margins are whole rows and sites, so tracks stay in step with the rows.
-set core_utilization 0.58
+set core_utilization 0.55
 set outline_ratio [expr {80.0 / 74.0}]
 set core_margin 1.08
 set site asap7sc7p5t
@@ -50,7 +50,7 @@ set pin_layer M5
 set pin_track_step 2
 set clock_pin_gap 2.0
 set rail_width 0.018
-set strap_width 0.216
+set strap_width 0.504
 set strap_spacing 0.48
 set strap_pitch 5.4
 set strap_offset 2.7

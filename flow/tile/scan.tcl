@@ -173,6 +173,7 @@ proc gate_scan_output {chain_net scan_out} {
     [$gate findITerm B] connect [[$block findBTerm $::scan_enable] getNet]
     set output_net [odb::dbNet_create $block "${gate_name}_out"]
     [$gate findITerm Y] connect $output_net
+    global_connect
     return $output_net
 }
 
