@@ -82,6 +82,7 @@ set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 21.6
 set mesh_offset 5.4
+set mesh_land_margin 1.9
 set stack_cut_rows 2
 set regfile_strap_pitch 2.16
 set regfile_strap_offset 0.6

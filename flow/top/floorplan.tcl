@@ -174,7 +174,16 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 set spine_strap_pitch [expr {$spine_height / $spine_strap_count}]
 add_pdn_stripe -grid core -layer M6 -width $spine_strap_width -spacing $spine_strap_spacing \
     -pitch $spine_strap_pitch -offset [expr {$spine_bottom + $spine_strap_pitch / 2}] -number_of_straps $spine_strap_count
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
+# The M8 rows are centred on the spine, at a pitch of a quarter of the spine plus half a margin, so
+# a VDD row lands just inside the spine edge of every tile in both rows and the rows fall alike in
+# the mirrored north tiles. VSS rows lie halfway between. The tile's own drop is computed from
+# these landings, and at this pitch no run of its M5 straps is longer than about 12 um.
+set mesh_row_pitch [expr {($spine_height / 2 + $mesh_land_margin) / 2}]
+set mesh_centre [expr {$die_height / 2}]
+set vdd_row_offset [expr {fmod($mesh_centre, $mesh_row_pitch)}]
+set vss_row_offset [expr {fmod($mesh_centre + $mesh_row_pitch / 2, $mesh_row_pitch)}]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width $mesh_width -pitch $mesh_row_pitch -offset $vdd_row_offset
+add_pdn_stripe -grid core -layer M8 -nets VSS -width $mesh_width -pitch $mesh_row_pitch -offset $vss_row_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
