@@ -248,7 +248,7 @@ foreach inst [lsort -unique [lmap iterm $regfile_pins {$iterm getInst}]] {
     regexp {\[(\d+)\\?\]} [$inst getName] -> number
     set parent [[[net_driver $nearest] findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] regfile_clock_$number]
-    set net [odb::dbNet_create $block regfile_clock_$number]
+    set net [odb::dbNet_create $block regfile_clock_${number}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
