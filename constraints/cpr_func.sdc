@@ -65,6 +65,16 @@ set_input_delay {*}$core_clock -min 0 $core_scan_in
 set_output_delay {*}$core_clock -max 420 $core_scan_out
 set_output_delay {*}$core_clock -min 0 $core_scan_out
 
+# SCAN PATHS IN FUNCTIONAL MODE
+# scan_en is held low here, so a scan input reaches only SI pins that the scan flops ignore, and a
+# scan output leaves through an AND with scan_en and stays low. The equivalence check of each
+# level, with scan_en at 0, proves that the scan inputs change no functional output. The paths
+# keep a bound of one shift period instead of the core clock's, and hold is not checked.
+set_max_delay -ignore_clock_latency 10000 -from $core_scan_in
+set_false_path -hold -from $core_scan_in
+set_max_delay -ignore_clock_latency 10000 -to $core_scan_out
+set_false_path -hold -to $core_scan_out
+
 # REGISTER PORT AND CHAIN 18
 set register_clock [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
