@@ -144,6 +144,7 @@ clean-tile:
 
 # CHECKS AND CONTINUOUS INTEGRATION
 include flow/checks.mk
+include flow/macros.mk
 -include scripts/dft.mk
 -include scripts/checks.mk
 -include tools/lec.mk

@@ -18,6 +18,7 @@ sdc = ["constraints/cpr_shift.sdc"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "cpr_tile"
@@ -41,8 +42,10 @@ scheme = "reset"
 from = ["reg_rst_n"]
 reason = "register-port reset pin, synchronized by two flops on reg_clk"
 
+# Each macro is charged exactly 2.5 mW: its view carries no power of its own (flow/macros.mk).
 [power]
 mode = "func"
+macro_mw.fakeregfile_64x64 = 2.5
 
 [[crossing]]
 scheme = "synchroniser"
