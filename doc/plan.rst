@@ -320,7 +320,22 @@ below 575 ps, which leaves 20 ps for the skew between taps. We give the top
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. The tile's run is fed at the points where the
-top's M8 and M9 mesh lands on its M5 pins.
+top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed for the
+tile:
+
+- The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
+  pitch. The M5 run from a landing to the farthest rail is the tile's main
+  share of the drop.
+- The top's M8 rows are centred on the spine at a pitch of a quarter of the
+  spine plus 0.95 um (11.955 um). A VDD row then lands 1.9 um inside the
+  spine edge of every tile, in the mirrored north row as well as the south
+  row, and VSS rows lie halfway between, so no M5 run is longer than 6.9 um.
+- ``scripts/tile_supply_landings.py`` reads the landings from the top's
+  floorplan and writes them into the tile's sign-off configuration (98 on
+  VDD and 90 on VSS for the tile that has the longest run).
+- The top's run charges each delay-line macro exactly 2.5 mW. The kit's
+  view of the macro already carries internal and leakage power, so the
+  top's configuration reads a copy without them and adds 2.5 mW to each.
 
 Layers. Tiles route on M1 to M5, with their supply pins on M5. The top
 routes signals on M1 to M7 and its mesh on M8 and M9.
@@ -345,11 +360,16 @@ symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
 above its estimate because the input and feeder pipeline holds 6 x 1008
 flops and the output pipeline 2 x 1008.
 
-The routed nine-lane tile is 79.164 by 73.440 um (62% of its core holds
-cells once the clock tree and repair are in). The spine was planned at
-36 um (a 28 um macro plus halos). The first global route of the top left
-about a tenth of the die short of tracks at that width, worst at the west
-end of the spine, so the spine was widened by a 4 um band of rows above and
-below the macros to 44.01 um, as the plan allowed. With channels of
-11.988 um and strips of 14.688 um, the die is 381.888 by 190.890 um, exactly
-2:1. The outline is fixed at RTL freeze.
+The first routed nine-lane tile, sized at 58% from its synthesized area,
+came to 61.5% of its core once the clock tree and repair were in, against
+the specification's 58%. The core is therefore sized at 55% of the
+synthesized area with scan flops, and the routed tile is 81.216 by 75.6 um
+at 58%.
+
+The spine was planned at 36 um (a 28 um macro plus halos). The first global
+route of the top left about a tenth of the die short of tracks at that
+width, worst at the west end of the spine, so the spine was widened by a
+4 um band of rows above and below the macros to 44.01 um, as the plan
+allowed. With channels of 11.988 um and strips of 14.688 um, the die is
+390.528 by 195.210 um, 2:1 to within 0.03%. The outline is fixed at RTL
+freeze.
