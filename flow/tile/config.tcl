@@ -40,7 +40,7 @@ set scan_chains {
 # FLOORPLAN
 # The core is sized from the netlist with scan flops in at the specification's 58%, in the
 # plan's 80:74 outline. Margins are whole rows and sites, so tracks stay in step with the rows.
-set core_utilization 0.55
+set core_utilization 0.58
 set outline_ratio [expr {80.0 / 74.0}]
 set core_margin 1.08
 set site asap7sc7p5t
