@@ -360,16 +360,18 @@ symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
 above its estimate because the input and feeder pipeline holds 6 x 1008
 flops and the output pipeline 2 x 1008.
 
-The first routed nine-lane tile, sized at 58% from its synthesized area,
-came to 61.5% of its core once the clock tree and repair were in, against
-the specification's 58%. The core is therefore sized at 55% of the
-synthesized area with scan flops, and the routed tile is 81.216 by 75.6 um
-at 58%.
+The routed nine-lane tile, sized at 58% from its synthesized area, comes
+to 61.5% of its core once the clock tree and repair are in, against the
+specification's 58%. Sized at 55% instead, it routed at 58% as an 81.216
+by 75.6 um tile, but the wider die left the far columns' feeder stages
+80 ps short at the top's global route, because the placer gathers a
+column's feeder stages at its tile. Until the feeder stages are placed
+along their run, the tile stays at 79.164 by 73.44 um and its 61.5% is an
+open item.
 
 The spine was planned at 36 um (a 28 um macro plus halos). The first global
 route of the top left about a tenth of the die short of tracks at that
 width, worst at the west end of the spine, so the spine was widened by a
 4 um band of rows above and below the macros to 44.01 um, as the plan
 allowed. With channels of 11.988 um and strips of 14.688 um, the die is
-390.528 by 195.210 um, 2:1 to within 0.03%. The outline is fixed at RTL
-freeze.
+381.888 by 190.890 um, exactly 2:1. The outline is fixed at RTL freeze.

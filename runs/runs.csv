@@ -28,3 +28,6 @@ top_route_6,2026-12-19,b32018c,cpr,route,11.9,0.0,7.6,0,0,,,"clock slew limit al
 top_cts_4,2026-12-19,4ed99e1,cpr,cts,8.0,0.0,6.9,,,,,"clock slew limit 70 ps, leaves aim at 53.9 ps, registers 413 to 457 ps, 6886 hold buffers"
 top_route_7,2026-12-19,4ed99e1,cpr,route,10.6,0.0,8.8,0,0,52557,7426,"no register clock pin over 33 ps at TT, flat clock 481.7 ps insertion and 68.2 ps skew at SS"
 top_signoff_2,2026-12-19,4ed99e1,cpr,signoff timing,17.8,0.0,4.5,,,,,"slack, electrical and clocks pass, latency 421.2 ps, skew 47.1 ps, port skew 19.7 ps, clock slew 31.8 ps"
+tile_route_4,2026-12-20,879f069,cpr_tile,route,11.96,0.0,6.29,0,0,,3355,"core sized at 55% of the synthesized area, 58% routed, 81.216 x 75.6 um; M5 straps 0.504 um"
+tile_ir_1,2026-12-20,879f069,cpr_tile,signoff ir,,,,,,,,"fed at the 21.6 um mesh: VDD 2.16%, VSS 0.64% (0.216 um straps); fed at rows 11.95 um apart with 0.504 um straps: 0.39%"
+top_route_8,2026-12-20,206fc4d,cpr,global route,-80.5,-80.5,31.7,0,,,,"die 390.5 um with the larger tile; far feeder stage 1 to 2 of tile 7 at 260 um, stopped at the gate; tile sized back"
