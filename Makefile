@@ -152,3 +152,18 @@ include flow/macros.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF OF BOTH LEVELS
+# Builds both levels to GDS, runs the sign-off command at the tile and then at the top (whose
+# levels check reads the tile's run), and then the project's own checks. Every step runs, and the
+# target fails if any of them failed.
+OWN_CHECKS := check-fanout check-slvt check-geometry check-tile-ir check-clock check-flat check-stages \
+    scan-shift-tile scan-shift-top xcheck-tile xcheck-top
+
+.PHONY: signoff
+signoff: tile top macro-views
+	@status=0; \
+	signoff run signoff/cpr_tile.toml -j 8 || status=1; \
+	signoff run signoff/cpr.toml -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -176,8 +176,11 @@ def main():
     design = read_def(args.def_file)
     settings = read_settings(args.config)
     signoff = tomllib.load(open(args.signoff, "rb"))
-    limits = tomllib.load(open(signoff["include"], "rb"))
-    routing = limits.get("routing", {}) | signoff.get("routing", {})
+    included = signoff["include"] if isinstance(signoff["include"], list) else [signoff["include"]]
+    routing = {}
+    for path in included:
+        routing |= tomllib.load(open(path, "rb")).get("routing", {})
+    routing |= signoff.get("routing", {})
     name = re.search(r"^DESIGN (\S+)", open(args.def_file).read(200000), re.M).group(1)
     target = TARGETS[name]
     checker = Checker()

@@ -40,6 +40,7 @@ step own_checks make test-checks
 # EARLY SIGN-OFF OF EVERY LEVEL
 step tile_early signoff run signoff/cpr_tile.toml --early build/cpr_tile/place/cpr_tile.def --out "$LOGS/tile_early" -j 4
 step top_synthesis make synth-top
+step macro_views make macro-views
 step top_early signoff run signoff/cpr.toml --early build/cpr/synth/cpr.v --out "$LOGS/top_early" -j 4
 
 echo "failed steps: ${failures[*]:-none}"
