@@ -25,8 +25,8 @@ step() {
 }
 
 # FUNCTION
-step tile_function signoff run signoff/cpr_tile.toml --only lock,design,bench,mutants --out "$LOGS/tile_function" -j 8
-step top_function signoff run signoff/cpr.toml --only lock,design,bench,mutants --out "$LOGS/top_function" -j 8
+step tile_function signoff run signoff/cpr_tile.toml --only lock,design,bench,mutants,coverage --out "$LOGS/tile_function" -j 8
+step top_function signoff run signoff/cpr.toml --only lock,design,bench,mutants,coverage --out "$LOGS/top_function" -j 8
 
 # TILE FLOW THROUGH PLACEMENT
 step tile_place make place-tile

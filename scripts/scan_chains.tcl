@@ -27,6 +27,12 @@ proc is_repeater {inst} {
     regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]
 }
 
+# The stitching ends each chain on an AND with the scan enable, named after its port, which
+# passes the chain while scan_en is high.
+proc is_output_gate {inst} {
+    expr {[string match AND2* [[$inst getMaster] getName]] && [string match *scan_out*_gate [$inst getName]]}
+}
+
 proc scan_links {net {inverted 0}} {
     set links {}
     foreach bterm [$net getBTerms] {
@@ -41,7 +47,7 @@ proc scan_links {net {inverted 0}} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend links [list flop $inst $inverted]
-        } elseif {[is_repeater $inst]} {
+        } elseif {[is_repeater $inst] || [is_output_gate $inst]} {
             set output [$inst findITerm Y]
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 set flip [string match *INV* [[$inst getMaster] getName]]
