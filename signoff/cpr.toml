@@ -56,3 +56,15 @@ reason = "request and acknowledge of the settings copy and the status push, each
 scheme = "qualified"
 from = ["u_cdc.set_hold", "u_cdc.stat_hold"]
 reason = "held sets, stable from the request's rise until its acknowledge, and taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in this mode, so the tiles' scan flops ignore their SI pins and the scan inputs carry nothing into the clk domain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than 16 bits, and the register map ignores the upper half of every write (Corbridge-CPR interface, Registers)"
