@@ -41,7 +41,7 @@ says where it stands.
      - medium
      - One phase input flop per bit feeds eight lanes, 22 to 33 sinks
      - Phase inputs registered once per four lanes, and one valid chain per lane
-     - Fanout report (``make check-fanout``): routed tile passes, worst 14 sinks; the top's first netlist failed on ``loop_valid`` (41) and the NCO's valid (23), both since copied; top not yet rerun
+     - Fanout report (``make check-fanout``) on the routed levels: the tile's phase inputs and lane enables drive 14 sinks at most, and the top's phase broadcast 2; the top's ``loop_valid`` (41) and the NCO's valid (23) were copied after the first netlist, and three top-level valid flags of the reduction and loop filter still drive 17 to 82 (open)
    * - R6
      - high
      - Toggle-qualified settings survive a core reset only for an odd number of writes
@@ -66,24 +66,24 @@ says where it stands.
      - high
      - (25 + 350 + 200) x 1.05 = 604 ps exceeds the 595 ps insertion target
      - Top 330 ps to the tile pins and tile 190 ps, 572 ps in all; strip registers on the spine tree
-     - Flat insertion-delay and skew script (``make check-clock``): written; the tile alone reads 147.6 ps mean insertion; not yet run on both routed levels
+     - Flat insertion-delay and skew script (``make check-clock``) over both routed levels: see the README's targets table
    * - R11
      - medium
      - About 1,050 signals cross each column cut, and the spine gives 600 to 1,200 tracks
      - Row data on M6 over the tile rows, mesh vias on a fixed pitch, and the spine widened before freeze if needed
-     - Top global-route congestion: at 36 um the spine ran short of tracks, so it was widened to 44 um (run ``top_place_1``); the routed top's picture is still to come
+     - Top global-route congestion: at 36 um the spine ran short of tracks, so it was widened to 44 um (run ``top_place_1``); the routed top has no edge short of tracks and 7.1% of the die over the adjusted capacity (``runs/top_route``, report and picture)
    * - R12
      - medium
      - Locking 2.5 mW on top of the kit's 5.7 mW counts about 8.2 mW a macro
      - Taken out of the lock; the top's configuration models exactly 2.5 mW a macro
-     - Top IR run (not yet run)
+     - Top IR run: the configuration charges each macro exactly 2.5 mW (a copy of its view without power, plus 2.5 mW); the run reads 12.1% on VDD for another cause, the spine's row bands beside the macros (open)
    * - R13
      - medium
      - The tile's M5 drop between mesh landings is counted at neither level
      - The tile's IR run is fed at the mesh landing points
-     - Tile IR run fed at the landings (``signoff/cpr_tile_power.toml``): fails at 2.16% on VDD against 0.5%; wider tile straps and a mesh that lands at each tile's edge are being tried
+     - Tile IR run fed at the mesh landings (``signoff/cpr_tile_power.toml``): 2.16% on the first mesh; 0.37% after the tile's straps were widened and the M8 rows placed to land at each tile's spine edge (run ``tile_signoff_4``)
    * - R14
      - medium
      - The cell ceilings are loose and the lock has no clock goals
      - No change: the ceilings catch gross growth, and the clock targets are held by the flat script
-     - README size table; flat clock script (written, not yet run on both levels)
+     - README size table; flat clock script over both levels
