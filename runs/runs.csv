@@ -32,3 +32,4 @@ tile_route_4,2026-12-20,879f069,cpr_tile,route,11.96,0.0,6.29,0,0,,3355,"core si
 tile_ir_1,2026-12-20,879f069,cpr_tile,signoff ir,,,,,,,,"fed at the 21.6 um mesh: VDD 2.16%, VSS 0.64% (0.216 um straps); fed at rows 11.95 um apart with 0.504 um straps: 0.39%"
 top_route_8,2026-12-20,206fc4d,cpr,global route,-80.5,-80.5,31.7,0,,,,"die 390.5 um with the larger tile; far feeder stage 1 to 2 of tile 7 at 260 um, stopped at the gate; tile sized back"
 tile_signoff_4,2026-12-20,3cb4564,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; IR 0.37% fed at the 84+84 mesh landings; latency 148.5 ps, skew 25.6 ps; 15.43 mW"
+top_signoff_3,2026-12-20,3cb4564,cpr,signoff whole,27.2,0.0,-30.7,0,0,51390,,"flat setup and FF hold +2.3 ps; shift hold -30.7 ps on scan_in[17]; IR 12.1% VDD; drc, lvs, clocks, rtl, equiv pass"
