@@ -343,7 +343,7 @@ routes signals on M1 to M7 and its mesh on M8 and M9.
 Tile and die size. The tile is sized from its synthesized cell area at 58%
 utilization, counting each flop at its scan flop's area. The planned sizes
 were a tile of about 26,000 cells, about 15,000 of the top's own, and about
-223,000 placed cells in all. The first synthesis (gatesyn, registers kept,
+223,000 placed cells in all. The first synthesis (registers kept,
 slow corner, commit 8f0453c) gave:
 
 =========  ===========  ==================  ==================  ===========================
