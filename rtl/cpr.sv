@@ -48,7 +48,7 @@ module cpr
   logic signed [15:0]         error_sum;
   logic [2:0][15:0]           product_error;
   logic                       loop_valid;           // cycle 9
-  logic                       proportional_valid;
+  logic [1:0]                 proportional_valid;   // copies of loop_valid
   logic signed [15:0]         proportional;
   logic signed [15:0]         offset;
   logic [23:0]                integrator;

@@ -10,7 +10,7 @@ module cpr_loop_filter (
   input  logic [1:0][2:0][5:0] gain_negative,
   input  logic [1:0][2:0]      gain_top,
   output logic               loop_valid,       // cycle 9
-  output logic               proportional_valid, // copy of loop_valid for the NCO's step
+  output logic [1:0]         proportional_valid, // copies of loop_valid for the NCO's step, one a byte
   output logic signed [15:0] proportional,     // P, 2^-16 turn
   output logic signed [15:0] offset,           // O, 2^-16 turn
   output logic [23:0]        integrator,       // I
@@ -31,7 +31,7 @@ module cpr_loop_filter (
   logic [2:0][27:0]   product_sum;             // E*gain plus rounding, modulo 2^28
   logic signed [17:0] integral_step;           // D, 2^-24 turn per symbol
   logic               product_clk;
-  (* dont_touch = "true" *) logic [1:0] step_valid;
+  (* dont_touch = "true" *) logic [3:0] step_valid;
 
   // PRODUCTS
   for (genvar gain = 0; gain < 3; gain++) begin : g_product
@@ -87,21 +87,24 @@ module cpr_loop_filter (
   end
 
   // INTEGRATOR
-  // The valid flag is copied, one copy for each half of the step and one for
-  // the NCO, so that no copy drives more than 16 gates.
-  assign integrator_step[11:0] = step_valid[0] ? integral_step[11:0] : '0;
-  assign integrator_step[23:12] = step_valid[1] ? {{6{integral_step[17]}}, integral_step[17:12]} : '0;
+  // The valid flag is copied, one copy for each nibble of the step's lower
+  // half, one for its upper half and two for the NCO, so that no copy drives
+  // more than 16 gates. Each bit of the step feeds three adders.
+  for (genvar nibble = 0; nibble < 3; nibble++) begin : g_step
+    assign integrator_step[4*nibble+3:4*nibble] = step_valid[nibble] ? integral_step[4*nibble+3:4*nibble] : '0;
+  end
+  assign integrator_step[23:12] = step_valid[3] ? {{6{integral_step[17]}}, integral_step[17:12]} : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loop_valid <= 1'b0;
-      proportional_valid <= 1'b0;
+      proportional_valid <= '0;
       step_valid <= '0;
       integrator <= '0;
     end else begin
       loop_valid <= error_valid;
-      proportional_valid <= error_valid;
-      step_valid <= {2{error_valid}};
+      proportional_valid <= {2{error_valid}};
+      step_valid <= {4{error_valid}};
       integrator <= integrator + integrator_step;
     end
   end

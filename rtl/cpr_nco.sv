@@ -5,7 +5,7 @@ module cpr_nco
   input  logic               clk,
   input  logic               rst_n,
   input  logic               relay_valid,       // cycle -5
-  input  logic               proportional_valid, // cycle 9
+  input  logic [1:0]         proportional_valid, // cycle 9, one copy a byte of the step
   input  logic signed [15:0] proportional,      // P
   input  logic [23:0]        integrator,        // I
   input  logic [23:0]        integrator_step,
@@ -16,7 +16,7 @@ module cpr_nco
   output logic [31:0]        block_count
 );
 
-  (* dont_touch = "true" *) logic [1:0] block_valid; // cycle -4, one copy per half of the step
+  (* dont_touch = "true" *) logic [2:0] block_valid; // cycle -4, one copy per half of the step and one for the count
   logic [23:PHASE_LSB] phase_high;
   logic [23:0] frequency_per_tile;              // LANES*F, cycle -4
   logic [23:0] block_step;
@@ -30,7 +30,9 @@ module cpr_nco
   // so the base phases and the block step need no constant multiply of F.
   assign block_step[11:0] = block_valid[0] ? {frequency_per_tile[8:0], 3'b000} : '0;
   assign block_step[23:12] = block_valid[1] ? frequency_per_tile[20:9] : '0;
-  assign loop_step = proportional_valid ? {proportional, 8'h00} : '0;
+  assign loop_step[7:0] = '0;
+  assign loop_step[15:8] = proportional_valid[0] ? proportional[7:0] : '0;
+  assign loop_step[23:16] = proportional_valid[1] ? proportional[15:8] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,11 +42,11 @@ module cpr_nco
       frequency_per_tile <= '0;
       block_count <= '0;
     end else begin
-      block_valid <= {2{relay_valid}};
+      block_valid <= {3{relay_valid}};
       phase_high <= phase_high + block_step[23:PHASE_LSB] + loop_step[23:PHASE_LSB];
       frequency <= integrator + integrator_step + {freq_offset, 8'h00};
       frequency_per_tile <= 24'(LANES * integrator) + 24'(LANES * integrator_step) + 24'(LANES * {freq_offset, 8'h00});
-      block_count <= block_count + 32'(block_valid[0]);
+      block_count <= block_count + 32'(block_valid[2]);
     end
   end
 

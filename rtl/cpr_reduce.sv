@@ -10,7 +10,11 @@ module cpr_reduce (
   output logic [2:0][15:0]  product_error  // copies of E, one for each product
 );
 
-  logic              capture_valid;        // cycle 7
+  logic              capture_valid;        // cycle 7, for error_valid
+  // Copies of capture_valid, one for each byte of E and of its three copies,
+  // so that no copy drives more than 16 gates. The attribute keeps synthesis
+  // from joining them.
+  (* dont_touch = "true" *) logic [7:0] capture_copy;
   logic [7:0]        capture_clk;
   logic signed [12:0] capture_sum [8];
   logic signed [15:0] total;
@@ -50,21 +54,31 @@ module cpr_reduce (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
+      capture_copy <= '0;
       error_valid <= 1'b0;
       error_sum <= '0;
     end else begin
       capture_valid <= err_valid[0];
+      capture_copy <= {8{err_valid[0]}};
       error_valid <= capture_valid;
-      if (capture_valid) begin
-        error_sum <= total;
+      if (capture_copy[0]) begin
+        error_sum[7:0] <= total[7:0];
+      end
+      if (capture_copy[1]) begin
+        error_sum[15:8] <= total[15:8];
       end
     end
   end
 
   // The copies are read only behind error_valid, so they need no reset.
-  always_ff @(posedge clk) begin
-    if (capture_valid) begin
-      error_copy <= {3{total}};
+  for (genvar product = 0; product < 3; product++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (capture_copy[2 + 2 * product]) begin
+        error_copy[product][7:0] <= total[7:0];
+      end
+      if (capture_copy[3 + 2 * product]) begin
+        error_copy[product][15:8] <= total[15:8];
+      end
     end
   end
 
