@@ -69,11 +69,11 @@ set_output_delay {*}$core_clock -min 0 $core_scan_out
 # scan_en is held low here, so a scan input reaches only SI pins that the scan flops ignore, and a
 # scan output leaves through an AND with scan_en and stays low. The equivalence check of each
 # level, with scan_en at 0, proves that the scan inputs change no functional output. The paths
-# keep a bound of one shift period instead of the core clock's, and hold is not checked.
+# keep a bound of one shift period instead of the core clock's. Hold stays checked, with the same
+# port delays as in the shift mode, so that the layout flow, which times this mode, repairs the
+# hold of the shift paths from the scan inputs and to the scan outputs.
 set_max_delay -ignore_clock_latency 10000 -from $core_scan_in
-set_false_path -hold -from $core_scan_in
 set_max_delay -ignore_clock_latency 10000 -to $core_scan_out
-set_false_path -hold -to $core_scan_out
 
 # REGISTER PORT AND CHAIN 18
 set register_clock [at_mean_arrival reg_clk]
