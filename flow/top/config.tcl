@@ -73,7 +73,7 @@ set clock_pin_x 0.5
 set rail_width 0.018
 set strap_width 0.12
 set strap_spacing 0.072
-set strap_pitch 5.4
+set strap_pitch 2.7                ;# the spine holds a third of the top's power, beside the macros
 set strap_offset 0.3
 set spine_strap_width 0.288
 set spine_strap_spacing 0.096
@@ -84,6 +84,7 @@ set mesh_pitch 21.6
 set mesh_offset 5.4
 set mesh_land_margin 1.9
 set stack_cut_rows 2
+set mesh_row_split 2               ;# M8 rows between the tile landing rows
 set regfile_strap_pitch 2.16
 set regfile_strap_offset 0.6
 

@@ -157,48 +157,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 swap_scan_flops $scan_enable
 
 # POWER GRID
-# Rails on M1 and M2 and M5 straps serve the strips and the spine. Each macro gets M5 straps of its
-# own across its M4 stripes, at a pitch that gives every stripe four vias wherever the macro
-# stands. Two pairs of M6 straps run along the spine only, because the tile rows keep M6 for the
-# symbol buses. The M8 and M9 mesh covers the die and drops onto the tiles' M5 pins and
-# the top's M5 straps. Its stacks keep M6 and M7 at minimum width, so each blocks one track of each.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
-add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-set spine_strap_pitch [expr {$spine_height / $spine_strap_count}]
-add_pdn_stripe -grid core -layer M6 -width $spine_strap_width -spacing $spine_strap_spacing \
-    -pitch $spine_strap_pitch -offset [expr {$spine_bottom + $spine_strap_pitch / 2}] -number_of_straps $spine_strap_count
-# The M8 rows are centred on the spine, at a pitch of a quarter of the spine plus half a margin, so
-# a VDD row lands just inside the spine edge of every tile in both rows and the rows fall alike in
-# the mirrored north tiles. VSS rows lie halfway between. The tile's own drop is computed from
-# these landings, and at this pitch no run of its M5 straps is longer than about 12 um.
-set mesh_row_pitch [expr {($spine_height / 2 + $mesh_land_margin) / 2}]
-set mesh_centre [expr {$die_height / 2}]
-set vdd_row_offset [expr {fmod($mesh_centre, $mesh_row_pitch)}]
-set vss_row_offset [expr {fmod($mesh_centre + $mesh_row_pitch / 2, $mesh_row_pitch)}]
-add_pdn_stripe -grid core -layer M8 -nets VDD -width $mesh_width -pitch $mesh_row_pitch -offset $vdd_row_offset
-add_pdn_stripe -grid core -layer M8 -nets VSS -width $mesh_width -pitch $mesh_row_pitch -offset $vss_row_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
-
-define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
-
-define_pdn_grid -name regfiles -macro -cells $regfile_master -voltage_domains CORE
-add_pdn_stripe -grid regfiles -layer M5 -width $strap_width -spacing $strap_spacing -pitch $regfile_strap_pitch -offset $regfile_strap_offset
-add_pdn_connect -grid regfiles -layers {M4 M5}
-add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows $stack_cut_rows -min_width_layers {M6 M7}
-pdngen
+source flow/top/power_grid.tcl
 
 # SYMBOL BUS PINS
 # Symbol k is at bits 14k to 14k+13. The north row's symbols enter on the northern half of the west

@@ -11,7 +11,7 @@ top_setting = $(shell echo 'source flow/top/config.tcl; puts [set $(1)]' | $(TOP
 .PHONY: floorplan-top place-top cts-top route-top final-top gds-top top check-place-tile check-place-top
 
 # TOP FLOORPLAN
-TOP_FLOORPLAN_INPUTS := $(TOP)/synth/cpr.v $(TILE_VIEW_FILES) constraints/cpr_func.sdc flow/top/config.tcl flow/top/floorplan.tcl flow/top/scan.tcl flow/tile/scan.tcl
+TOP_FLOORPLAN_INPUTS := $(TOP)/synth/cpr.v $(TILE_VIEW_FILES) constraints/cpr_func.sdc flow/top/config.tcl flow/top/floorplan.tcl flow/top/power_grid.tcl $(call stage_hooks,power_grid) flow/top/scan.tcl flow/tile/scan.tcl
 $(eval $(call content_stamp,$(TOP)/floorplan,$(TOP_FLOORPLAN_INPUTS)))
 $(TOP)/floorplan/cpr.odb: $(TOP)/floorplan/inputs.sha256
 	$(TOP_ENV) $(PNR_RUN) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1
