@@ -14,6 +14,10 @@ TILE_LEF = $(BUILD)/cpr_tile/views/cpr_tile.lef
 # the netlist and parasitics that sign-off writes for each level.
 check_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/place/$(1).def)
 check_lefs = $(if $(filter cpr,$(1)),$(TILE_LEF))
+
+# OUTLINES FIXED AT RTL FREEZE
+# Width and height in um of the tile and of the top's die; the geometry check holds the layouts to them.
+frozen_outline = $(if $(filter cpr,$(1)),381.888 190.890,79.164 73.440)
 check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
 check_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_inputs = CHECK_CORNER=$(1) CHECK_DESIGN=$(FLAT_DESIGN) \
@@ -35,7 +39,7 @@ check-fanout:
 
 check-geometry:
 	@mkdir -p $(CHECK_FOLDER); status=0; \
-	$(foreach level,$(CHECK_LEVELS),$(call run_check,CHECK_DEF=$(call check_def,$(level)) CHECK_LEFS="$(call check_lefs,$(level))",tile_geometry.tcl,geometry_$(level))) \
+	$(foreach level,$(CHECK_LEVELS),$(call run_check,CHECK_DEF=$(call check_def,$(level)) CHECK_LEFS="$(call check_lefs,$(level))" CHECK_OUTLINE="$(call frozen_outline,$(level))",tile_geometry.tcl,geometry_$(level))) \
 	exit $$status
 
 check-slvt:

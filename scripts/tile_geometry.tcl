@@ -3,11 +3,30 @@ source [file join [file dirname [info script]] libraries.tcl]
 
 set utilization_range {56.0 60.0}       ;# percent, around the 58% target
 set max_channel 12.0                    ;# um, between neighbouring tiles of a row
+set outline_tolerance 0.001             ;# um
+set die_aspect_range {1.98 2.02}        ;# width over height of the top's die
 
 read_def [input_files CHECK_DEF]
 set block [ord::get_db_block]
 set design [$block getName]
 set microns [expr {double([$block getDbUnitsPerMicron])}]
+
+# OUTLINE
+# The outline is fixed at RTL freeze: CHECK_OUTLINE gives the frozen width and height in um, and the
+# die must match them. A top's die must also be 2:1. Both verdicts come at the end, with the others.
+if {![info exists ::env(CHECK_OUTLINE)] || [llength $::env(CHECK_OUTLINE)] != 2} {
+    check_fail "CHECK_OUTLINE gives no frozen width and height"
+}
+lassign $::env(CHECK_OUTLINE) frozen_width frozen_height
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $microns}]
+set die_height [expr {[$die dy] / $microns}]
+set outline_faults {}
+if {abs($die_width - $frozen_width) > $outline_tolerance || abs($die_height - $frozen_height) > $outline_tolerance} {
+    lappend outline_faults [format "outline %.3f x %.3f um, frozen at %.3f x %.3f um" \
+        $die_width $die_height $frozen_width $frozen_height]
+}
+set outline_figures [format "outline %.3f x %.3f um as frozen" $die_width $die_height]
 
 set tiles {}
 foreach inst [$block getInsts] {
@@ -36,9 +55,12 @@ if {$tiles eq ""} {
     set figures [format "%s utilization %.1f%% (%.1f um2 of cells in %.1f um2 of core), within %.0f to %.0f%%" \
         $design $utilization $cell_area $core_area $low $high]
     if {$utilization < $low || $utilization > $high} {
-        check_fail $figures
+        lappend outline_faults $figures
     }
-    puts "PASS $check_name: $figures"
+    if {$outline_faults ne ""} {
+        check_fail [join $outline_faults "; "]
+    }
+    puts "PASS $check_name: $figures, $outline_figures"
     exit 0
 }
 
@@ -72,6 +94,14 @@ if {$widest eq ""} {
 set figures [format "%s: %d tiles in %d rows, widest channel %.2f um, at most %.0f um" \
     $design [llength $tiles] [dict size $rows] $widest $max_channel]
 if {$failed > 0} {
-    check_fail "$failed channels are wider than $max_channel um or overlap; $figures"
+    lappend outline_faults "$failed channels are wider than $max_channel um or overlap; $figures"
 }
-puts "PASS $check_name: $figures"
+set aspect [expr {$die_width / $die_height}]
+lassign $die_aspect_range low high
+if {$aspect < $low || $aspect > $high} {
+    lappend outline_faults [format "die aspect %.3f, within %.2f to %.2f" $aspect $low $high]
+}
+if {$outline_faults ne ""} {
+    check_fail [join $outline_faults "; "]
+}
+puts [format "PASS %s: %s, %s, aspect %.3f" $check_name $figures $outline_figures $aspect]

@@ -44,18 +44,29 @@ class FanoutReport(unittest.TestCase):
 class TileGeometry(unittest.TestCase):
     def test_wide_channel_fails(self):
         status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "channels.def"),
-                              CHECK_LEFS=str(CASES / "cpr_tile_block.lef"))
+                              CHECK_LEFS=str(CASES / "cpr_tile_block.lef"), CHECK_OUTLINE="400 200")
         self.assertNotEqual(status, 0)
         self.assertRegex(verdict, r"^FAIL geometry: 1 channels .* widest channel 15\.00 um")
 
+    def test_moved_outline_fails(self):
+        for outline, message in [("400 200.5", r"outline 400\.000 x 200\.000 um, frozen at 400\.000 x 200\.500 um"),
+                                 ("", r"CHECK_OUTLINE gives no frozen width and height")]:
+            with self.subTest(outline=outline):
+                status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "channels.def"),
+                                      CHECK_LEFS=str(CASES / "cpr_tile_block.lef"), CHECK_OUTLINE=outline)
+                self.assertNotEqual(status, 0)
+                self.assertRegex(verdict, r"^FAIL geometry: .*" + message)
+
     def test_full_row_fails_and_lighter_row_passes(self):
-        status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "utilization.def"))
+        status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=str(CASES / "utilization.def"),
+                              CHECK_OUTLINE="7.56 2.43")
         self.assertNotEqual(status, 0)
         self.assertRegex(verdict, r"^FAIL geometry: cpr_tile utilization 66\.0%")
         text = (CASES / "utilization.def").read_text()
         text = re.sub(r"^\s*- cell(19|20|21) .*\n", "", text, flags=re.M).replace("COMPONENTS 22", "COMPONENTS 19")
         with tempfile.TemporaryDirectory() as folder:
-            status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=edited(text, folder, "utilization.def"))
+            status, verdict = run(TCL + ["scripts/tile_geometry.tcl"], CHECK_DEF=edited(text, folder, "utilization.def"),
+                                  CHECK_OUTLINE="7.56 2.43")
         self.assertEqual(status, 0)
         self.assertRegex(verdict, r"^PASS geometry: cpr_tile utilization 57\.0%")
 
