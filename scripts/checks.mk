@@ -65,8 +65,9 @@ test-checks:
 	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest discover -s tests/checks -p "test_*.py"
 
 # TILE IR AT THE MESH LANDINGS
-# Sign-off's drop at the landing points rises when feed points are added, so this estimate of the
-# tile's drop fed at the same points gives the verdict instead.
+# An estimate of the tile's drop fed at the same points as sign-off's run, kept since sign-off's
+# figure once failed to fall when feed points were added (runs/second_pass.rst). Its rails share no
+# current between straps and it leaves M1 out, so it bounds the drop from above.
 TILE_IR_DEF ?= $(BUILD)/cpr_tile/final/cpr_tile.def
 TILE_IR_POWER ?= $(BUILD)/signoff/cpr_tile/power/instances.tsv
 
