@@ -33,3 +33,7 @@ tile_ir_1,2026-12-20,879f069,cpr_tile,signoff ir,,,,,,,,"fed at the 21.6 um mesh
 top_route_8,2026-12-20,206fc4d,cpr,global route,-80.5,-80.5,31.7,0,,,,"die 390.5 um with the larger tile; far feeder stage 1 to 2 of tile 7 at 260 um, stopped at the gate; tile sized back"
 tile_signoff_4,2026-12-20,3cb4564,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; IR 0.37% fed at the 84+84 mesh landings; latency 148.5 ps, skew 25.6 ps; 15.43 mW"
 top_signoff_3,2026-12-20,3cb4564,cpr,signoff whole,27.2,0.0,-30.7,0,0,51390,,"flat setup and FF hold +2.3 ps; shift hold -30.7 ps on scan_in[17]; IR 12.1% VDD; drc, lvs, clocks, rtl, equiv pass"
+top_route_9,2026-12-20,9114899,cpr,route,21.9,0.0,9.2,0,0,,57714,"valid flags copied in the RTL, hold kept on the scan ports, M8 rows split and M5 straps at 2.7 um; 7.6% of the die over the adjusted capacity, no edge short; flow's own timer"
+tile_signoff_5,2026-12-20,af3de17,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; unchanged tile, drop 0.24% fed at the 168+154 landings of the split mesh"
+top_signoff_4,2026-12-20,fc4d29d,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"27 checks pass; slack and ir fail only on pending rows that no longer match a failure (shift hold met, drop 1.54%); rows removed"
+top_signoff_5,2026-12-20,814544f,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGNOFF PASS, 29 checks; drop 1.54% VDD, 1.22% VSS; 225.9 mW; mutants 93%; run of record at RTL freeze"

@@ -1,19 +1,19 @@
 name,figure,value
 cpr,bench_loop_cycles,14
 cpr,bench_symbols_per_cycle,72
-cpr,cell_area_um2,7177.09
+cpr,cell_area_um2,7263.35
 cpr,core_area_um2,72898.6
 cpr,die_area_um2,72898.6
-cpr,excepted_endpoints,908
-cpr,exceptions,20
-cpr,hold_slack_ns,-0.030724
+cpr,excepted_endpoints,874
+cpr,exceptions,18
+cpr,hold_slack_ns,0.008568
 cpr,max_delays_ns,14.941
 cpr,period_ns,0.941
-cpr,power_mw,225.624
-cpr,setup_slack_ns,0.027221
-cpr,synth_cells,23971
-cpr,timed_endpoints,50465
-cpr,wire_length_um,1.04006e+06
+cpr,power_mw,225.908
+cpr,setup_slack_ns,0.031153
+cpr,synth_cells,24028
+cpr,timed_endpoints,50513
+cpr,wire_length_um,1.05072e+06
 cpr_tile,bench_loop_cycles,14
 cpr_tile,bench_symbols_per_cycle,72
 cpr_tile,cell_area_um2,3347.28
