@@ -41,7 +41,7 @@ says where it stands.
      - medium
      - One phase input flop per bit feeds eight lanes, 22 to 33 sinks
      - Phase inputs registered once per four lanes, and one valid chain per lane
-     - Fanout report (``make check-fanout``) on the routed levels: the tile's phase inputs and lane enables drive 14 sinks at most, and the top's phase broadcast 2; the top's ``loop_valid`` (41) and the NCO's valid (23) were copied after the first netlist, and three top-level valid flags of the reduction and loop filter still drive 17 to 82 (open)
+     - Fanout report (``make check-fanout``) on the routed levels of ``top_route_9``: passes; the tile's phase inputs and lane enables drive 14 sinks at most, and the top's phase broadcast 3; the top's ``loop_valid`` (41) and the NCO's valid (23) were copied after the first netlist, and the reduction's and loop filter's valid flags (82, 31 and 17 sinks in ``top_signoff_3``) after the first full pass, so the worst top-level flag now drives 13
    * - R6
      - high
      - Toggle-qualified settings survive a core reset only for an odd number of writes
@@ -71,17 +71,17 @@ says where it stands.
      - medium
      - About 1,050 signals cross each column cut, and the spine gives 600 to 1,200 tracks
      - Row data on M6 over the tile rows, mesh vias on a fixed pitch, and the spine widened before freeze if needed
-     - Top global-route congestion: at 36 um the spine ran short of tracks, so it was widened to 44 um (run ``top_place_1``); the routed top has no edge short of tracks and 7.1% of the die over the adjusted capacity (``runs/top_route``, report and picture)
+     - Top global-route congestion: at 36 um the spine ran short of tracks, so it was widened to 44 um (run ``top_place_1``); the routed top of ``top_route_9`` has no gcell edge short of tracks and 7.6% of the die over the adjusted capacity, worst at the spine's edges beside the macros (``runs/top_route_9``, report and picture), and routed with no violation, so the spine was kept at 44.01 um for the freeze
    * - R12
      - medium
      - Locking 2.5 mW on top of the kit's 5.7 mW counts about 8.2 mW a macro
      - Taken out of the lock; the top's configuration models exactly 2.5 mW a macro
-     - Top IR run: the configuration charges each macro exactly 2.5 mW (a copy of its view without power, plus 2.5 mW); the run reads 12.1% on VDD for another cause, the spine's row bands beside the macros (open)
+     - Top IR run: the configuration charges each macro exactly 2.5 mW (a copy of its view without power, plus 2.5 mW); the first grid read 12.1% on VDD for another cause, the spine's row bands beside the macros (``top_signoff_3``); with the M8 rows split and the M5 straps at 2.7 um the run passes at 1.54% on VDD and 1.22% on VSS (``top_signoff_5``, ``runs/top_power_grid.rst``)
    * - R13
      - medium
      - The tile's M5 drop between mesh landings is counted at neither level
      - The tile's IR run is fed at the mesh landing points
-     - Tile IR run fed at the mesh landings (``signoff/cpr_tile_power.toml``): 2.16% on the first mesh; 0.37% after the tile's straps were widened and the M8 rows placed to land at each tile's spine edge (run ``tile_signoff_4``)
+     - Tile IR run fed at the mesh landings (``signoff/cpr_tile_power.toml``): 2.16% on the first mesh; 0.37% after the tile's straps were widened and the M8 rows placed to land at each tile's spine edge (run ``tile_signoff_4``); 0.24% at the 168 VDD and 154 VSS landings of the split rows (run ``tile_signoff_5``)
    * - R14
      - medium
      - The cell ceilings are loose and the lock has no clock goals

@@ -326,13 +326,19 @@ tile:
 - The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
   pitch. The M5 run from a landing to the farthest rail is the tile's main
   share of the drop.
-- The top's M8 rows are centred on the spine at a pitch of a quarter of the
-  spine plus 0.95 um (11.955 um). A VDD row then lands 1.9 um inside the
-  spine edge of every tile, in the mirrored north row as well as the south
-  row, and VSS rows lie halfway between, so no M5 run is longer than 6.9 um.
+- The top's M8 rows alternate VDD and VSS, centred on the spine. Their
+  landing pitch is a quarter of the spine plus 0.95 um (11.955 um), so a VDD
+  row lands 1.9 um inside the spine edge of every tile, in the mirrored
+  north row as well as the south row. A row of each net is added halfway
+  between, which halves the pitch to 5.976 um: the spine draws about 95 of
+  the top's 226 mW on a sixth of the die, and its free bands above and below
+  the macros, which hold a quarter of that, got no VDD row at the landing
+  pitch alone (top drop 12.1%, run ``top_signoff_3``). The top's own M5
+  straps stand at 2.7 um for the same reason.
 - ``scripts/tile_supply_landings.py`` reads the landings from the top's
-  floorplan and writes them into the tile's sign-off configuration (98 on
-  VDD and 90 on VSS for the tile that has the longest run).
+  floorplan and writes them into the tile's sign-off configuration (168 on
+  VDD and 154 on VSS for the tile whose M5 pins run farthest from a
+  landing, 7.73 um).
 - The top's run charges each delay-line macro exactly 2.5 mW. The kit's
   view of the macro already carries internal and leakage power, so the
   top's configuration reads a copy without them and adds 2.5 mW to each.
@@ -365,9 +371,9 @@ to 61.5% of its core once the clock tree and repair are in, against the
 specification's 58%. Sized at 55% instead, it routed at 58% as an 81.216
 by 75.6 um tile, but the wider die left the far columns' feeder stages
 80 ps short at the top's global route, because the placer gathers a
-column's feeder stages at its tile. Until the feeder stages are placed
-along their run, the tile stays at 79.164 by 73.44 um and its 61.5% is an
-open item.
+column's feeder stages at its tile. The outline was frozen at 79.164 by
+73.44 um (RTL freeze, below), so the routed 61.5% stands open against the
+specification.
 
 The spine was planned at 36 um (a 28 um macro plus halos). The first global
 route of the top left about a tenth of the die short of tracks at that
@@ -375,3 +381,28 @@ width, worst at the west end of the spine, so the spine was widened by a
 4 um band of rows above and below the macros to 44.01 um, as the plan
 allowed. With channels of 11.988 um and strips of 14.688 um, the die is
 381.888 by 190.890 um, exactly 2:1. The outline is fixed at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 0a3253c, the last RTL change, which copied
+the top's reduction and loop-filter valid flags so that none drives more
+than 16 sinks. The first full pass (runs ``tile_signoff_5`` and
+``top_signoff_5``, both SIGNOFF PASS) called for no other RTL change. The outline is frozen
+with it:
+
+=====================  =====================  ==========================================
+Outline                Size                   Derived from
+=====================  =====================  ==========================================
+Tile                   79.164 x 73.440 um     58% of the synthesized scan netlist
+                                              (3,178.7 um2) in a core of 77.004 x
+                                              71.28 um, in the plan's 80:74 shape
+Die                    381.888 x 190.890 um   two rows of four tiles, channels of
+                                              11.988 um, strips of 14.688 um, a spine of
+                                              44.01 um; 2:1
+=====================  =====================  ==========================================
+
+The routed tile fills 61.5% of its core, which stands open against the
+specification's 58% (see Tile and die size above). ``make check-geometry``
+holds both layouts to these outlines. A later RTL change needs a reason from
+a report, a review or a failing test, and its commit names that reason.
