@@ -10,38 +10,46 @@ work. The top level (`cpr`) holds the input and output pipelines, a
 reduction, the second-order loop filter, the NCO, the feedforward estimator
 and a register block on its own 250 MHz clock.
 
-![Routed top level](runs/top_route/cpr.png)
+![Routed top level](runs/top_route_9/cpr.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Status: not signed off.** Both levels are routed to GDS and have had a
-whole sign-off run in both modes. Every miss stands in `signoff/pending`
-with its figure, and the figures below name the run that made them.
+**Status: RTL frozen; both levels SIGNOFF PASS** (`tile_signoff_5` and
+`top_signoff_5`, whole runs in both modes on the GDS of both levels). Two
+of the project's own checks stay open, each in `signoff/pending` with its
+figure (see Open items), and the figures below name the run that made them.
+
+**RTL freeze.** The RTL is frozen as of commit 0a3253c. The outline is
+frozen with it: the tile is 79.164 x 73.44 um, sized at 58% utilization of
+its synthesized scan netlist, and the die is 381.888 x 190.890 um (2:1),
+with channels of 11.988 um. `make check-geometry` holds both layouts to
+these outlines. A later RTL change needs a reason from a report, a review
+or a failing test, and its commit names it (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff_4`, 3cb4564 |
-| Top sign-off | SIGNOFF PASS | not signed off: shift-mode hold on one scan input and the top's IR drop fail | `top_signoff_3`, 3cb4564 |
-| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; flat over both levels +27.2 ps | `tile_signoff_4`; `make check-flat` on `top_signoff_3` |
-| Hold at FF and SS | slack >= 0 | tile +11.5 ps; flat +2.3 ps at FF; top shift mode -30.7 ps on one scan input | same runs |
-| Symbols per cycle | 48 or more | 72 | bench `workload` in `tile_signoff_4` |
-| Loop latency | 16 cycles or fewer | 14 | bench `phase_step` in `tile_signoff_4` |
-| Clock insertion delay over both levels | 595 ps or less | 503.3 ps at SS, 349.5 ps at FF | `make check-clock` on `top_signoff_3` |
-| Clock skew over both levels | 100 ps or less | 79.5 ps at SS, 56.7 ps at FF | same |
-| SLVT share | 25% of cells or less | 0.9% over the whole design (tile 0.7%, top 1.7%) | `make check-slvt`, 3cb4564 |
-| Tile utilization | 58% | 61.5% (open) | `make check-geometry`, 3cb4564 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff_5`, 814544f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_5`, 814544f |
+| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +31.2 ps; flat over both levels +30.8 ps | `tile_signoff_5`; `top_signoff_5`; `make check-flat` on its netlists |
+| Hold at FF and SS | slack >= 0 | tile +11.5 ps; top +8.6 ps in both modes; flat +7.9 ps at FF | same runs |
+| Symbols per cycle | 48 or more | 72 | bench `workload` in `top_signoff_5` |
+| Loop latency | 16 cycles or fewer | 14 | bench `phase_step` in `top_signoff_5` |
+| Clock insertion delay over both levels | 595 ps or less | 505.0 ps at SS, 352.4 ps at FF | `make check-clock` on `top_signoff_5`'s netlists |
+| Clock skew over both levels | 100 ps or less | 67.6 ps at SS, 47.6 ps at FF | same |
+| SLVT share | 25% of cells or less | 0.9% over the whole design (tile 0.7%, top 1.6%) | `make check-slvt`, 814544f |
+| Tile utilization | 58% | sized at 58% of the synthesized scan netlist; 61.5% routed (open) | `make check-geometry`, 814544f |
 | Channels between tiles | 12 um or less | 11.99 um | same |
-| Static IR drop, tile | 0.5% | 0.37%, fed at the top mesh's 84 + 84 landings | `tile_signoff_4` |
-| Static IR drop, top | 2.5% | 12.1% on VDD, 6.3% on VSS (open) | `top_signoff_3` |
-| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top broadcast 2; three top loop valid flags 17 to 82 (open) | `make check-fanout`, 3cb4564 |
-| Loop stages at both corners | slack >= 0 | every stage met, worst 27.2 ps at SS | `runs/top_signoff/stage_table.txt` |
-| Placed cells | about 223,000 | 240,334 standard cells over both levels (tile 23,618, top 51,390) | `make check-slvt`, 3cb4564 |
-| Die outline | 2:1 | 381.888 x 190.890 um, tile 79.164 x 73.44 um | top floorplan, 3cb4564 |
+| Static IR drop, tile | 0.5% | 0.24%, fed at the top mesh's 168 + 154 landings | `tile_signoff_5` |
+| Static IR drop, top | 2.5% | 1.54% on VDD, 1.22% on VSS | `top_signoff_5` |
+| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout`, 814544f |
+| Loop stages at both corners | slack >= 0 | every stage met, worst 30.8 ps at SS | `runs/top_signoff_5/stage_table.txt` |
+| Placed cells | about 223,000 | 241,623 standard cells over both levels (tile 23,618, top 52,679) | `make check-slvt`, 814544f |
+| Die outline | 2:1 | 381.888 x 190.890 um, tile 79.164 x 73.44 um (frozen) | `make check-geometry`, 814544f |
 
 ## Building
 
@@ -89,21 +97,19 @@ measure:
 
 ## Open items
 
-The misses of the last runs, each with its cause and the next step, are in
-`signoff/pending`:
+The misses of the last runs, each with its cause, are in `signoff/pending`:
 
-- the top's static drop (12.1% on VDD), where the spine's free row bands
-  beside the macros get no M8 row from the mesh that was placed for the
-  tiles' landings;
-- one shift-mode hold miss of 30.7 ps on `scan_in[17]`, which the
-  functional-mode exception on the scan inputs hid from the flow's hold
-  repair;
-- the tile at 61.5% utilization against 58%, since the larger tile's die
-  left the far feeder stages short at the top's global route;
-- three top-level valid flags above 16 sinks;
-- the RTL freeze, which is not declared yet.
+- the routed tile at 61.5% of its core against the specification's 58%.
+  The core is sized at 58% of the synthesized scan netlist, as the plan
+  sizes it, and the clock tree, repair and hold buffers add 6% of cell
+  area. A tile sized to route at 58% widened the die and left the far
+  feeder stages 80 ps short at the top's global route (`top_route_8`), so
+  the outline was frozen at the first size;
+- the project's own estimate of the tile's drop (`make check-tile-ir`),
+  0.67% on VDD and 0.88% on VSS against 0.5%. It is an upper bound: its
+  rails share no current between straps and it leaves M1 out. Sign-off
+  reads 0.24% at the same landings.
 
-The sign-off command's IR figure fed at point sources was seen not to fall
-when feed points were added (`runs/second_pass.rst`); on the final tile it
-reads 0.37% with one point a landing, and the project's own, deliberately
-pessimistic estimate (`make check-tile-ir`) reads 0.90%.
+The sign-off command's IR figure fed at point sources was once seen not to
+fall when feed points were added (`runs/second_pass.rst`); when the mesh's
+landings were doubled in this pass it fell from 0.37% to 0.24%.
