@@ -23,8 +23,10 @@ Variants
 --------
 
 Each variant of the grid script was rebuilt on the placed top (``build/cpr/cts``) in a scratch
-folder, outside the project, and solved with OpenROAD's ``analyze_power_grid`` under the instance
-powers and M9 feed points of ``top_signoff_3``. The first grid, rebuilt this way, read 11.73% and
+folder, outside the project, and solved by running again the analysis script that sign-off had
+written for ``top_signoff_3`` (OpenROAD's ``analyze_power_grid`` under that run's instance powers
+and M9 feed points), pointed at the rebuilt grid. That reuse served only to rank the variants; no
+part of it is in the project, and the figures of record are those of sign-off's own runs. The first grid, rebuilt this way, read 11.73% and
 6.12%, 0.35 points under sign-off's figure, so the table is an estimate for ranking, not a result.
 
 ===================================================  =========  =========
