@@ -71,7 +71,8 @@
       "+test=reg_reset",
       "+test=status",
       "+test=collisions",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/interface.rst",

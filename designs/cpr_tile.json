@@ -60,7 +60,8 @@
       "+test=reg_reset",
       "+test=status",
       "+test=collisions",
-      "+test=ranges"
+      "+test=ranges",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/plan.rst",

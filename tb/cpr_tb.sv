@@ -261,6 +261,8 @@ module cpr_tb;
   // CORE MONITOR
   longint      low_edges = 0;
   longint      high_edges = 0;
+  longint      reset_position = 0;   // edges since E1, which counts as 1
+  logic        first_accepted = 1'b0;
   longint      first_delivery = -1;
   longint      last_delivery = -1;
   int          delivered_blocks = 0;
@@ -279,7 +281,10 @@ module cpr_tb;
       high_edges = 0;
     end else begin
       high_edges++;
+      if (high_edges == 6)
+        first_accepted = eq_valid;
     end
+    reset_position = low_edges + high_edges;
   end
 
   function automatic void report_data_mismatch();
@@ -355,13 +360,14 @@ module cpr_tb;
       if (dm_valid !== model_dm_valid || dm_data !== model_dm_data)
         report_data_mismatch();
       if (reset_timing_check) begin
-        if (high_edges == 0 && low_edges == 5 && dm_valid !== 1'b1)
+        if (reset_position == 5 && dm_valid !== 1'b1)
           fail($sformatf("clk edge %0d: dm_valid fell at E5, before the core enters reset at E6", clk_edges));
-        if (high_edges == 0 && low_edges >= 6 && (dm_valid !== 1'b0 || dm_data !== '0))
-          fail($sformatf("clk edge %0d: dm_ bus not zero at E%0d", clk_edges, low_edges));
-        if (low_edges > 0 && high_edges >= 1 && high_edges <= 31 && dm_valid !== (high_edges == 31))
-          fail($sformatf("clk edge %0d: dm_valid %b at X%0d, the first block out of reset must leave at X31",
-                         clk_edges, dm_valid, high_edges));
+        if (reset_position >= 6 && high_edges <= 30 && (dm_valid !== 1'b0 || dm_data !== '0))
+          fail($sformatf("clk edge %0d: dm_ bus not zero at %s%0d", clk_edges,
+                         high_edges == 0 ? "E" : "X", high_edges == 0 ? low_edges : high_edges));
+        if (reset_position >= 6 && high_edges == 31 && dm_valid !== first_accepted)
+          fail($sformatf("clk edge %0d: dm_valid %b at X31, but eq_valid was %b at X6, the first edge out of reset",
+                         clk_edges, dm_valid, first_accepted));
       end
       if (dm_valid === 1'b1) begin
         block_compares++;
@@ -617,6 +623,29 @@ module cpr_tb;
     stream(case_words[CASE_BLOCKS]);
   endtask
 
+  task automatic run_reset_pulse();
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    reset_timing_check = 1'b1;
+    traffic_on = 1'b1;
+    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
+
+    // short core reset with traffic running, then no traffic
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(case_words[CASE_EVENT_LENGTH]);
+    rst_n = 1'b1;
+    traffic_on = 1'b0;
+
+    // No block was accepted after the reset, so the pushed status holds none. A push taken before E6
+    // can still land and raise SYNC, so wait until every push in flight has landed.
+    reg_cycles(12);
+    wait_sync("copy after the reset pulse");
+    read_expect(ADDR_ERROR, 32'd0, "ERROR after a core reset with no block since");
+    read_expect(ADDR_BLOCKS, 32'd0, "BLOCKS after a core reset with no block since");
+    stream(case_words[CASE_BLOCKS]);
+  endtask
+
   task automatic run_status();
     logic core_down;
     logic sync;
@@ -779,6 +808,7 @@ module cpr_tb;
       "gaps":        run_workload();
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();
+      "reset_pulse": run_reset_pulse();
       "status":      run_status();
       "collisions":  run_collisions();
       "ranges":      run_ranges();
