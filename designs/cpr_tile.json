@@ -61,7 +61,8 @@
       "+test=status",
       "+test=collisions",
       "+test=ranges",
-      "+test=reset_pulse"
+      "+test=reset_pulse",
+      "+test=stopped_copy"
     ]
   },
   "spec": "doc/plan.rst",

@@ -646,6 +646,45 @@ module cpr_tb;
     stream(case_words[CASE_BLOCKS]);
   endtask
 
+  task automatic run_stopped_copy();
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    traffic_on = 1'b1;
+    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
+
+    // clk stops once the first synchronizer stage holds a copy request
+    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
+    @(posedge reg_clk);
+    @(posedge clk);
+    clk_enable = 1'b0;
+
+    // register reset with a settings write held through it
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_cycles(3);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_FREQ_OFFSET;
+    reg_wdata = case_words[CASE_FREQ_OFFSET_LATER];
+    reg_cycles(case_words[CASE_EVENT_LENGTH]);
+    reg_rst_n = 1'b1;
+
+    // The core takes set_hold two clk edges after the restart, which falls between Y3 and Y4. The write
+    // acknowledged at Y3 holds off the copy of the reset values, so set_hold must still hold the copy
+    // from before the stop.
+    repeat (3) @(posedge reg_clk);
+    clk_enable = 1'b1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b1)
+      fail("a write held through register reset was not acknowledged at Y3");
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    wait_sync("copy after register reset with clk stopped");
+    stream(case_words[CASE_BLOCKS]);
+  endtask
+
   task automatic run_status();
     logic core_down;
     logic sync;
@@ -809,6 +848,7 @@ module cpr_tb;
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();
       "reset_pulse": run_reset_pulse();
+      "stopped_copy": run_stopped_copy();
       "status":      run_status();
       "collisions":  run_collisions();
       "ranges":      run_ranges();
