@@ -46,7 +46,7 @@ says where it stands.
      - high
      - Toggle-qualified settings survive a core reset only for an odd number of writes
      - Settings live on ``reg_clk``, and the whole set is copied after every write and after either domain leaves reset
-     - Bench runs ``core_reset`` and ``reg_reset``: pass
+     - Bench runs ``core_reset``, ``reg_reset`` and ``stopped_copy`` (a register reset while ``clk`` is stopped with a copy in flight): pass
    * - R7
      - high
      - The NCO advances on empty blocks, adding 64 times the frequency per gap
@@ -61,7 +61,7 @@ says where it stands.
      - medium
      - Reset entry latency unstated, so a bench that expects an asynchronous stop fails
      - Entry and exit stated in edges (E6, X6, R3, Y3)
-     - Bench runs ``core_reset`` and ``reg_reset``: pass
+     - Bench runs ``core_reset``, ``reg_reset`` and ``reset_pulse`` (a core reset of one edge): pass
    * - R10
      - high
      - (25 + 350 + 200) x 1.05 = 604 ps exceeds the 595 ps insertion target
