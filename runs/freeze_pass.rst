@@ -58,3 +58,12 @@ Check                                   Result
 ``make check-tile-ir``                  FAIL: 0.67% VDD, 0.88% VSS, an upper bound
 scan shift and four-state reset         PASS at both levels (2 and 19 chains)
 ======================================  ===============================================
+
+Clean checkout
+--------------
+
+``make signoff`` ran in a fresh clone of commit 201b918 with an empty build folder. It rebuilt
+both levels to GDS with final DEFs identical to those above (same SHA-256), and both sign-off
+runs ended SIGNOFF PASS. The own checks gave the figures above, so the target ended in failure
+on the two open own checks (tile utilization and the tile drop estimate), as it must while they
+stand in ``signoff/pending``.
