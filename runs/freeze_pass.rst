@@ -36,7 +36,7 @@ of the new mesh. SIGNOFF PASS, 26 checks; drop 0.24% (from 0.37%).
 ``signoff/pending`` no longer matched a failure (``nothing fails under the pending row``). The
 rows were removed.
 
-``top_signoff_5`` (commit 814544f), the whole run of record: SIGNOFF PASS, 29 checks. Setup
+``top_signoff_5`` (commit 814544f), the whole run on the final layout: SIGNOFF PASS, 29 checks. Setup
 +31.2 ps at SS and hold +8.6 ps at FF in both modes, 225.9 mW, drop 1.54% on VDD and 1.22% on
 VSS, no rule violation, coverage 100% of lines and branches, 93% of mutants killed. The excerpt is
 in ``top_signoff_5/signoff.rpt``, and the tile's in ``tile_signoff_5/signoff.rpt``.
@@ -67,3 +67,11 @@ both levels to GDS with final DEFs identical to those above (same SHA-256), and 
 runs ended SIGNOFF PASS. The own checks gave the figures above, so the target ended in failure
 on the two open own checks (tile utilization and the tile drop estimate), as it must while they
 stand in ``signoff/pending``.
+
+Final bench
+-----------
+
+Two bench runs were added afterwards for surviving mutants (``runs/mutants.rst``). Both levels
+were run whole again on the same layouts with the new bench: ``tile_signoff_6`` and
+``top_signoff_6`` ended SIGNOFF PASS with the same timing, power and drop figures, and they are
+the runs of record.

@@ -50,4 +50,7 @@ Control survivors 96, 109 and 111 of the tile are the same cases as 25 and 2. Th
 specify the tile's ``out_data`` while ``out_valid`` is low, so no tile-port rule was added for
 them.
 
-Results of the runs with the new bench are those of ``tile_signoff_6`` and ``top_signoff_6``.
+Both whole runs on the new bench passed: ``tile_signoff_6`` caught 93% of the general draw and
+85% of the control draw (survivors 2, 25, 96, 109 and 111, all above), and ``top_signoff_6``
+93% and 100% (survivors 22 and 31). Excerpts are in ``tile_signoff_6/signoff.rpt`` and
+``top_signoff_6/signoff.rpt``.

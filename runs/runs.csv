@@ -37,3 +37,5 @@ top_route_9,2026-12-20,9114899,cpr,route,21.9,0.0,9.2,0,0,,57714,"valid flags co
 tile_signoff_5,2026-12-20,af3de17,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; unchanged tile, drop 0.24% fed at the 168+154 landings of the split mesh"
 top_signoff_4,2026-12-20,fc4d29d,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"27 checks pass; slack and ir fail only on pending rows that no longer match a failure (shift hold met, drop 1.54%); rows removed"
 top_signoff_5,2026-12-20,814544f,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGNOFF PASS, 29 checks; drop 1.54% VDD, 1.22% VSS; 225.9 mW; mutants 93%; run of record at RTL freeze"
+tile_signoff_6,2026-12-20,6a7f975,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; bench with reset_pulse and stopped_copy; mutants 93% and 85% of control; survivors 2, 25 and control 96, 109, 111 change no port"
+top_signoff_6,2026-12-20,2619e86,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGNOFF PASS, 29 checks; same layout as top_signoff_5 with the new bench runs; mutants 93% and 100% of control; survivor 94 killed, 22 and 31 change no port"

@@ -17,8 +17,8 @@ registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Status: RTL frozen; both levels SIGNOFF PASS** (`tile_signoff_5` and
-`top_signoff_5`, whole runs in both modes on the GDS of both levels). Two
+**Status: RTL frozen; both levels SIGNOFF PASS** (`tile_signoff_6` and
+`top_signoff_6`, whole runs in both modes on the GDS of both levels). Two
 of the project's own checks stay open, each in `signoff/pending` with its
 figure (see Open items), and the figures below name the run that made them.
 
@@ -33,19 +33,19 @@ or a failing test, and its commit names it (see `doc/plan.rst`, RTL freeze).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff_5`, 814544f |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_5`, 814544f |
-| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +31.2 ps; flat over both levels +30.8 ps | `tile_signoff_5`; `top_signoff_5`; `make check-flat` on its netlists |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff_6`, 6a7f975 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_6`, 2619e86 |
+| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +31.2 ps; flat over both levels +30.8 ps | `tile_signoff_6`; `top_signoff_6`; `make check-flat` on the same layouts (`top_signoff_5`) |
 | Hold at FF and SS | slack >= 0 | tile +11.5 ps; top +8.6 ps in both modes; flat +7.9 ps at FF | same runs |
-| Symbols per cycle | 48 or more | 72 | bench `workload` in `top_signoff_5` |
-| Loop latency | 16 cycles or fewer | 14 | bench `phase_step` in `top_signoff_5` |
+| Symbols per cycle | 48 or more | 72 | bench `workload` in `top_signoff_6` |
+| Loop latency | 16 cycles or fewer | 14 | bench `phase_step` in `top_signoff_6` |
 | Clock insertion delay over both levels | 595 ps or less | 505.0 ps at SS, 352.4 ps at FF | `make check-clock` on `top_signoff_5`'s netlists |
 | Clock skew over both levels | 100 ps or less | 67.6 ps at SS, 47.6 ps at FF | same |
 | SLVT share | 25% of cells or less | 0.9% over the whole design (tile 0.7%, top 1.6%) | `make check-slvt`, 814544f |
 | Tile utilization | 58% | sized at 58% of the synthesized scan netlist; 61.5% routed (open) | `make check-geometry`, 814544f |
 | Channels between tiles | 12 um or less | 11.99 um | same |
-| Static IR drop, tile | 0.5% | 0.24%, fed at the top mesh's 168 + 154 landings | `tile_signoff_5` |
-| Static IR drop, top | 2.5% | 1.54% on VDD, 1.22% on VSS | `top_signoff_5` |
+| Static IR drop, tile | 0.5% | 0.24%, fed at the top mesh's 168 + 154 landings | `tile_signoff_6` |
+| Static IR drop, top | 2.5% | 1.54% on VDD, 1.22% on VSS | `top_signoff_6` |
 | Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout`, 814544f |
 | Loop stages at both corners | slack >= 0 | every stage met, worst 30.8 ps at SS | `runs/top_signoff_5/stage_table.txt` |
 | Placed cells | about 223,000 | 241,623 standard cells over both levels (tile 23,618, top 52,679) | `make check-slvt`, 814544f |
