@@ -60,6 +60,41 @@ rounding to nearest (ties away from zero) and saturation to 7 bits. The
 arithmetic is given bit for bit in the plan (Loop arithmetic) and in the
 reference model.
 
+Port timing
+-----------
+
+Every port budget counts from the clock as it arrives at this block's
+registers, not from its clock pin. Each budget is taken from the mean
+arrival of the port's clock at the top's registers, at each corner, so the
+chip must clock the equalizer that drives ``eq_`` and the demapper that
+takes ``dm_`` with that same insertion delay, within its own skew budget.
+The register port and the scan ports follow the same rule on their clocks.
+The table gives the functional mode; in the shift mode, with both clocks
+at 10 ns, every port has 2000 ps each way.
+
+================================  ========  ========  =================================
+Ports                             Max (ps)  Min (ps)  Counted from
+================================  ========  ========  =================================
+``eq_valid``, ``eq_data`` in      380       0         mean arrival of ``clk``
+``dm_valid``, ``dm_data`` out     420       0         mean arrival of ``clk``
+``reg_`` inputs and outputs       2000      0         mean arrival of ``reg_clk``
+``scan_in``, ``scan_out``         380, 420  0         mean arrival of the chain's clock
+================================  ========  ========  =================================
+
+An input delay is the latest (max) and earliest (min) time after that edge
+at which the input changes; an output delay is the time before the next
+edge by which the output must be stable (max) and the hold it needs (min).
+The mean arrivals of the signed-off layout (run ``top_signoff_6``) are the
+insertion delays that the chip's clock tree must match:
+
+======  ==================  ======================
+Corner  ``clk`` (ps)        ``reg_clk`` (ps)
+======  ==================  ======================
+SS      441.2               79.4
+TT      354.2               61.0
+FF      307.8               50.9
+======  ==================  ======================
+
 Register port
 -------------
 
@@ -175,6 +210,30 @@ to 16. A register reset clears the copies and ``stat_ack`` and sets
 ``stat_age`` to 16. A core reset clears ``stat_req``.
 
 A push lands about every six cycles of ``reg_clk`` while both clocks run.
+
+Resets during a transfer
+------------------------
+
+A reset of either domain must never change a held set (``set_hold`` or
+``stat_hold``) at an edge at which the other domain can capture it. Both
+held sets therefore have no reset, and the sender reloads one only when its
+own request is low and the synchronized acknowledge is low. This does not
+yet cover a request that the receiver's synchronizer has taken but not
+acknowledged when the sender is reset:
+
+- A register reset while ``clk`` is stopped, or much slower than
+  ``reg_clk``, with ``set_req`` in the core's synchronizer. The copy of the
+  reset values can load ``set_hold`` at the edge at which the core, once
+  ``clk`` runs again, takes it.
+- A short core reset while a push is in the register side's synchronizer.
+  The next push can load ``stat_hold`` at the edge at which the register
+  side takes the status copies.
+
+With ``clk`` running at its rated frequency the first case cannot occur,
+because the core captures a request within three cycles of ``clk``, before
+the next edge of ``reg_clk``. The second can, and a status read may then
+return fields from two pushes once. The planned fix keeps each request
+through the sender's reset until the receiver has acknowledged it.
 
 Resets
 ------
