@@ -73,7 +73,8 @@
       "+test=collisions",
       "+test=ranges",
       "+test=reset_pulse",
-      "+test=stopped_copy"
+      "+test=stopped_copy",
+      "+test=sparse_valid"
     ]
   },
   "spec": "doc/interface.rst",

@@ -189,6 +189,7 @@ module cpr_tb;
   int          step_block = -1;
   real         noise = 0.0;
   int          valid_chance = 256;
+  int          valid_period = 0;     // cycles, zero for random gaps
   bit          traffic_on = 1'b0;
   bit          track_blocks = 1'b0;
   int          sent_blocks = 0;
@@ -241,9 +242,15 @@ module cpr_tb;
     return block;
   endfunction
 
+  function automatic bit valid_cycle();
+    if (valid_period > 0)
+      return clk_edges % valid_period == 0;
+    return valid_chance >= 256 || int'(random_word() & 255) < valid_chance;
+  endfunction
+
   always @(negedge clk) begin
     logic [BUS-1:0] symbols;
-    if (traffic_on && (valid_chance >= 256 || int'(random_word() & 255) < valid_chance)) begin
+    if (traffic_on && valid_cycle()) begin
       eq_valid = 1'b1;
       eq_data = next_block(symbols);
       if (track_blocks) begin
@@ -796,6 +803,81 @@ module cpr_tb;
     stream(case_words[CASE_BLOCKS]);
   endtask
 
+  // SETTLING ON SPARSE BLOCKS
+  // With a valid block every fourth cycle the block at cycle -4 is never valid when a P reaches acc,
+  // so only the valid of cycle 9 lets P through. KP 0x100 makes P about 7% of the phase error per
+  // valid block and KI 4 damps the loop about critically, so a pull-in or a step settles within
+  // about 100 valid blocks. The bound adds room for the status lag. Without P the loop is undamped
+  // and ERROR keeps swinging.
+  localparam int SETTLE_BLOCKS = 150;
+  localparam int SETTLED_ERROR = 512;   // E, about 2.5 degrees
+  localparam int ACTING_ERROR = 1024;   // E that the loop must see before it settles
+
+  task automatic settle_check(input int first, input int last, input string what);
+    logic [31:0] value;
+    int          error;
+    int          peak;
+    int          late;
+    peak = 0;
+    late = 0;
+    while (sent_blocks < last) begin
+      reg_read(ADDR_ERROR, value);
+      error = int'($signed(value));
+      if (error < 0)
+        error = -error;
+      if ($isunknown(value)) begin
+        error = SETTLED_ERROR + 1;
+        fail($sformatf("%s: ERROR read 0x%08h at block %0d", what, value, sent_blocks));
+      end
+      if (sent_blocks < first + SETTLE_BLOCKS && error > peak)
+        peak = error;
+      if (sent_blocks >= first + SETTLE_BLOCKS && error > SETTLED_ERROR) begin
+        late++;
+        if (late == 1)
+          fail($sformatf("%s: ERROR %0d at block %0d, over %0d blocks after block %0d", what,
+                         int'($signed(value)), sent_blocks, SETTLE_BLOCKS, first));
+      end
+      reg_cycles(4);
+    end
+    $display("check settling after %s: peak ERROR %0d before block %0d, %0d later reads above %0d",
+             what, peak, first + SETTLE_BLOCKS, late, SETTLED_ERROR);
+    if (peak < ACTING_ERROR)
+      fail($sformatf("%s: ERROR peaked at %0d, too small for the loop to have acted", what, peak));
+  endtask
+
+  task automatic freq_check(input string what);
+    logic [31:0] value;
+    int          target;
+    reg_read(ADDR_FREQ, value);
+    target = int'($signed(carrier_freq)) >>> 8;
+    if ($isunknown(value)) begin
+      fail($sformatf("%s: FREQ read 0x%08h", what, value));
+      return;
+    end
+    $display("check FREQ after %s: %0d, carrier %0d", what, int'($signed(value)), target);
+    if (int'($signed(value)) - target > target / 8 || target - int'($signed(value)) > target / 8)
+      fail($sformatf("%s: FREQ %0d is not within 1/8 of the carrier frequency %0d", what,
+                     int'($signed(value)), target));
+  endtask
+
+  task automatic run_sparse_valid();
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    valid_period = 4;
+    ser_skip = SETTLE_BLOCKS;
+    track_blocks = 1'b1;
+    traffic_on = 1'b1;
+
+    // frequency pull-in from F at FREQ_OFFSET
+    settle_check(0, case_words[CASE_EVENT_BLOCK], "start");
+    freq_check("pull-in");
+
+    // carrier phase step on a settled loop
+    carrier_phase += case_words[CASE_STEP];
+    settle_check(sent_blocks, case_words[CASE_BLOCKS], "phase step");
+    freq_check("phase step");
+  endtask
+
   // SINE TABLE CHECK
   task automatic check_table();
     real exact;
@@ -852,6 +934,7 @@ module cpr_tb;
       "status":      run_status();
       "collisions":  run_collisions();
       "ranges":      run_ranges();
+      "sparse_valid": run_sparse_valid();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
