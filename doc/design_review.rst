@@ -87,3 +87,30 @@ says where it stands.
      - The cell ceilings are loose and the lock has no clock goals
      - No change: the ceilings catch gross growth, and the clock targets are held by the flat script
      - README size table; flat clock script over both levels
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found three more
+cases. Each held for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Item
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - S1
+     - If ``acc`` added the proportional term only when the upcoming block is valid, a stream with every fourth cycle valid would drop every ``P``, since the error of block s meets slot s+14, while the integrator still took every error
+     - Already in the design: ``acc`` adds ``8*LANES*F`` on the upcoming block's valid and ``P*256`` on the valid that travels with its error (plan, Loop arithmetic), in the RTL and the model alike
+     - Bench run ``sparse_valid`` (every fourth cycle valid, a frequency pull-in and a phase step): passes on the design, with ``ERROR`` settled within 150 valid blocks; it fails on a scratch copy that adds ``P`` on the upcoming block's valid (``FREQ`` ends at 15 and 71 against 512), which the random gaps of ``gaps`` also catch
+   * - S2
+     - A reset of the sender can reload a held set while the receiver takes it, so the core or the status copies take a mixture of two sets
+     - Held sets have no reset and are reloaded only after the sender sees the acknowledge; two cases remain (a register reset while ``clk`` is stopped with a request in flight, and a short core reset during a push), stated in the interface (Resets during a transfer)
+     - Open: no directed test yet; listed in ``signoff/pending`` with the planned fix
+   * - S3
+     - With no stated reference for the 380 and 420 ps bus budgets, the block and the chip can each close timing on different clock edges
+     - The interface states that every budget counts from the mean clock arrival at the top's registers and gives those latencies per corner for the chip's clock tree (interface, Port timing); the constraints already used that reference
+     - Sign-off timing of ``top_signoff_6``, whose port budgets count from the mean arrival (port skew 14.8 ps)

@@ -39,3 +39,5 @@ top_signoff_4,2026-12-20,fc4d29d,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"27 c
 top_signoff_5,2026-12-20,814544f,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGNOFF PASS, 29 checks; drop 1.54% VDD, 1.22% VSS; 225.9 mW; mutants 93%; run of record at RTL freeze"
 tile_signoff_6,2026-12-20,6a7f975,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347,"SIGNOFF PASS, 26 checks; bench with reset_pulse and stopped_copy; mutants 93% and 85% of control; survivors 2, 25 and control 96, 109, 111 change no port"
 top_signoff_6,2026-12-20,2619e86,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGNOFF PASS, 29 checks; same layout as top_signoff_5 with the new bench runs; mutants 93% and 100% of control; survivor 94 killed, 22 and 31 change no port"
+top_bench_7,2026-12-20,0910b7b,cpr,signoff design and bench,,,,,,,,"--only design,bench: 16 of 16 bench items pass with the new run sparse_valid (every fourth cycle valid); it fails on a scratch copy that adds P on the upcoming block's valid"
+tile_bench_7,2026-12-20,0910b7b,cpr_tile,signoff design and bench,,,,,,,,"--only design,bench: 15 of 15 bench items pass with sparse_valid"

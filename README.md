@@ -19,8 +19,10 @@ in `runs/runs.csv`.
 
 **Status: RTL frozen; both levels SIGNOFF PASS** (`tile_signoff_6` and
 `top_signoff_6`, whole runs in both modes on the GDS of both levels). Two
-of the project's own checks stay open, each in `signoff/pending` with its
+of the project's own checks and one reset case stay open, each in `signoff/pending` with its
 figure (see Open items), and the figures below name the run that made them.
+The bench run `sparse_valid`, added after those runs, passed the sign-off
+command's design and bench checks at both levels on its own.
 
 **RTL freeze.** The RTL is frozen as of commit 0a3253c. The outline is
 frozen with it: the tile is 79.164 x 73.44 um, sized at 58% utilization of
@@ -105,6 +107,10 @@ The misses of the last runs, each with its cause, are in `signoff/pending`:
   area. A tile sized to route at 58% widened the die and left the far
   feeder stages 80 ps short at the top's global route (`top_route_8`), so
   the outline was frozen at the first size;
+- a reset of one clock domain during a settings copy or status push can
+  reload the held set while the other domain takes it, in two cases that
+  the interface lists (Resets during a transfer); the fix is an RTL change
+  that keeps each request through the sender's reset, not yet made;
 - the project's own estimate of the tile's drop (`make check-tile-ir`),
   0.67% on VDD and 0.88% on VSS against 0.5%. It is an upper bound: its
   rails share no current between straps and it leaves M1 out. Sign-off
