@@ -68,8 +68,14 @@ top_supply_layer = "M9"
 # THROUGHPUT AND LOOP LATENCY
 [[goal]]
 figure = "bench_symbols_per_cycle"
-min = 48
+min = 72
 
 [[goal]]
 figure = "bench_loop_cycles"
 max = 16
+
+# OUTLINE FIXED AT RTL FREEZE (381.888 x 190.890 um)
+[[goal]]
+figure = "die_area_um2"
+min = 72898
+max = 72899

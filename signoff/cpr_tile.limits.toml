@@ -22,3 +22,9 @@ uncertainty_ns = [0.008, 0.030]
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# OUTLINE FIXED AT RTL FREEZE (79.164 x 73.440 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5813
+max = 5814
