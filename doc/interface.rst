@@ -147,17 +147,20 @@ Settings copy
 -------------
 
 The copy is a four-phase handshake. Its registers on ``reg_clk`` are the
-request ``set_req``, the held set ``set_hold``, the flag ``set_pending`` and
-a two-flop synchronizer of the core's ``set_ack``. Its registers on ``clk``
-are a two-flop synchronizer of ``set_req``, ``set_ack``, the core's set
-``set_core`` and the flag ``set_loaded``. At each rising edge of
+request ``set_req``, the held set ``set_hold``, the flag ``set_pending``, a
+two-flop synchronizer of the core's ``set_ack`` and a two-flop synchronizer
+of the core's reset, which shows the core as running or in reset. Its
+registers on ``clk`` are a two-flop synchronizer of ``set_req``,
+``set_ack``, the core's set ``set_core`` and the flag ``set_loaded``.
+``set_core`` holds ``FREQ_OFFSET`` as it is and the three gains as radix-4
+digits (plan, Loop arithmetic), all loaded at one edge. At each rising edge of
 ``reg_clk``, outside reset, these rules apply in order, and a later one wins
 where two set the same register:
 
 - A write to a settings register sets ``set_pending``.
-- Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low and
-  ``set_pending`` is set: ``set_hold`` takes the four settings registers,
-  ``set_req`` rises and ``set_pending`` clears.
+- Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low,
+  ``set_pending`` is set and the core is seen running: ``set_hold`` takes
+  the four settings registers, ``set_req`` rises and ``set_pending`` clears.
 - If ``set_req`` is high and the synchronized ``set_ack`` is high,
   ``set_req`` falls.
 - If a status push lands with the core's ``set_loaded`` low while
@@ -171,16 +174,21 @@ At each rising edge of ``clk``, outside reset:
 - If the synchronized ``set_req`` is low and ``set_ack`` is high,
   ``set_ack`` falls.
 
-A register reset clears ``set_req`` and returns the settings to their reset
-values, and sets ``set_pending``, so a copy of the reset values starts at the
-first edge after the reset ends (one edge later if a settings write is
-acknowledged at Y3, by the rules above). ``set_hold`` has no reset and keeps
-its value through either reset. A core reset clears ``set_ack`` and
-``set_loaded``, and returns ``set_core`` to the reset values of the settings
-registers. The synchronizers have no reset, so they follow their inputs
-through either reset.
+A register reset returns the settings to their reset values and sets
+``set_pending``, but it keeps a copy in flight: while the register block is
+in reset, ``set_req`` falls when the synchronized ``set_ack`` is high, and
+otherwise holds, so ``set_hold`` stays still until the core has taken it.
+Only when the core is also seen in reset does ``set_req`` fall at once,
+which is how both resets together start the copy from idle. A copy of the
+reset values then starts at the first edge after the reset ends at which
+the rules above allow it. ``set_hold`` has no reset and keeps its value
+through either reset. A core reset clears ``set_ack`` and ``set_loaded``,
+and returns ``set_core`` to the reset values of the settings registers; a
+request that is still high when the core leaves reset is taken at the
+first edge at which the core sees it. The synchronizers have no reset, so
+they follow their inputs through either reset.
 
-All four fields of ``set_core`` change at one edge of ``clk``. The loop
+All of ``set_core`` changes at one edge of ``clk``. The loop
 reads ``set_core`` as it stands before each edge (plan, Loop arithmetic).
 A copy starts at the first ``reg_clk`` edge after the write's acknowledge,
 and ``set_core`` changes at the third rising edge of ``clk`` after the edge
@@ -193,11 +201,13 @@ Status push
 -----------
 
 The push is a four-phase handshake the other way. Its registers on ``clk``
-are ``stat_req``, the held status ``stat_hold`` and a synchronizer of
-``stat_ack``; on ``reg_clk`` they are a synchronizer of ``stat_req``,
+are ``stat_req``, the held status ``stat_hold``, a synchronizer of
+``stat_ack`` and a synchronizer of the register block's reset; on
+``reg_clk`` they are a synchronizer of ``stat_req``,
 ``stat_ack``, the status copies and the counter ``stat_age``. At each rising
-edge of ``clk``, outside reset, if ``stat_req`` is low and the synchronized
-``stat_ack`` is low, ``stat_hold`` takes ``F``, the block count, the last
+edge of ``clk``, outside reset, if ``stat_req`` is low, the synchronized
+``stat_ack`` is low and the register block is seen out of reset,
+``stat_hold`` takes ``F``, the block count, the last
 ``E`` and ``set_loaded``, and ``stat_req`` rises; if ``stat_req`` is high
 and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
 rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
@@ -207,39 +217,47 @@ is high and ``stat_ack`` is low, the copies take ``stat_hold`` at once,
 ``stat_req`` is low and ``stat_ack`` is high, ``stat_ack`` falls at that
 same edge. ``CORE_DOWN`` is ``stat_age`` equal
 to 16. A register reset clears the copies and ``stat_ack`` and sets
-``stat_age`` to 16. A core reset clears ``stat_req``.
+``stat_age`` to 16. A core reset keeps a push in flight: while the core is
+in reset, ``stat_req`` falls when the synchronized ``stat_ack`` is high and
+otherwise holds, and it falls at once only when the register block is also
+seen in reset.
 
 A push lands about every six cycles of ``reg_clk`` while both clocks run.
 
 Resets during a transfer
 ------------------------
 
-A reset of either domain must never change a held set (``set_hold`` or
-``stat_hold``) at an edge at which the other domain can capture it. Both
-held sets therefore have no reset, and the sender reloads one only when its
-own request is low and the synchronized acknowledge is low. This does not
-yet cover a request that the receiver's synchronizer has taken but not
-acknowledged when the sender is reset:
+A reset of either domain never changes a held set (``set_hold`` or
+``stat_hold``) at an edge at which the other domain can capture it. The
+held sets have no reset, and a sender reloads one only when its own request
+is low and the synchronized acknowledge is low. A sender's reset keeps its
+request, so a request that the receiver's synchronizer has taken is still
+high, with its held set unchanged, until the receiver acknowledges it. This
+holds with either clock stopped, for example a register reset while
+``clk`` is stopped with ``set_req`` in the core's synchronizer: the core
+takes the set from before the reset when ``clk`` runs again, and the copy
+of the reset values follows.
 
-- A register reset while ``clk`` is stopped, or much slower than
-  ``reg_clk``, with ``set_req`` in the core's synchronizer. The copy of the
-  reset values can load ``set_hold`` at the edge at which the core, once
-  ``clk`` runs again, takes it.
-- A short core reset while a push is in the register side's synchronizer.
-  The next push can load ``stat_hold`` at the edge at which the register
-  side takes the status copies.
+A request falls inside its sender's reset without an acknowledge only when
+the receiver is seen in reset too, which is how both resets together start
+each handshake from idle. A receiver in reset takes nothing, and a sender
+starts no transfer while it sees the receiver in reset, so a settings copy
+waits for the core to leave reset, and no status push starts while the
+register block is in reset.
 
-With ``clk`` running at its rated frequency the first case cannot occur,
-because the core captures a request within three cycles of ``clk``, before
-the next edge of ``reg_clk``. The second can, and a status read may then
-return fields from two pushes once. The planned fix keeps each request
-through the sender's reset until the receiver has acknowledged it.
+``SYNC`` reports the status as last pushed. After a core reset it can
+therefore read high until the first push that the core starts after X6
+lands, which is within 12 cycles of ``reg_clk`` after X6 while both clocks
+run. A push that was in flight when the core entered reset lands with the
+values from before the reset.
 
 Resets
 ------
 
 Both resets are synchronous inside, so each needs its clock running, and
-each must be held low for at least one rising edge of its clock.
+each must be held low for at least one rising edge of its clock. At power-up
+both must be held low together, with both clocks running, for at least 8
+cycles of ``reg_clk``, so that each handshake starts from idle.
 
 ``rst_n`` passes a two-flop synchronizer and then a pipeline of three
 registers of equal depth to every part of the core, so the core enters and
@@ -268,13 +286,18 @@ A reset of one domain alone does this to the other:
 
 - Core reset alone: the register port keeps working. Writes during the core
   reset are acknowledged and read back. ``CORE_DOWN`` rises at most 16
-  cycles of ``reg_clk`` after the last push. After X6 the core runs on the
-  reset values of the settings until the first status push tells the
-  register block that ``set_loaded`` is low, and the copy that follows
-  brings the core the written set. ``SYNC`` is high once it has landed.
-- Register reset alone: the core keeps running on ``set_core``. When the
-  register block leaves reset it copies the reset values of the settings to
-  the core, which applies them at one edge.
+  cycles of ``reg_clk`` after the last push. A settings copy in flight at
+  the core's reset is kept and taken after X6, and no copy starts while the
+  core is seen in reset. Otherwise the core runs on the reset values of the
+  settings after X6 until the first status push tells the register block
+  that ``set_loaded`` is low, and the copy that follows brings the core the
+  written set. ``SYNC`` is high once a push with ``set_loaded`` high lands
+  after that copy.
+- Register reset alone: the core keeps running on ``set_core``, and takes
+  a copy that was in flight. When the register block leaves reset it copies
+  the reset values of the settings to the core, which applies them at one
+  edge. No status push starts during the register reset, so ``CORE_DOWN``
+  reads high after it until the first push lands.
 
 Collisions
 ----------

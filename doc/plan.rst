@@ -216,6 +216,36 @@ A one-row error in either constant pairs a block with its neighbour's phase,
 which a large frequency offset turns into wrong decisions on the corner
 symbols.
 
+Valid flags and clock gates. Every block carries a valid flag from stage to
+stage beside its data, and the core's reset clears every flag at E6. Each
+register group of a lane sits behind its own clock gate, whose enable is
+the valid of the block that the group takes at the next edge, so a group
+loads exactly in the cycles in which its stage receives a valid block and
+holds otherwise. Counted from the tile's ports, the enables are these,
+where ``x(k)`` is port ``x`` as sampled ``k`` edges earlier, taken as low
+if the tile was in reset at any of those edges:
+
+==========================  =========================================
+Gate of the lane            Enable
+==========================  =========================================
+first phase registers       ``ph1_valid(1)``
+first sine and cosine       ``ph1_valid(2)``
+rotator products            ``sym_valid(1)``
+rotator sums                ``sym_valid(2)``
+slicer and detector         ``sym_valid(3)``
+lane error                  ``sym_valid(4)``
+second phase registers      ``ph2_valid(1)``
+second sine and cosine      ``ph2_valid(2)``
+second rotator products     ``dly_valid(1)``
+second rotator sums         ``dly_valid(2)``
+==========================  =========================================
+
+The tile's ``out_valid`` is ``dly_valid(4)``. While ``out_valid`` is low,
+``out_data`` is zero, so the top's relay can gate by the valid alone and
+no stale result is seen at a tile's port. Every tile has the same
+``out_valid`` at every edge, because the top drives the eight tiles'
+``dly_valid`` from one register.
+
 The bench's ``FIGURE loop_cycles`` is measured at the ports with ``KF`` at
 zero and every cycle valid: a phase step enters on block ``s``, and the
 figure is the number of blocks from ``s`` to the first output block that
