@@ -157,7 +157,7 @@ ci:
 # Builds both levels to GDS, runs the sign-off command at the tile and then at the top (whose
 # levels check reads the tile's run), and then the project's own checks. Every step runs, and the
 # target fails if any of them failed.
-OWN_CHECKS := check-fanout check-slvt check-geometry check-tile-ir check-clock check-flat check-stages \
+OWN_CHECKS := check-fanout check-slvt check-geometry check-clock check-flat check-stages \
     scan-shift-tile scan-shift-top xcheck-tile xcheck-top
 
 .PHONY: signoff

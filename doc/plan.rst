@@ -349,9 +349,11 @@ below 575 ps, which leaves 20 ps for the skew between taps. We give the top
 ``(25 + 330 + 190) * 1.05 = 572 ps``.
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
-the top, since the two add. The tile's run is fed at the points where the
-top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed for the
-tile:
+the top, since the two add. Both shares are measured by sign-off's ir
+check: the top's run fed at the bumps, and the tile's run fed at the points
+where the top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed
+for the tile. In ``tile_signoff_6`` and ``top_signoff_6`` they read 0.24%
+and 1.54% (VDD), 1.78% together against 3%:
 
 - The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
   pitch. The M5 run from a landing to the farthest rail is the tile's main

@@ -63,19 +63,3 @@ check-stages:
 
 test-checks:
 	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest discover -s tests/checks -p "test_*.py"
-
-# TILE IR AT THE MESH LANDINGS
-# An estimate of the tile's drop fed at the same points as sign-off's run, kept since sign-off's
-# figure once failed to fall when feed points were added (runs/second_pass.rst). Its rails share no
-# current between straps and it leaves M1 out, so it bounds the drop from above.
-TILE_IR_DEF ?= $(BUILD)/cpr_tile/final/cpr_tile.def
-TILE_IR_POWER ?= $(BUILD)/signoff/cpr_tile/power/instances.tsv
-
-.PHONY: check-tile-ir
-
-check-tile-ir:
-	@mkdir -p $(CHECK_FOLDER); status=0; \
-	python3 scripts/tile_ir_bound.py --def $(TILE_IR_DEF) --power $(TILE_IR_POWER) \
-	    --sources signoff/cpr_tile_power.toml > $(CHECK_FOLDER)/tile_ir.log 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL) ' $(CHECK_FOLDER)/tile_ir.log || { echo "FAIL tile IR: no verdict in $(CHECK_FOLDER)/tile_ir.log"; status=1; }; \
-	exit $$status

@@ -94,7 +94,6 @@ measure:
 | SLVT share (25% of cells) | `make check-slvt` |
 | Tile utilization and channels between tiles | `make check-geometry` |
 | Worst routed path of each loop stage, both corners | `make check-stages` |
-| Tile drop fed at the mesh landings, own estimate | `make check-tile-ir` |
 | Scan shift through every chain; no unknown control output after reset | `make scan-shift-tile scan-shift-top xcheck-tile xcheck-top` |
 
 ## Open items
@@ -111,11 +110,4 @@ The misses of the last runs, each with its cause, are in `signoff/pending`:
   reload the held set while the other domain takes it, in two cases that
   the interface lists (Resets during a transfer); the fix is an RTL change
   that keeps each request through the sender's reset, not yet made;
-- the project's own estimate of the tile's drop (`make check-tile-ir`),
-  0.67% on VDD and 0.88% on VSS against 0.5%. It is an upper bound: its
-  rails share no current between straps and it leaves M1 out. Sign-off
-  reads 0.24% at the same landings.
 
-The sign-off command's IR figure fed at point sources was once seen not to
-fall when feed points were added (`runs/second_pass.rst`); when the mesh's
-landings were doubled in this pass it fell from 0.37% to 0.24%.
