@@ -97,9 +97,9 @@ gds-tile: $(TILE)/final/cpr_tile.gds
 # Each corner is written in a session of its own, from a copy of the constraints without the
 # driving cell, which would add the port driver to every arc, and without the scan enable's case
 # analysis, which would leave the scan outputs without arcs and the top's scan ports untimed.
-$(TILE)/views/cpr_tile_func.sdc: constraints/cpr_tile_func.sdc
-	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+$(eval $(call content_stamp,$(TILE)/views/sdc,constraints/cpr_tile_func.sdc))
+$(TILE)/views/cpr_tile_func.sdc: $(TILE)/views/sdc/inputs.sha256
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/cpr_tile_func.sdc > $@
 
 TILE_VIEW_INPUTS := $(TILE)/final/cpr_tile.def $(TILE)/final/cpr_tile.spef $(TILE)/views/cpr_tile_func.sdc flow/tile/config.tcl flow/tile/views.tcl
 $(eval $(call content_stamp,$(TILE)/views,$(TILE_VIEW_INPUTS)))
