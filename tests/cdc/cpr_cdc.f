@@ -1,0 +1,3 @@
+../../rtl/cpr_sync.sv
+../../rtl/cpr_cdc.sv
+cpr_cdc_tb.sv
