@@ -159,8 +159,9 @@ where two set the same register:
 
 - A write to a settings register sets ``set_pending``.
 - Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low,
-  ``set_pending`` is set and the core is seen running: ``set_hold`` takes
-  the four settings registers, ``set_req`` rises and ``set_pending`` clears.
+  ``set_pending`` is set and the core has been seen running at this edge
+  and the one before: ``set_hold`` takes the four settings registers,
+  ``set_req`` rises and ``set_pending`` clears.
 - If ``set_req`` is high and the synchronized ``set_ack`` is high,
   ``set_req`` falls.
 - If a status push lands with the core's ``set_loaded`` low while
@@ -206,8 +207,8 @@ are ``stat_req``, the held status ``stat_hold``, a synchronizer of
 ``reg_clk`` they are a synchronizer of ``stat_req``,
 ``stat_ack``, the status copies and the counter ``stat_age``. At each rising
 edge of ``clk``, outside reset, if ``stat_req`` is low, the synchronized
-``stat_ack`` is low and the register block is seen out of reset,
-``stat_hold`` takes ``F``, the block count, the last
+``stat_ack`` is low and the register block has been seen out of reset for
+12 edges of ``clk``, ``stat_hold`` takes ``F``, the block count, the last
 ``E`` and ``set_loaded``, and ``stat_req`` rises; if ``stat_req`` is high
 and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
 rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
@@ -241,9 +242,15 @@ of the reset values follows.
 A request falls inside its sender's reset without an acknowledge only when
 the receiver is seen in reset too, which is how both resets together start
 each handshake from idle. A receiver in reset takes nothing, and a sender
-starts no transfer while it sees the receiver in reset, so a settings copy
-waits for the core to leave reset, and no status push starts while the
-register block is in reset.
+starts no transfer until it has seen the receiver out of reset for long
+enough that the receiver's synchronizer holds no request from before its
+reset: two edges of ``reg_clk`` for a settings copy, and 12 edges of
+``clk`` (two periods of ``reg_clk`` and a margin) for a status push. A
+receiver's reset clears its acknowledge, so without this wait a request
+that the receiver still sees from before its reset could meet a new held
+set. A settings copy therefore waits for the core to leave reset, and no
+status push starts while the register block is in reset or for 12 edges
+of ``clk`` after it is seen to leave.
 
 ``SYNC`` reports the status as last pushed. After a core reset it can
 therefore read high until the first push that the core starts after X6

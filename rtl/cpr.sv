@@ -74,7 +74,7 @@ module cpr
   logic [7:0][TILE_BITS-1:0]  out_data;
 
   // SETTINGS AND STATUS
-  logic [51:0]                set_core;
+  logic [15:0]                freq_offset;
   logic [1:0][2:0][5:0]       gain_one;             // digits of KP, KI and KF
   logic [1:0][2:0][5:0]       gain_two;
   logic [1:0][2:0][5:0]       gain_negative;
@@ -170,7 +170,7 @@ module cpr
     .proportional    (proportional),
     .integrator      (integrator),
     .integrator_step (integrator_step),
-    .freq_offset     (set_core[15:0]),
+    .freq_offset     (freq_offset),
     .phase           (phase),
     .frequency       (frequency),
     .base_phase      (first_base),
@@ -239,7 +239,7 @@ module cpr
     .frequency        (frequency),
     .block_count      (block_count),
     .error_sum        (error_sum),
-    .set_core         (set_core),
+    .freq_offset      (freq_offset),
     .gain_one         (gain_one),
     .gain_two         (gain_two),
     .gain_negative    (gain_negative),

@@ -7,7 +7,7 @@ module cpr_cdc #(
   input  logic [23:0] frequency,
   input  logic [31:0] block_count,
   input  logic [15:0] error_sum,
-  output logic [51:0] set_core,
+  output logic [15:0] freq_offset,
   output logic [1:0][2:0][5:0] gain_one,      // two copies of digits 0 to 5 of KP, KI and KF
   output logic [1:0][2:0][5:0] gain_two,
   output logic [1:0][2:0][5:0] gain_negative,
@@ -25,6 +25,7 @@ module cpr_cdc #(
 );
 
   localparam logic [4:0] AGE_LIMIT = 5'd16;
+  localparam logic [3:0] REGS_SETTLE = 4'd12;  // clk edges, two reg_clk periods and a margin
 
   // RADIX-4 DIGITS OF THE GAINS
   // Digit d of a gain g is g[2d-1] + g[2d] - 2*g[2d+1], from -2 to 2. A zero
@@ -61,6 +62,8 @@ module cpr_cdc #(
   logic        set_ack_synced;
   logic [51:0] set_hold;
   logic        copy_start;
+  logic        core_running;                  // core seen out of reset
+  logic        core_running_held;
 
   // CORE SIDE OF THE SETTINGS COPY
   logic        set_req_synced;
@@ -76,6 +79,8 @@ module cpr_cdc #(
   logic        stat_ack_synced;
   logic [72:0] stat_hold;                     // {set_loaded, E, block count, F}
   logic        push_start;
+  logic        regs_running;                  // register block seen out of reset
+  logic [3:0]  regs_running_edges;
 
   // REGISTER SIDE OF THE STATUS PUSH
   logic        stat_req_synced;
@@ -109,15 +114,37 @@ module cpr_cdc #(
     .q   (stat_ack_synced)
   );
 
+  cpr_sync u_core_reset_sync (
+    .clk (reg_clk),
+    .d   (rst_n),
+    .q   (core_running)
+  );
+
+  cpr_sync u_reg_reset_sync (
+    .clk (clk),
+    .d   (reg_rst_n),
+    .q   (regs_running)
+  );
+
   // SETTINGS COPY, REGISTER CLOCK
   // A write holds off the start of a copy for one edge, so set_hold always
-  // takes the written value.
-  assign copy_start = reg_rst_n && !settings_written && !set_req && !set_ack_synced && set_pending;
+  // takes the written value. After a core reset a copy waits until the core
+  // has been seen running for two edges, by which its synchronizer has let
+  // go of any request from before.
+  always_ff @(posedge reg_clk) begin
+    core_running_held <= core_running;
+  end
+
+  assign copy_start = reg_rst_n && core_running && core_running_held && !settings_written && !set_req
+                    && !set_ack_synced && set_pending;
   assign push_lands = stat_req_synced && !stat_ack;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      set_req <= 1'b0;
+      // A request that the core may have seen is kept until it is
+      // acknowledged, so set_hold cannot move under the core's capture. It
+      // falls at once only when the core is in reset too, as at power-up.
+      set_req <= set_req && !set_ack_synced && core_running;
       set_pending <= 1'b1;
     end else begin
       if (settings_written) begin
@@ -152,17 +179,17 @@ module cpr_cdc #(
   end
 
   // SETTINGS COPY, CORE CLOCK
-  // The gains are also held as radix-4 digits, loaded at the same edge as
-  // set_core, so that the products need not recode them.
+  // The gains are held as radix-4 digits, loaded at the same edge as the
+  // frequency offset, so that the products need not recode them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_ack <= 1'b0;
       set_loaded <= 1'b0;
-      set_core <= SETTINGS_RESET;
+      freq_offset <= SETTINGS_RESET[15:0];
       gain_digits <= {2{recode(SETTINGS_RESET)}};
     end else begin
       if (set_req_synced && !set_ack) begin
-        set_core <= set_hold;
+        freq_offset <= set_hold[15:0];
         gain_digits <= {2{recode(set_hold)}};
         set_loaded <= 1'b1;
         set_ack <= 1'b1;
@@ -174,11 +201,24 @@ module cpr_cdc #(
   end
 
   // STATUS PUSH, CORE CLOCK
-  assign push_start = rst_n && !stat_req && !stat_ack_synced;
+  // After a register reset a push waits until the register block has been
+  // seen running for two reg_clk periods, by which its synchronizer has let
+  // go of any request from before.
+  always_ff @(posedge clk) begin
+    if (!regs_running) begin
+      regs_running_edges <= '0;
+    end else if (regs_running_edges != REGS_SETTLE) begin
+      regs_running_edges <= regs_running_edges + 4'd1;
+    end
+  end
+
+  assign push_start = rst_n && regs_running_edges == REGS_SETTLE && !stat_req && !stat_ack_synced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stat_req <= 1'b0;
+      // A push in flight is kept until acknowledged, as for the settings
+      // copy, and dropped at once only when both domains are in reset.
+      stat_req <= stat_req && !stat_ack_synced && regs_running;
     end else begin
       if (push_start) begin
         stat_req <= 1'b1;
