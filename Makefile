@@ -15,7 +15,8 @@ BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile tile synth-top early-tile early-top lint sim clean-tile FORCE
+PHONY_SIM := sim-cdc
+.PHONY: all $(PHONY_SIM) synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile tile synth-top early-tile early-top lint sim clean-tile FORCE
 all: place-tile synth-top
 
 # CONTENT STAMPS
@@ -128,6 +129,13 @@ early-top: $(TOP)/synth/cpr.v
 # The kit's sequential cell models give the clock gate its behaviour in both.
 lint:
 	verilator --lint-only -Wall flow/lint.vlt --top-module cpr $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS)
+
+# CROSSING UNIT BENCH
+# Resets of either domain at every step of a settings copy and a status push.
+sim-cdc:
+	@mkdir -p $(TOP)/sim
+	$(SIM_RUN) -F tests/cdc/cpr_cdc.f --top cpr_cdc_tb --seed 1 > $(TOP)/sim/cdc.log 2>&1; status=$$?; \
+	grep -E '^(RULE|CDC RESULT)' $(TOP)/sim/cdc.log; exit $$status
 
 TEST ?= workload
 sim:
