@@ -1,0 +1,114 @@
+Tile cell area after synthesis
+==============================
+
+The routed tile of ``tile_signoff_6`` filled 61.5% of its core against the specification's 58%.
+The outline is frozen, so the only lever left was cell area. This record breaks the area added
+after synthesis into its classes and follows the attempts that took it out again.
+
+Breakdown
+---------
+
+``scripts/area_breakdown.py`` pairs the cells of the final DEF with the synthesized netlist by
+instance name. A cell that synthesis made counts at its synthesized area, its swap to a scan flop
+and any resizing count apart, and a cell that the layout added is classed by the name that each
+step gives its cells. Fill and decap cells are left out, as the utilization check leaves them out.
+The figures below are percent of the tile's core (5488.85 um2).
+
+==========================  ===============  ===============  ===============
+Class                       ``tile_area_0``  ``tile_area_2``  ``tile_area_3``
+==========================  ===============  ===============  ===============
+Synthesized logic           54.03%           54.03%           53.96%
+Scan flop swap              3.64%            3.65%            3.65%
+Resizing                    0.17%            0.19%            0.19%
+Clock tree                  0.34%            0.34%            0.34%
+Hold buffers                1.20%            0.13%            0.13%
+Port buffers                0.66%            0.63%            0.63%
+Timing repair               0.94%            0.93%            0.97%
+Taps                        0.49%            0.49%            0.49%
+Removed by the layout       -0.26%           -0.25%           -0.32%
+**Total**                   **61.48%**       **60.40%**       **60.36%**
+==========================  ===============  ===============  ===============
+
+``tile_area_0`` is the layout of record at RTL freeze, rebuilt unchanged. The larger outline of
+``top_route_8`` counts as the first attempt (``tile_area_1``). ``tile_area_2`` gives the bus
+inputs the minimum delays that the top's layout shows (below), and ``tile_area_3`` adds an area
+recovery after setup repair that may only size cells down or take buffers out, on paths with
+slack beyond the setup margin.
+
+Synthesis and the scan swap alone take 57.7% of the core, because the core was sized at 58% of
+the synthesized scan netlist. The taps, the port buffers that sign-off requires and the clock tree
+add 1.5%, so these alone come to 59.1%, and only 0.9% is left under the 60% limit of the geometry
+check for timing repair and hold buffers.
+
+Hold buffers
+------------
+
+Of the 755 hold buffers of ``tile_area_0``, 313 chains ended on the D pins of the tile's input
+registers (126 on ``symbol_data``, 126 on ``delayed_data``, the rest on the phase inputs) and
+about 110 on scan inputs. The functional constraints gave every input a minimum delay of 0 ps from
+the tile's mean register clock, while the input registers' clocks arrive up to 17 ps after that
+mean at the fast corner. The path from the first report::
+
+    10.0   95.3 v input external delay
+     5.8  101.0 v sym_data[5] (in)
+    18.5  119.5 v hold923/Y (BUFx2_ASAP7_75t_R)
+     3.2   91.5 ^ symbol_data[5]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     8.0   99.5   clock uncertainty
+     7.0  106.5   library hold time
+
+The top's layout shows what the tile's inputs really get. At the fast corner, with the tile's fast
+timing view, the earliest arrival at any tile input comes 322.2 ps into the cycle
+(``u_tile2/ph2_freq[5]``, launched by a top register), against 207.6 ps at that tile's clock pin
+and 85.3 ps from there to the tile's mean register clock, so 29 ps after the mean. The delay
+line's read data (``dly_data``) comes straight from the macros and arrives first at 477.7 ps, 185
+ps after the mean. The tile now counts on 25 ps and 100 ps (``tile_area_2``), which leaves 4 ps and
+85 ps in hand; the top's own hold repair sees the tile's requirement through its timing view and
+keeps its side. The reset and scan ports keep 0 ps, since their arrivals were not measured. With
+those budgets 92 hold buffers remain, most of them on scan inputs.
+
+Port buffers
+------------
+
+Each input feeds exactly one register and each output is driven by exactly one, so a run without
+port buffers was tried: it routed at 59.92%, but sign-off's electrical check failed it
+(``port_buffers``: 266 ports meet logic with no buffer or pad between), since every digital port
+must have a buffer. The same run, whose shift-mode constraints still gave the inputs 0 ps, also
+missed hold in shift mode by 34 ps on ``dly_data[62]``, because the shift clock is the same tree
+and the same minimum applies. Both modes now carry the same minimum delays, and every port keeps
+its buffer.
+
+Attempts that did not pay
+-------------------------
+
+=========================================================  =========  ===========================
+Attempt                                                    Total      What happened
+=========================================================  =========  ===========================
+Larger outline, 81.2 x 75.6 um (``top_route_8``)           58.0%      die wider, far feeder
+                                                                      stages 80 ps short at the
+                                                                      top, outline sized back
+No port buffers, min input 0 ps                            60.90%     48 more hold buffers
+No port buffers, power recovery after setup repair         60.85%     279 cells downsized, but
+                                                                      2,985 of the 3,405 changes
+                                                                      were threshold swaps
+Output buffers only, slack spent on area in placement      61.48%     timing repair -0.3 points,
+and repair, min input 0 ps                                            hold buffers +0.5 points
+Output buffers only, min input 10 ps                       60.90%     every input register still
+                                                                      took a hold buffer
+Synthesis for area, min input 10 ps                        61.62%     synthesis 0.2% larger
+Output buffers only, min input 25 ps on every input        60.22%     ``delayed_data`` still
+                                                                      needed 124 hold buffers
+Slack spent on area, min input 25 ps                       60.57%     hold buffers +0.3 points
+No port buffers, min input 25 ps and 100 ps                59.92%     sign-off's electrical and
+                                                                      shift hold checks fail
+=========================================================  =========  ===========================
+
+Result
+------
+
+``tile_area_2`` is the flow's layout: 60.40% of the core, and sign-off's slack and electrical
+checks pass on it (setup +30.5 ps, hold +9.6 ps, every item of both). ``tile_area_3`` reached
+60.36%, which is within the spread that any change of placement gives the hold and repair
+buffers, so its extra step was not kept. Both stay above the geometry check's 60% and the
+specification's 58%: in the frozen outline the synthesized logic, its scan swap, taps, port
+buffers and clock tree already come to 59.1%, and a tile at 58% needs about 2% less synthesized
+logic.
