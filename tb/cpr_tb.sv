@@ -42,6 +42,8 @@ module cpr_tb;
   localparam int CASE_KF_LATER      = 15;
   localparam int CASE_FREQ_OFFSET_LATER = 16;
   localparam int CASE_SER_LIMIT     = 17;  // decision errors allowed per 10^6 symbols
+  localparam int CASE_CARRIER_FREQ_LATER = 18;
+  localparam int CASE_EVENT_BLOCK_LATER  = 19;
 
   // PORTS
   logic           clk = 1'b0;
@@ -808,9 +810,9 @@ module cpr_tb;
   // SETTLING ON SPARSE BLOCKS
   // With a valid block every fourth cycle the block at cycle -4 is never valid when a P reaches acc,
   // so only the valid of cycle 9 lets P through. KP 0x100 makes P about 7% of the phase error per
-  // valid block and KI 4 damps the loop about critically, so a pull-in or a step settles within
-  // about 100 valid blocks. The bound adds room for the status lag. Without P the loop is undamped
-  // and ERROR keeps swinging.
+  // valid block and KI 4 damps the loop about critically, so a pull-in of either sign or a step
+  // settles within about 100 valid blocks. The bound adds room for the status lag. Without P the loop
+  // is undamped and ERROR keeps swinging.
   localparam int SETTLE_BLOCKS = 150;
   localparam int SETTLED_ERROR = 512;   // E, about 2.5 degrees
   localparam int ACTING_ERROR = 1024;   // E that the loop must see before it settles
@@ -850,14 +852,16 @@ module cpr_tb;
   task automatic freq_check(input string what);
     logic [31:0] value;
     int          target;
+    int          tolerance;
     reg_read(ADDR_FREQ, value);
     target = int'($signed(carrier_freq)) >>> 8;
+    tolerance = (target < 0 ? -target : target) / 8;
     if ($isunknown(value)) begin
       fail($sformatf("%s: FREQ read 0x%08h", what, value));
       return;
     end
     $display("check FREQ after %s: %0d, carrier %0d", what, int'($signed(value)), target);
-    if (int'($signed(value)) - target > target / 8 || target - int'($signed(value)) > target / 8)
+    if (int'($signed(value)) - target > tolerance || target - int'($signed(value)) > tolerance)
       fail($sformatf("%s: FREQ %0d is not within 1/8 of the carrier frequency %0d", what,
                      int'($signed(value)), target));
   endtask
@@ -876,8 +880,25 @@ module cpr_tb;
 
     // carrier phase step on a settled loop
     carrier_phase += case_words[CASE_STEP];
-    settle_check(sent_blocks, case_words[CASE_BLOCKS], "phase step");
+    settle_check(sent_blocks, case_words[CASE_EVENT_BLOCK_LATER], "phase step");
     freq_check("phase step");
+
+    // A core reset with no block in flight starts the loop again from acc and F at zero. The carrier
+    // restarts at phase zero too, because the loop would otherwise lock a quarter turn away.
+    traffic_on = 1'b0;
+    wait (sent_symbols.size() == 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_cycles(8);
+    rst_n = 1'b1;
+    core_cycles(6);
+    reg_cycles(12);
+    wait_sync("copy after the core reset");
+    carrier_freq = case_words[CASE_CARRIER_FREQ_LATER];
+    carrier_phase = '0;
+    traffic_on = 1'b1;
+    settle_check(sent_blocks, case_words[CASE_BLOCKS], "negative carrier");
+    freq_check("negative carrier");
   endtask
 
   // SINE TABLE CHECK
