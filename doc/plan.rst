@@ -338,6 +338,20 @@ ports. ``scan_en`` is buffered as a tree. Every pipeline group of every lane
 has a clock gate, enabled by that stage's valid flag, with its test enable
 on ``scan_en``.
 
+Settling bound. In the bench run ``sparse_valid`` (``KP`` 0x100, ``KI`` 4),
+``E`` at 1.125 times the phase error gives a proportional gain of
+1.125 x 256/4096 = 0.0703 per valid block and an integral gain of
+1.125 x 4/1024 x 72/256 = 0.00124 per valid block squared, so the loop has
+a natural frequency of sqrt(0.00124) = 0.0352 radian per valid block (9/256)
+and a damping of 0.0703/(2 x 0.0352) = 1.0. Its carriers of +2^-15 and
+-2^-15 turn per symbol, each pulled in from ``F`` at zero (the second after
+a core reset), move 144 x 2^-16 turn per block, which leaves
+``E = 1.125 x (144/0.0352) x u x exp(-u) = 4608 u exp(-u)`` after u/0.0352
+valid blocks, with a peak of about 1700 at 28 blocks. ``E`` falls below the
+settled limit of 512 at u = 3.4, after 98 valid blocks, and the bench's
+bound of 150 valid blocks covers the loop latency of 3.5 valid blocks and
+the lag of the status push that carries ``ERROR``.
+
 Sizes and margins
 -----------------
 
