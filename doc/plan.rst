@@ -244,7 +244,7 @@ The tile's ``out_valid`` is ``dly_valid(4)``. While ``out_valid`` is low,
 ``out_data`` is zero, so the top's relay can gate by the valid alone and
 no stale result is seen at a tile's port. Every tile has the same
 ``out_valid`` at every edge, because the top drives the eight tiles'
-``dly_valid`` from one register.
+``dly_valid`` from copies of one register, loaded at the same edges.
 
 The bench's ``FIGURE loop_cycles`` is measured at the ports with ``KF`` at
 zero and every cycle valid: a phase step enters on block ``s``, and the
