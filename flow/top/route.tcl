@@ -105,6 +105,8 @@ if {[llength $marked]} {
     detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
 }
 
+stage_hook route_rings
+
 # ANTENNAS
 check_antennas -report_file $report_folder/antenna.rpt
 
