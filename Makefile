@@ -139,6 +139,9 @@ sim:
 # The top level's floorplan and placement rules live with its scripts.
 -include flow/top/top.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 clean-tile:
 	rm -rf $(TILE)/synth $(TILE)/floorplan $(TILE)/place $(TILE)/cts $(TILE)/route $(TILE)/final $(TILE)/gds $(TILE)/views
 

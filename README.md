@@ -62,6 +62,7 @@ stage when the content of its inputs changes, not their dates.
 |---|---|
 | `make tile` | the tile from RTL to GDS and its slow, typical and fast timing views |
 | `make top` | the top from RTL to GDS, on the tile's views and GDS |
+| `make views` | the hand-off views of both levels in `build/handoff/`, checked (see `doc/integration.rst`) |
 | `make signoff` | both levels from a clean checkout, then the sign-off command at both levels and the project's own checks |
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make ci` | the test command: see below |
