@@ -1,0 +1,309 @@
+Corbridge-CPR integration notes
+===============================
+
+Corbridge-CPR (``cpr``) is delivered as one hard macro of 381.888 by
+190.890 um in ASAP7, with eight instances of the hardened tile
+``cpr_tile`` and sixteen ``fakeregfile_64x64`` macros inside. Its signals
+use M1 to M7, and its supply mesh M8 and M9. It has one supply (``VDD``,
+``VSS``), two clocks (``clk`` at 941 ps and ``reg_clk`` at 4 ns,
+asynchronous to each other) and 2136 signal pins. The ports and registers
+are specified in the interface (Corbridge-CPR interface), and the floorplan
+and clocking in the plan (Corbridge-CPR plan). These notes give what the
+chip team needs beyond them.
+
+Figures named *views run* below were read by ``make views`` from the
+routed layouts of commit 031cdc9. The other figures name their sign-off
+run.
+
+Pins
+----
+
+Edges below are those of the macro in orientation R0. The equalizer bus enters on the west edge and the
+demapper bus leaves on the east edge, mirrored, so each symbol lane crosses
+the die at one height. Symbol 0 sits at the north end. The northern half of
+each bus serves tiles 0 to 3 and the southern half tiles 4 to 7. Every other
+pin is on the south edge, in the west strip. The north edge has no pins.
+
+=====  =====  ==========================================  ======================
+Edge   Layer  Pins from north to south (west to east)     Position (um)
+=====  =====  ==========================================  ======================
+West   M4     ``eq_data[0]`` to ``eq_data[503]``          y 188.796 to 97.548
+West   M4     ``eq_valid``                                y 95.436
+West   M4     ``eq_data[504]`` to ``eq_data[1007]``       y 93.372 to 2.076
+East   M4     ``dm_data[0]`` to ``dm_data[503]``          y 188.796 to 97.548
+East   M4     ``dm_valid``                                y 95.436
+East   M4     ``dm_data[504]`` to ``dm_data[1007]``       y 93.372 to 2.076
+South  M3     ``clk``                                     x 0.513
+South  M3     118 pins of the register port, resets and   x 1.017 to 14.625
+              scan, in the order below
+=====  =====  ==========================================  ======================
+
+Bus pins stand on the M4 tracks, 0.144 or 0.192 um apart. The pin placer
+chose the order of the south pins within the strip, so the groups overlap.
+The exact order and shapes are in ``cpr.lef``.
+
+===============================  =====  ================
+South pins                       Count  x (um)
+===============================  =====  ================
+``reg_wdata``                    32     1.017 to 14.481
+``scan_in``                      19     2.169 to 13.329
+``scan_en``                      1      6.561
+``scan_out``                     19     7.425 to 12.177
+``reg_addr``                     8      8.145 to 14.625
+``rst_n``                        1      8.865
+``reg_we``                       1      9.081
+``reg_rst_n``                    1      9.153
+``reg_req``                      1      9.225
+``reg_rdata``                    32     9.297 to 12.033
+``reg_ack``                      1      10.377
+``reg_clk``                      1      11.025
+===============================  =====  ================
+
+Every port has a buffer beside its pin inside the macro.
+
+Clocks
+------
+
+``clk`` enters at the south edge, 0.513 um from the west corner, where the
+plan puts the ADC clock divider. The macro's own tree carries it north in
+the west strip and along the spine to every register of both levels.
+``reg_clk`` enters 11.025 um from the west corner and serves only the
+register block beside it.
+
+The port budgets count from the mean arrival of each clock at the macro's
+own registers (interface, section Port timing). The chip's tree must
+therefore reach the equalizer registers that drive ``eq_`` and the
+demapper registers that take ``dm_`` at the same time as it reaches the
+macro's registers. The same holds for the register master on ``reg_clk``.
+The mean arrivals from the clock pin, midway between early and late, are:
+
+======  ================  ===================
+Corner  ``clk`` (ps)      ``reg_clk`` (ps)
+======  ================  ===================
+SS      437.8             80.0
+TT      350.3             61.4
+FF      303.5             51.2
+======  ================  ===================
+
+These are figures of the views run, over 9955 registers on ``clk`` and 224
+on ``reg_clk``, read by the router's timer on its own parasitics. The
+interface gives those of sign-off's own extraction (run ``top_signoff_6``),
+which are 3.4 to 4.3 ps later on ``clk`` and within 0.6 ps on ``reg_clk``.
+The macro's own insertion delay and skew over both levels were 505.0 ps and
+67.6 ps at SS (``make check-clock`` on ``top_signoff_5``).
+
+Port budgets
+------------
+
+The budgets are stated once in the interface (section Port timing). Each
+counts from the mean clock arrival above. The sign-off constraints express
+this with a reference register whose arrival lies nearest the mean, and the
+timer takes that register's late arrival for a max delay and its early
+arrival for a min delay. The hand-off SDC writes the same timing as plain
+values from the clock pin: the reference arrival is added to each input
+delay and taken from each output delay.
+
+For the functional mode the hand-off SDC thus holds (views run, ps):
+
+=======================================  ===========  ======  ==============  ==============  ==============
+Ports                                    Clock        Side    SS              TT              FF
+=======================================  ===========  ======  ==============  ==============  ==============
+``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   847.8 / 405.3   750.6 / 321.5   703.2 / 281.3
+``dm_``, ``scan_out[17:0]``              ``clk``      output  -47.8 / -405.3  49.4 / -321.5   96.8 / -281.3
+``reg_`` inputs                          ``reg_clk``  input   2087.1 / 73.1   2066.5 / 56.3   2055.1 / 47.1
+``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.9 / -73.1  1933.5 / -56.3  1944.9 / -47.1
+``scan_in[18]``                          ``reg_clk``  input   467.1 / 73.1    446.5 / 56.3    435.1 / 47.1
+``scan_out[18]``                         ``reg_clk``  output  332.9 / -73.1   353.5 / -56.3   364.9 / -47.1
+=======================================  ===========  ======  ==============  ==============  ==============
+
+Each cell gives the max and the min delay. ``rst_n`` and ``reg_rst_n``
+have no port budget. Each enters a synchronizer and is bounded only by one
+period of its own clock (``set_max_delay``).
+
+The router's timer places the reference register's clock a picosecond or
+two from where OpenSTA places it. On the top at SS, OpenSTA timed the
+paths from ``eq_`` and to ``dm_`` within 2.5 ps of the sign-off constraints
+with the hand-off SDC, on the same netlist and parasitics. This comparison
+was run once by hand and is not part of ``make views``.
+
+Resets and bring-up
+-------------------
+
+Both resets are synchronized inside and need their clocks running. What a
+reset of one domain alone does to the other is stated in the interface,
+section Resets, and what it does to a settings copy or status push in
+flight in section Resets during a transfer. In short:
+
+- ``rst_n`` alone resets the core and drops the blocks in its pipeline.
+  The register port keeps working. The core restarts on the reset values
+  of the settings, and the written set is copied in again after the first
+  status push that follows.
+- ``reg_rst_n`` alone returns the settings to their reset values. The core
+  keeps running on the set it holds until the register block, once out of
+  reset, copies the reset values to it.
+- Two cases of a reset during a transfer are not met yet (Open items).
+
+We bring the macro up in this order:
+
+#. Hold ``scan_en`` low. Start ``clk`` and ``reg_clk``.
+#. Hold ``rst_n`` and ``reg_rst_n`` low together for the power-up time
+   that the interface gives (section Resets), then release both.
+#. Access the register port from edge Y3 of ``reg_clk`` on (interface,
+   section Resets). Reading ``ID`` (0x00) gives ``0x4350_5209`` with
+   ``LANES`` = 9.
+#. Write the settings (below).
+#. Read ``STATUS`` until ``CORE_DOWN`` is 0 and ``SYNC`` is 1. The core
+   then holds the written set.
+#. Start the ``eq_`` traffic. The core accepts it from edge X6 of ``clk``
+   on, and each block leaves on the ``dm_`` bus 25 cycles after it was
+   sampled.
+
+Register writes
+---------------
+
+``KP``, ``KI``, ``KF`` and ``FREQ_OFFSET`` form one set, which is copied
+whole into the core after each write (interface, section Settings copy).
+The order of the four writes is free, and the core always ends with the
+last written set. A copy starts after each acknowledged write, so while
+several registers are written in turn, the loop can run for a few cycles on
+a set that mixes old and new values. Invalid blocks move neither the phase
+accumulator nor the integrator (plan, section Loop arithmetic), so a change
+that must reach the loop at once is written while no valid block is in the
+core, at least 25 cycles after the last, and traffic resumes once ``SYNC``
+reads 1. Status reads never wait for ``clk``, and the status copies are
+refreshed about every six cycles of ``reg_clk``.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on M9: 18 columns of each, 1.6 um wide and the
+full height of the die, every 21.6 um, with ``VSS`` centred 5.4 um and
+``VDD`` 8.6 um from the west edge (``flow/top/power_grid.tcl``). Below them
+M8 rows, 1.6 um wide, alternate ``VDD`` and ``VSS`` every 2.988 um, so
+each net repeats every 5.976 um, centred on the spine. The M8 rows land on
+the tiles' M5 pins and the top's M5 straps. The chip's grid must connect to
+every M9 column.
+
+The 3% static drop is shared between the levels, since their drops add.
+Sign-off fed the top at its M9 pins as ideal supplies, so the chip's grid
+from its bumps down to those pins keeps what the macro leaves:
+
+==================  =====  =====  ==================
+Level               VDD    VSS    Run
+==================  =====  =====  ==================
+Top                 1.54%  1.22%  ``top_signoff_6``
+Tile                0.24%  0.24%  ``tile_signoff_6``
+Macro, both levels  1.78%  1.46%
+Left for the chip   1.22%  1.54%
+==================  =====  =====  ==================
+
+The tile's run, fed at the landings of the top's mesh, reports one figure,
+which we count on both rails. The macro draws 225.9 mW in ``top_signoff_6``,
+an estimate, since the delay-line macros' share is assumed (below).
+
+Scan
+----
+
+The macro has 19 chains, each within one clock domain and stitched by
+location (plan, section Test):
+
+=======================  ===========  =====  =====================  =======
+Chains                   Clock        Flops  Registers              Inverts
+=======================  ===========  =====  =====================  =======
+2t and 2t+1, t = 0 to 7  ``clk``      1367   tile ``u_tile<t>``     yes
+16                       ``clk``      4970   top, spine and strips  no
+17                       ``clk``      4969   top, spine and strips  yes
+18                       ``reg_clk``  224    top, register block    no
+=======================  ===========  =====  =====================  =======
+
+The lengths are those of the stitching in the layouts of the views run.
+They add up to the 32,035 flops that the shift simulation counted on the
+netlists of ``top_signoff_5``. Each scan flop passes its inverted output
+to the next, so a chain of odd length returns its input inverted.
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
+Every port then has 2000 ps each way (interface, section Port timing), and
+every clock gate is held open. ``make scan-shift-top`` shifts a walking one
+and a random word through every chain of the routed netlist with both
+resets held low and the functional inputs at zero. ``scan_en`` is buffered
+as a tree inside the macro and must be 0 in functional mode. Each
+``scan_out`` leaves through an AND with ``scan_en``, so it stays low then.
+
+Estimates
+---------
+
+``fakeregfile_64x64`` has a typical timing view only, and the kit has no
+layout of it. It serves every corner with a 10% derate, so these rest on it
+and are estimates:
+
+- setup and hold of every path into and out of the sixteen delay-line
+  macros, at every corner, which sign-off notes as estimates;
+- the macro's power and static drop above, in which each delay-line macro
+  is charged exactly 2.5 mW;
+- the GDS, in which each delay-line macro is an empty cell. The chip must
+  place a real memory of the same pins there, and DRC and LVS took it as
+  a black box.
+
+Views
+-----
+
+``make views`` writes each level's views into ``build/handoff/cpr/`` and
+``build/handoff/cpr_tile/``. The chip needs the ``cpr`` set. The tile's
+set describes the tile alone.
+
+==================================  ================================================
+File                                Content
+==================================  ================================================
+``cpr.gds``                         layout with the tiles' and the cells' layouts
+``cpr.lef``                         abstract with the pins and the blocked layers
+``cpr_slow.lib``,                   timing view at SS, TT and FF, each written in a
+``cpr_typical.lib``,                router session of its own corner from the
+``cpr_fast.lib``                    functional constraints without the driving cell
+``cpr.v``                           routed netlist, without filler cells
+``cpr.spef``                        parasitics, one set for every corner
+``cpr_func_slow.sdc`` and the       standalone constraints for each mode and corner,
+other five                          in ps and fF, with the clock arrivals in their
+                                    first lines and the sign-off driving cell, loads
+                                    and derates
+==================================  ================================================
+
+The target then checks each level. For each mode and corner, OpenSTA loads
+the timing view with the kit's cells and compares its pins, and those of
+the abstract, with the ports of the netlist, name and direction. It reads
+the SDC on the netlist with its parasitics and fails on any warning, on a
+``source``, ``set`` or ``proc`` command in the file, and on a port left
+without a delay that no ``set_max_delay`` bounds. KLayout then requires the
+level's single top cell in the GDS, at the abstract's outline. An SDC with a port that the
+netlist lacks, an SDC without the delays of ``sym_valid``, an abstract with
+a pin renamed and a cut timing view each failed the check.
+
+In the views run the target took 10 min 22 s with four threads from the
+routed layouts, about nine minutes of it in the twelve timer sessions of
+the checks. The tile's views passed every check. The top's passed
+every timing and pin check but failed the GDS check (Open items). The
+target builds the layouts first where they are out of date.
+
+Open items
+----------
+
+These stand in the sign-off command's pending list:
+
+- ``tile_utilization``: the routed tile fills 61.5% of its core against the
+  specification's 58%. The outline is frozen at the first size.
+- ``tile_ir_estimate``: the project's own bound of the tile's drop reads
+  0.67% on ``VDD`` and 0.88% on ``VSS`` against 0.5%, while sign-off reads
+  0.24% at the same landings.
+- ``cdc_reset_transfer``: a reset of the sender during a settings copy or
+  status push can reload the held set while the receiver takes it, in two
+  cases (interface, section Resets during a transfer). The fix is an RTL
+  change, not made yet.
+
+The views add two more, not yet on that list:
+
+- The top's GDS reaches 23 nm beyond the abstract's outline on the north and
+  south edges, where cell rows, the M1 rails and the power grid's M5 via
+  stacks meet the die edge, and the M9 pins reach 9 nm beyond it. Until the
+  top's rows and grid are kept inside the outline, the chip must treat that
+  band as occupied and keep its own shapes clear of it.
+- The typical corner is in no sign-off run, so the TT timing views and SDCs
+  are unverified beyond the checks above.
