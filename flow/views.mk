@@ -10,9 +10,9 @@ VIEW_CHECK_RUN := sta -no_init -no_splash -exit
 # TOP TIMING VIEWS
 # As for the tile, each corner is written in a session of its own from a copy of the constraints
 # without the driving cell and the scan enable's case analysis.
-$(TOP)/views/cpr_func.sdc: constraints/cpr_func.sdc
-	@mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+$(eval $(call content_stamp,$(TOP)/views/sdc,constraints/cpr_func.sdc))
+$(TOP)/views/cpr_func.sdc: $(TOP)/views/sdc/inputs.sha256
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/cpr_func.sdc > $@
 
 TOP_VIEW_INPUTS := $(TOP)/final/cpr.def $(TOP)/final/cpr.spef $(TOP)/views/cpr_func.sdc \
     $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/cpr_tile_$(corner).lib) flow/top/config.tcl flow/top/views.tcl
