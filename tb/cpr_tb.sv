@@ -266,10 +266,12 @@ module cpr_tb;
   end
 
   // CORE MONITOR
+  longint      reg_edges = 0;
   longint      low_edges = 0;
   longint      high_edges = 0;
   longint      reset_position = 0;   // edges since E1, which counts as 1
   logic        first_accepted = 1'b0;
+  longint      x6_reg_edge = -1;     // reg_clk edges before the last X6
   longint      first_delivery = -1;
   longint      last_delivery = -1;
   int          delivered_blocks = 0;
@@ -288,8 +290,10 @@ module cpr_tb;
       high_edges = 0;
     end else begin
       high_edges++;
-      if (high_edges == 6)
+      if (high_edges == 6) begin
         first_accepted = eq_valid;
+        x6_reg_edge = reg_edges;
+      end
     end
     reset_position = low_edges + high_edges;
   end
@@ -392,6 +396,7 @@ module cpr_tb;
   logic [7:0]  sampled_addr;
 
   always @(posedge reg_clk) begin
+    reg_edges++;
     sampled_we = reg_we;
     sampled_addr = reg_addr;
   end
@@ -630,6 +635,13 @@ module cpr_tb;
     stream(case_words[CASE_BLOCKS]);
   endtask
 
+  // SYNC AFTER A SHORT CORE RESET
+  // SYNC may read high until the first push that the core starts after X6 lands. A read returns the
+  // flag as it stood before its acknowledging edge, so a read acknowledged later than this many
+  // reg_clk edges after X6 must find it low, unless it has been seen low already.
+  localparam int SYNC_STALE_EDGES = 12;
+  localparam int SYNC_POLLS = 24;
+
   task automatic run_reset_pulse();
     configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
               case_words[CASE_FREQ_OFFSET][15:0]);
@@ -689,6 +701,105 @@ module cpr_tb;
     reg_addr = '0;
     reg_wdata = '0;
     wait_sync("copy after register reset with clk stopped");
+    stream(case_words[CASE_BLOCKS]);
+  endtask
+
+  task automatic run_reset_copy();
+    logic core_down;
+    logic sync;
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    traffic_on = 1'b1;
+    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
+
+    // clk stops once the first synchronizer stage holds a copy request
+    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
+    @(posedge reg_clk);
+    @(posedge clk);
+    clk_enable = 1'b0;
+    @(negedge reg_clk);
+    if (model.set_req_sync !== 2'b01 || model.set_ack !== 1'b0)
+      fail("clk did not stop with the copy request in the first synchronizer stage alone");
+
+    // register reset alone, with no request held through it
+    reg_rst_n = 1'b0;
+    reg_cycles(case_words[CASE_EVENT_LENGTH]);
+    reg_rst_n = 1'b1;
+
+    // clk stays stopped past Y3, where the copy of the reset values could start
+    reg_cycles(4);
+    read_expect(ADDR_FREQ_OFFSET, 32'd0, "FREQ_OFFSET after register reset");
+    status_flags(core_down, sync);
+    if (sync !== 1'b0)
+      fail("SYNC must be low while a copy waits for a stopped clk");
+    clk_enable = 1'b1;
+
+    // the set from before the reset first, then the reset values
+    wait_sync("copy of the reset values after clk restarts");
+    read_expect(ADDR_KP, 32'h100, "KP after register reset");
+    read_expect(ADDR_KI, 32'h004, "KI after register reset");
+    read_expect(ADDR_KF, 32'h000, "KF after register reset");
+    stream(case_words[CASE_BLOCKS]);
+  endtask
+
+  task automatic run_reset_push();
+    logic [31:0] value;
+    logic        core_down;
+    logic        sync;
+    bit          sync_fell;
+    bit          sync_late;
+    longint      offset;
+    longint      low_offset;
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    reset_timing_check = 1'b1;
+    traffic_on = 1'b1;
+    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
+
+    // Reset at the edge after a push starts. The core enters reset five edges later, before the
+    // register side can take the push, which needs at least two reg_clk periods.
+    wait (model.stat_req === 1'b0);
+    wait (model.stat_req === 1'b1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    x6_reg_edge = -1;
+    core_cycles(case_words[CASE_EVENT_LENGTH]);
+    rst_n = 1'b1;
+    traffic_on = 1'b0;
+    wait (model.core_running === 1'b0);
+    @(negedge clk);
+    if (model.stat_req_sync === 2'b00 || model.stat_ack !== 1'b0)
+      fail("the core reset did not meet a push in the register side's synchronizer");
+
+    // status around the landing of the push in flight
+    repeat (3)
+      reg_read(ADDR_BLOCKS, value);
+
+    // SYNC until the first push after X6 lands
+    sync_fell = 1'b0;
+    sync_late = 1'b0;
+    repeat (SYNC_POLLS) begin
+      status_flags(core_down, sync);
+      offset = reg_edges - x6_reg_edge;
+      if (sync === 1'b0 && x6_reg_edge >= 0 && !sync_fell) begin
+        sync_fell = 1'b1;
+        low_offset = offset;
+      end
+      if (sync !== 1'b0 && !sync_fell && !sync_late && x6_reg_edge >= 0 && offset > SYNC_STALE_EDGES) begin
+        sync_late = 1'b1;
+        fail($sformatf("SYNC read high %0d reg_clk edges after X6, with no low read since", offset));
+      end
+    end
+    if (!sync_fell)
+      fail("SYNC never read low after the core reset");
+    else
+      $display("check SYNC after the core reset: first read low %0d reg_clk edges after X6, high allowed up to %0d",
+               low_offset, SYNC_STALE_EDGES);
+
+    // No block was accepted after the reset, so the status of the push that follows the copy holds none.
+    wait_sync("copy after the core reset");
+    read_expect(ADDR_ERROR, 32'd0, "ERROR after a core reset with no block since");
+    read_expect(ADDR_BLOCKS, 32'd0, "BLOCKS after a core reset with no block since");
     stream(case_words[CASE_BLOCKS]);
   endtask
 
@@ -931,6 +1042,8 @@ module cpr_tb;
       "reg_reset":   run_reg_reset();
       "reset_pulse": run_reset_pulse();
       "stopped_copy": run_stopped_copy();
+      "reset_copy":  run_reset_copy();
+      "reset_push":  run_reset_push();
       "status":      run_status();
       "collisions":  run_collisions();
       "ranges":      run_ranges();
@@ -949,6 +1062,13 @@ module cpr_tb;
     $display("check register port: %0d reg_clk cycles compared, %0d status reads checked", reg_compares, status_compares);
     if (block_compares < 100 || reg_compares < 50)
       fail("too little was compared for the run to count");
+    if (cpr_held_set_pkg::watched_edges == 0)
+      $display("check held sets: not bound, the top is a netlist");
+    else
+      $display("check held sets: %0d edges watched, %0d changes under a pending capture",
+               cpr_held_set_pkg::watched_edges, cpr_held_set_pkg::faults);
+    if (cpr_held_set_pkg::faults != 0)
+      fail($sformatf("%0d held sets changed while their receiver could still take them", cpr_held_set_pkg::faults));
 
     if (track_blocks) begin
       if (delivered_blocks != sent_blocks)
