@@ -189,6 +189,7 @@ module cpr_ref
   logic       stat_req;
   status_t    stat_hold;
   logic [1:0] stat_ack_sync = 2'b00;
+  logic [1:0] reg_running_sync = 2'b00;    // register block seen out of reset
 
   // SETTINGS COPY, REGISTER SIDE
   settings_t  settings;
@@ -196,6 +197,7 @@ module cpr_ref
   logic       set_req;
   logic       set_pending;
   logic [1:0] set_ack_sync = 2'b00;
+  logic [1:0] core_running_sync = 2'b00;   // core seen out of reset
 
   // STATUS PUSH, REGISTER SIDE
   logic       stat_ack;
@@ -223,6 +225,7 @@ module cpr_ref
     core_reset_pipe <= {core_reset_pipe[1:0], core_reset_sync[1]};
     set_req_sync <= {set_req_sync[0], set_req};
     stat_ack_sync <= {stat_ack_sync[0], stat_ack};
+    reg_running_sync <= {reg_running_sync[0], reg_running};
 
     if (!core_running) begin
       for (int c = -6; c <= 18; c++)
@@ -237,7 +240,10 @@ module cpr_ref
       set_core <= SETTINGS_RESET;
       set_loaded <= 1'b0;
       set_ack <= 1'b0;
-      stat_req <= 1'b0;
+
+      // A push in flight is kept until acknowledged, and dropped at once only when the register block
+      // is seen in reset too.
+      stat_req <= stat_req && !stat_ack_sync[1] && reg_running_sync[1];
     end else begin
 
       // block pipeline
@@ -294,7 +300,7 @@ module cpr_ref
       end
 
       // status push
-      if (!stat_req && !stat_ack_sync[1]) begin
+      if (!stat_req && !stat_ack_sync[1] && reg_running_sync[1]) begin
         stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded};
         stat_req <= 1'b1;
       end else if (stat_req && stat_ack_sync[1]) begin
@@ -334,13 +340,17 @@ module cpr_ref
     reg_reset_sync <= {reg_reset_sync[0], reg_rst_n};
     set_ack_sync <= {set_ack_sync[0], set_ack};
     stat_req_sync <= {stat_req_sync[0], stat_req};
+    core_running_sync <= {core_running_sync[0], core_running};
 
     if (!reg_running) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;
       settings <= SETTINGS_RESET;
-      set_req <= 1'b0;
       set_pending <= 1'b1;
+
+      // A copy in flight is kept until acknowledged, and dropped at once only when the core is seen in
+      // reset too.
+      set_req <= set_req && !set_ack_sync[1] && core_running_sync[1];
       stat_ack <= 1'b0;
       stat_copy <= '0;
       stat_age <= 5'd16;
@@ -369,7 +379,7 @@ module cpr_ref
       // settings copy
       if (setting_write) begin
         set_pending <= 1'b1;
-      end else if (!set_req && !set_ack_sync[1] && set_pending) begin
+      end else if (!set_req && !set_ack_sync[1] && set_pending && core_running_sync[1]) begin
         set_hold <= settings;
         set_req <= 1'b1;
         set_pending <= 1'b0;

@@ -652,13 +652,15 @@ module cpr_tb;
     // short core reset with traffic running, then no traffic
     @(negedge clk);
     rst_n = 1'b0;
+    x6_reg_edge = -1;
     core_cycles(case_words[CASE_EVENT_LENGTH]);
     rst_n = 1'b1;
     traffic_on = 1'b0;
 
     // No block was accepted after the reset, so the pushed status holds none. A push taken before E6
-    // can still land and raise SYNC, so wait until every push in flight has landed.
-    reg_cycles(12);
+    // can still land and raise SYNC, so wait until the first push after X6 has landed.
+    wait (x6_reg_edge >= 0);
+    reg_cycles(SYNC_STALE_EDGES);
     wait_sync("copy after the reset pulse");
     read_expect(ADDR_ERROR, 32'd0, "ERROR after a core reset with no block since");
     read_expect(ADDR_BLOCKS, 32'd0, "BLOCKS after a core reset with no block since");
@@ -1024,8 +1026,8 @@ module cpr_tb;
     $display("run %s: %0d blocks, period %0.3f ns", test_name, case_words[CASE_BLOCKS], period_ns);
     check_table();
 
-    // both resets from time zero; the checks start once each has acted
-    reg_cycles(6);
+    // both resets held together for 8 reg_clk cycles from time zero, then the core's alone
+    reg_cycles(8);
     reg_check = 1'b1;
     reg_rst_n = 1'b1;
     core_cycles(30);
