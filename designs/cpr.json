@@ -75,7 +75,9 @@
       "+test=ranges",
       "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid"
+      "+test=sparse_valid",
+      "+test=reset_copy",
+      "+test=reset_push"
     ]
   },
   "spec": "doc/interface.rst",
