@@ -55,6 +55,7 @@
     "top": "cpr_tb",
     "files": [
       "model/cpr_ref.sv",
+      "tb/cpr_held_set_check.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],
@@ -74,7 +75,9 @@
       "+test=ranges",
       "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid"
+      "+test=sparse_valid",
+      "+test=reset_copy",
+      "+test=reset_push"
     ]
   },
   "spec": "doc/interface.rst",

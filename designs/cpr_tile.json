@@ -44,6 +44,7 @@
       "rtl/cpr_reset_sync.sv",
       "rtl/cpr.sv",
       "model/cpr_ref.sv",
+      "tb/cpr_held_set_check.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],
@@ -63,7 +64,9 @@
       "+test=ranges",
       "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid"
+      "+test=sparse_valid",
+      "+test=reset_copy",
+      "+test=reset_push"
     ]
   },
   "spec": "doc/plan.rst",
