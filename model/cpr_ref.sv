@@ -190,6 +190,7 @@ module cpr_ref
   status_t    stat_hold;
   logic [1:0] stat_ack_sync = 2'b00;
   logic [1:0] reg_running_sync = 2'b00;    // register block seen out of reset
+  int         regs_running_edges = 0;
 
   // SETTINGS COPY, REGISTER SIDE
   settings_t  settings;
@@ -198,6 +199,7 @@ module cpr_ref
   logic       set_pending;
   logic [1:0] set_ack_sync = 2'b00;
   logic [1:0] core_running_sync = 2'b00;   // core seen out of reset
+  logic       core_running_before = 1'b0;
 
   // STATUS PUSH, REGISTER SIDE
   logic       stat_ack;
@@ -226,6 +228,7 @@ module cpr_ref
     set_req_sync <= {set_req_sync[0], set_req};
     stat_ack_sync <= {stat_ack_sync[0], stat_ack};
     reg_running_sync <= {reg_running_sync[0], reg_running};
+    if (!reg_running_sync[1]) regs_running_edges <= 0; else if (regs_running_edges != 12) regs_running_edges <= regs_running_edges + 1;
 
     if (!core_running) begin
       for (int c = -6; c <= 18; c++)
@@ -300,7 +303,7 @@ module cpr_ref
       end
 
       // status push
-      if (!stat_req && !stat_ack_sync[1] && reg_running_sync[1]) begin
+      if (!stat_req && !stat_ack_sync[1] && regs_running_edges == 12) begin
         stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded};
         stat_req <= 1'b1;
       end else if (stat_req && stat_ack_sync[1]) begin
@@ -341,6 +344,7 @@ module cpr_ref
     set_ack_sync <= {set_ack_sync[0], set_ack};
     stat_req_sync <= {stat_req_sync[0], stat_req};
     core_running_sync <= {core_running_sync[0], core_running};
+    core_running_before <= core_running_sync[1];
 
     if (!reg_running) begin
       reg_ack <= 1'b0;
@@ -379,7 +383,7 @@ module cpr_ref
       // settings copy
       if (setting_write) begin
         set_pending <= 1'b1;
-      end else if (!set_req && !set_ack_sync[1] && set_pending && core_running_sync[1]) begin
+      end else if (!set_req && !set_ack_sync[1] && set_pending && core_running_sync[1] && core_running_before) begin
         set_hold <= settings;
         set_req <= 1'b1;
         set_pending <= 1'b0;
