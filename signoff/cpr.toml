@@ -53,6 +53,11 @@ from = ["u_cdc.set_req", "u_cdc.set_ack", "u_cdc.stat_req", "u_cdc.stat_ack"]
 reason = "request and acknowledge of the settings copy and the status push, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.cdc_rst_n", "u_reset_sync.u_reg_sync.q"]
+reason = "each domain's internal reset, seen by the other through a two-flop synchronizer in the crossing, so that a sender keeps or drops its request and waits for the receiver (interface, Resets during a transfer)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cdc.set_hold", "u_cdc.stat_hold"]
 reason = "held sets, stable from the request's rise until its acknowledge, and taken only behind the synchronized request"
