@@ -73,3 +73,13 @@ area-tile:
 	@mkdir -p $(CHECK_FOLDER)
 	python3 scripts/area_breakdown.py $(BUILD)/cpr_tile/synth/cpr_tile.v $(call check_def,cpr_tile) \
 	    $(filter-out %fakeregfile_64x64.lef,$(PLATFORM_LEFS)) --core-area 5488.85 --out $(CHECK_FOLDER)/area_tile.txt
+
+# WORST PATH BY GROUP
+# Not a check: flat timing of both levels split into register, port, macro and crossing paths, at
+# each corner and mode, for the timing report of a run.
+.PHONY: timing-groups
+
+timing-groups:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call run_check,$(call flat_inputs,$(corner)) CHECK_SDC=constraints/$(FLAT_DESIGN)_$(mode).sdc CHECK_MODE=$(mode),timing_groups.tcl,timing_groups_$(mode)_$(corner)))) \
+	exit $$status
