@@ -448,6 +448,16 @@ Die                    381.888 x 190.890 um   two rows of four tiles, channels o
                                               44.01 um; 2:1
 =====================  =====================  ==========================================
 
+Late change. One RTL change was made after freeze, for review case S2 (the
+design review's second review and its crossing review, C1 and C2): each
+side of the settings copy and the status push now keeps its request through
+its own reset until acknowledged, drops it at once only when the other side
+is seen in reset too, and starts a transfer only once the other side has
+been seen running long enough to empty its synchronizer (interface, Resets
+during a transfer). The same change took out the 36 gain bits of
+``set_core`` that nothing read. It touches only ``cpr_cdc`` and the top's
+wiring of it, so the tile is unchanged and the outline did not move.
+
 The routed tile fills 61.5% of its core, which stands open against the
 specification's 58% (see Tile and die size above). ``make check-geometry``
 holds both layouts to these outlines. A later RTL change needs a reason from
