@@ -55,7 +55,6 @@
     "top": "cpr_tb",
     "files": [
       "model/cpr_ref.sv",
-      "tb/cpr_held_set_check.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],

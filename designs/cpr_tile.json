@@ -44,7 +44,6 @@
       "rtl/cpr_reset_sync.sv",
       "rtl/cpr.sv",
       "model/cpr_ref.sv",
-      "tb/cpr_held_set_check.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],

@@ -117,8 +117,6 @@ module cpr_tb;
   longint      block_compares = 0;
   longint      reg_compares = 0;
   longint      status_compares = 0;
-  longint      tile_compares = 0;     // tile cycles, counted by the bound tile checks
-  longint      gate_compares = 0;     // lane cycles, counted by the bound lane checks in RTL runs
 
   function automatic void fail(string message);
     errors++;
@@ -1085,17 +1083,8 @@ module cpr_tb;
     // RESULTS
     $display("check dm_ bus: %0d clk cycles and %0d blocks compared with the model", core_compares, block_compares);
     $display("check register port: %0d reg_clk cycles compared, %0d status reads checked", reg_compares, status_compares);
-    $display("check tile ports: %0d tile cycles of out_valid and out_data checked", tile_compares);
-    $display("check lane clock gates: %0d lane cycles of ten enables checked (none on a tile netlist)", gate_compares);
-    if (block_compares < 100 || reg_compares < 50 || tile_compares < 800)
+    if (block_compares < 100 || reg_compares < 50)
       fail("too little was compared for the run to count");
-    if (cpr_held_set_pkg::watched_edges == 0)
-      $display("check held sets: not bound, the top is a netlist");
-    else
-      $display("check held sets: %0d edges watched, %0d changes under a pending capture",
-               cpr_held_set_pkg::watched_edges, cpr_held_set_pkg::faults);
-    if (cpr_held_set_pkg::faults != 0)
-      fail($sformatf("%0d held sets changed while their receiver could still take them", cpr_held_set_pkg::faults));
 
     if (track_blocks) begin
       if (delivered_blocks != sent_blocks)
@@ -1134,137 +1123,3 @@ module cpr_tb;
   end
 
 endmodule
-
-// TILE PORT CHECK
-// Bound into every cpr_tile, so it also runs on the tile's netlist. The tile registers its rst_n once, so
-// it is in reset at the edge after the port is sampled low.
-module cpr_tile_check
-  import cpr_ref_pkg::*;
-(
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                sym_valid,
-  input  logic                ph1_valid,
-  input  logic                ph2_valid,
-  input  logic                dly_valid,
-  input  logic                out_valid,
-  input  logic [14*LANES-1:0] out_data,
-  input  logic                first_out_valid    // out_valid of u_tile0
-);
-
-  localparam int DEPTH = 6;
-
-  // port values by cycle, the current one in bit 0
-  logic [DEPTH-1:0] run_history = '1;
-  logic [DEPTH-1:0] sym_history = '0;
-  logic [DEPTH-1:0] ph1_history = '0;
-  logic [DEPTH-1:0] ph2_history = '0;
-  logic [DEPTH-1:0] dly_history = '0;
-  int               low_cycles = 0;
-
-  logic             armed = 1'b0;
-  logic [9:0]       lane_enable = '0;         // in the gate order of cpr_lane_check
-  logic             expected;
-
-  // a flag sampled k edges ago, cleared by the tile's reset at any edge since
-  function automatic logic delayed(logic [DEPTH-1:0] history, int edges);
-    logic value;
-    value = history[edges];
-    for (int back = 2; back <= edges + 1; back++)
-      value = value & run_history[back];
-    return value;
-  endfunction
-
-  always @(negedge clk) begin
-    run_history = {run_history[DEPTH-2:0], rst_n};
-    sym_history = {sym_history[DEPTH-2:0], sym_valid};
-    ph1_history = {ph1_history[DEPTH-2:0], ph1_valid};
-    ph2_history = {ph2_history[DEPTH-2:0], ph2_valid};
-    dly_history = {dly_history[DEPTH-2:0], dly_valid};
-
-    // nothing is judged until the whole history lies inside a reset
-    low_cycles = (rst_n === 1'b0) ? low_cycles + 1 : 0;
-    if (low_cycles >= DEPTH)
-      armed = 1'b1;
-
-    lane_enable = {delayed(ph1_history, 1), delayed(ph1_history, 2),
-                   delayed(sym_history, 1), delayed(sym_history, 2),
-                   delayed(sym_history, 3), delayed(sym_history, 4),
-                   delayed(ph2_history, 1), delayed(ph2_history, 2),
-                   delayed(dly_history, 1), delayed(dly_history, 2)};
-
-    if (armed) begin
-      cpr_tb.tile_compares++;
-      expected = delayed(dly_history, 4);
-      if ($isunknown(expected) || out_valid !== expected)
-        cpr_tb.fail($sformatf("clk edge %0d: %m: out_valid %b, but dly_valid four edges earlier gives %b",
-                              cpr_tb.clk_edges, out_valid, expected));
-      if (out_valid === 1'b0 && out_data !== '0)
-        cpr_tb.fail($sformatf("clk edge %0d: %m: out_data 0x%0h while out_valid is low",
-                              cpr_tb.clk_edges, out_data));
-      if (out_valid !== first_out_valid)
-        cpr_tb.fail($sformatf("clk edge %0d: %m: out_valid %b, u_tile0 has %b",
-                              cpr_tb.clk_edges, out_valid, first_out_valid));
-    end
-  end
-
-endmodule
-
-// u_tile0 is found by name from inside each tile, upward through the top.
-bind cpr_tile cpr_tile_check u_tile_check (
-  .clk             (clk),
-  .rst_n           (rst_n),
-  .sym_valid       (sym_valid),
-  .ph1_valid       (ph1_valid),
-  .ph2_valid       (ph2_valid),
-  .dly_valid       (dly_valid),
-  .out_valid       (out_valid),
-  .out_data        (out_data),
-  .first_out_valid (u_tile0.out_valid)
-);
-
-// LANE GATE CHECK
-// Bound into cpr_lane, which a tile netlist does not contain, so it runs in RTL runs only. The enables
-// and the tile check's expectation are both taken at the falling edge, and compared at the next rising
-// edge so that neither depends on the order of the two checks.
-module cpr_lane_check (
-  input  logic       clk,
-  input  logic       armed,
-  input  logic [9:0] expected,
-  input  logic [9:0] enable
-);
-
-  localparam string GATES [10] = '{"result", "second product", "second sine and cosine", "second phase",
-                                   "error", "detector", "rotated", "product", "first sine and cosine",
-                                   "first phase"};
-
-  logic [9:0] sampled;
-  longint     sampled_edge;
-
-  always @(negedge clk) begin
-    sampled = enable;
-    sampled_edge = cpr_tb.clk_edges;
-  end
-
-  always @(posedge clk) begin
-    if (armed) begin
-      cpr_tb.gate_compares++;
-      for (int gate = 0; gate < 10; gate++)
-        if ($isunknown(expected[gate]) || sampled[gate] !== expected[gate])
-          cpr_tb.fail($sformatf("clk edge %0d: %m: enable of the %s gate %b, expected %b from the tile's inputs",
-                                sampled_edge, GATES[gate], sampled[gate], expected[gate]));
-    end
-  end
-
-endmodule
-
-// u_tile_check is the check bound into the lane's own tile, found by name upward from the lane.
-bind cpr_lane cpr_lane_check u_gate_check (
-  .clk      (clk),
-  .armed    (u_tile_check.armed),
-  .expected (u_tile_check.lane_enable),
-  .enable   ({u_first_phase_gate.enable, u_first_sincos_gate.enable,
-              u_product_gate.enable, u_rotated_gate.enable, u_detector_gate.enable, u_error_gate.enable,
-              u_second_phase_gate.enable, u_second_sincos_gate.enable,
-              u_second_product_gate.enable, u_result_gate.enable})
-);

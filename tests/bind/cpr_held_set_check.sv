@@ -1,10 +1,5 @@
 `timescale 1ps/1ps
 
-package cpr_held_set_pkg;
-  int     faults = 0;
-  longint watched_edges = 0;
-endpackage
-
 module cpr_held_set_check (
   input logic        clk,
   input logic        rst_n,
@@ -22,10 +17,11 @@ module cpr_held_set_check (
   input logic [72:0] stat_hold
 );
 
-  import cpr_held_set_pkg::*;
-
   localparam int REPORT_LIMIT = 10;
   localparam int ARMING_EDGES = 4;
+
+  int     faults = 0;
+  longint watched_edges = 0;
 
   // ARMING
   // The crossing flops start from anything, so the check waits until both resets have been held
@@ -86,10 +82,19 @@ module cpr_held_set_check (
       watched_edges++;
   end
 
+  // SUMMARY
+  final begin
+    $display("check held sets: %0d edges watched, %0d changes under a pending capture", watched_edges, faults);
+    if (watched_edges == 0)
+      $error("held set: the check was never armed");
+    if (faults != 0)
+      $error("held set: %0d held sets changed while their receiver could still take them", faults);
+  end
+
 endmodule
 
-// The routed or synthesized top has no cpr_cdc, so there the bind finds no target and the check is
-// left out. It stays in force where the top's RTL runs around a tile netlist.
+// On a netlist of the top the bind finds no cpr_cdc, so the check and its summary line are left
+// out.
 bind cpr_cdc cpr_held_set_check u_held_set_check (
   .clk             (clk),
   .rst_n           (rst_n),
