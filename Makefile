@@ -15,7 +15,7 @@ BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 MACRO_MODELS := $(wildcard rtl/macros/*.sv)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-PHONY_SIM := sim-cdc
+PHONY_SIM := sim-cdc sim-bound
 .PHONY: all $(PHONY_SIM) synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile tile synth-top early-tile early-top lint sim clean-tile FORCE
 all: place-tile synth-top
 
@@ -142,6 +142,30 @@ sim:
 	@mkdir -p $(TOP)/sim
 	$(SIM_RUN) $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) $(BENCH_FILES) --top cpr_tb --seed 1 +test=$(TEST) > $(TOP)/sim/$(TEST).log 2>&1
 	@tail -n 1 $(TOP)/sim/$(TEST).log
+
+# BOUND CHECKS
+# Every bench run of the top again, with the checks that are bound inside the RTL. Each check prints
+# its summary line at the end of the run, so a run without all three lines had a check left out.
+BOUND_FILES := $(wildcard tests/bind/*.sv)
+BENCH_RUNS := $(shell python3 -c 'import json, sys; print(" ".join(run.replace(" ", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/cpr.json)
+sim-bound:
+	@mkdir -p $(TOP)/sim-bound
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$${run//+/}; \
+	  log=$(TOP)/sim-bound/$$name.log; \
+	  start=$$SECONDS; \
+	  status=0; \
+	  $(SIM_RUN) $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) $(BENCH_FILES) $(BOUND_FILES) --top cpr_tb --seed 1 $${run//,/ } > $$log 2>&1 || status=$$?; \
+	  summaries=$$(grep -cE '^check (held sets|tile ports|lane clock gates):' $$log || true); \
+	  if [ $$status -eq 0 ] && [ $$summaries -eq 3 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "PASS $$name ($$((SECONDS - start)) s)"; \
+	  else \
+	    echo "FAIL $$name: exit $$status, $$summaries of 3 check summaries, log $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # TOP FLOW
 # The top level's floorplan and placement rules live with its scripts.

@@ -43,6 +43,7 @@ other_lane() {
     step tile_function signoff run signoff/cpr_tile.toml --only lock,design,bench,mutants,coverage --out "$LOGS/tile_function" -j 4
     step own_checks make test-checks
     step cdc_bench make sim-cdc
+    step bound_checks make sim-bound
     step top_synthesis make synth-top
     step macro_views make macro-views
     step top_early signoff run signoff/cpr.toml --early build/cpr/synth/cpr.v --out "$LOGS/top_early" -j 4
@@ -82,4 +83,4 @@ done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
