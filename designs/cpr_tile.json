@@ -63,9 +63,7 @@
       "+test=ranges",
       "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid",
-      "+test=reset_copy",
-      "+test=reset_push"
+      "+test=sparse_valid"
     ]
   },
   "spec": "doc/plan.rst",

@@ -645,6 +645,13 @@ module cpr_tb;
   localparam int SYNC_POLLS = 24;
 
   task automatic run_reset_pulse();
+    logic [31:0] value;
+    logic        core_down;
+    logic        sync;
+    bit          sync_fell;
+    bit          sync_late;
+    longint      offset;
+    longint      low_offset;
     configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
               case_words[CASE_FREQ_OFFSET][15:0]);
     reset_timing_check = 1'b1;
@@ -666,102 +673,10 @@ module cpr_tb;
     wait_sync("copy after the reset pulse");
     read_expect(ADDR_ERROR, 32'd0, "ERROR after a core reset with no block since");
     read_expect(ADDR_BLOCKS, 32'd0, "BLOCKS after a core reset with no block since");
-    stream(case_words[CASE_BLOCKS]);
-  endtask
+    stream(case_words[CASE_EVENT_BLOCK_LATER]);
 
-  task automatic run_stopped_copy();
-    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
-              case_words[CASE_FREQ_OFFSET][15:0]);
-    traffic_on = 1'b1;
-    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
-
-    // clk stops once the first synchronizer stage holds a copy request
-    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
-    @(posedge reg_clk);
-    @(posedge clk);
-    clk_enable = 1'b0;
-
-    // register reset with a settings write held through it
-    @(negedge reg_clk);
-    reg_rst_n = 1'b0;
-    reg_cycles(3);
-    reg_req = 1'b1;
-    reg_we = 1'b1;
-    reg_addr = ADDR_FREQ_OFFSET;
-    reg_wdata = case_words[CASE_FREQ_OFFSET_LATER];
-    reg_cycles(case_words[CASE_EVENT_LENGTH]);
-    reg_rst_n = 1'b1;
-
-    // The core takes set_hold two clk edges after the restart, which falls between Y3 and Y4. The write
-    // acknowledged at Y3 holds off the copy of the reset values, so set_hold must still hold the copy
-    // from before the stop.
-    repeat (3) @(posedge reg_clk);
-    clk_enable = 1'b1;
-    @(negedge reg_clk);
-    if (reg_ack !== 1'b1)
-      fail("a write held through register reset was not acknowledged at Y3");
-    reg_req = 1'b0;
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    wait_sync("copy after register reset with clk stopped");
-    stream(case_words[CASE_BLOCKS]);
-  endtask
-
-  task automatic run_reset_copy();
-    logic core_down;
-    logic sync;
-    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
-              case_words[CASE_FREQ_OFFSET][15:0]);
-    traffic_on = 1'b1;
-    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
-
-    // clk stops once the first synchronizer stage holds a copy request
-    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
-    @(posedge reg_clk);
-    @(posedge clk);
-    clk_enable = 1'b0;
-    @(negedge reg_clk);
-    if (model.set_req_sync !== 2'b01 || model.set_ack !== 1'b0)
-      fail("clk did not stop with the copy request in the first synchronizer stage alone");
-
-    // register reset alone, with no request held through it
-    reg_rst_n = 1'b0;
-    reg_cycles(case_words[CASE_EVENT_LENGTH]);
-    reg_rst_n = 1'b1;
-
-    // clk stays stopped past Y3, where the copy of the reset values could start
-    reg_cycles(4);
-    read_expect(ADDR_FREQ_OFFSET, 32'd0, "FREQ_OFFSET after register reset");
-    status_flags(core_down, sync);
-    if (sync !== 1'b0)
-      fail("SYNC must be low while a copy waits for a stopped clk");
-    clk_enable = 1'b1;
-
-    // the set from before the reset first, then the reset values
-    wait_sync("copy of the reset values after clk restarts");
-    read_expect(ADDR_KP, 32'h100, "KP after register reset");
-    read_expect(ADDR_KI, 32'h004, "KI after register reset");
-    read_expect(ADDR_KF, 32'h000, "KF after register reset");
-    stream(case_words[CASE_BLOCKS]);
-  endtask
-
-  task automatic run_reset_push();
-    logic [31:0] value;
-    logic        core_down;
-    logic        sync;
-    bit          sync_fell;
-    bit          sync_late;
-    longint      offset;
-    longint      low_offset;
-    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
-              case_words[CASE_FREQ_OFFSET][15:0]);
-    reset_timing_check = 1'b1;
-    traffic_on = 1'b1;
-    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
-
-    // Reset at the edge after a push starts. The core enters reset five edges later, before the
-    // register side can take the push, which needs at least two reg_clk periods.
+    // Second reset at the edge after a push starts. The core enters reset five edges later, before
+    // the register side can take the push, which needs at least two reg_clk periods.
     wait (model.stat_req === 1'b0);
     wait (model.stat_req === 1'b1);
     @(negedge clk);
@@ -804,6 +719,78 @@ module cpr_tb;
     wait_sync("copy after the core reset");
     read_expect(ADDR_ERROR, 32'd0, "ERROR after a core reset with no block since");
     read_expect(ADDR_BLOCKS, 32'd0, "BLOCKS after a core reset with no block since");
+    stream(case_words[CASE_BLOCKS]);
+  endtask
+
+  // clk stops once the first synchronizer stage holds a copy request
+  task automatic stop_in_copy();
+    reg_write(ADDR_FREQ_OFFSET, case_words[CASE_FREQ_OFFSET_LATER]);
+    @(posedge reg_clk);
+    @(posedge clk);
+    clk_enable = 1'b0;
+    @(negedge reg_clk);
+    if (model.set_req_sync !== 2'b01 || model.set_ack !== 1'b0)
+      fail("clk did not stop with the copy request in the first synchronizer stage alone");
+  endtask
+
+  task automatic run_stopped_copy();
+    logic core_down;
+    logic sync;
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    traffic_on = 1'b1;
+    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
+    stop_in_copy();
+
+    // register reset with a settings write held through it
+    reg_rst_n = 1'b0;
+    reg_cycles(3);
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_FREQ_OFFSET;
+    reg_wdata = case_words[CASE_FREQ_OFFSET_LATER];
+    reg_cycles(case_words[CASE_EVENT_LENGTH]);
+    reg_rst_n = 1'b1;
+
+    // The core takes set_hold two clk edges after the restart, which falls between Y3 and Y4. The write
+    // acknowledged at Y3 holds off the copy of the reset values, so set_hold must still hold the copy
+    // from before the stop.
+    repeat (3) @(posedge reg_clk);
+    clk_enable = 1'b1;
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b1)
+      fail("a write held through register reset was not acknowledged at Y3");
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    wait_sync("copy after register reset with clk stopped");
+
+    // The case's settings again, so that the next copy in flight differs from both the core's set
+    // and the reset values.
+    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
+              case_words[CASE_FREQ_OFFSET][15:0]);
+    stream(case_words[CASE_EVENT_BLOCK_LATER]);
+    stop_in_copy();
+
+    // register reset alone, with no request held through it
+    reg_rst_n = 1'b0;
+    reg_cycles(case_words[CASE_EVENT_LENGTH]);
+    reg_rst_n = 1'b1;
+
+    // clk stays stopped past Y3, where the copy of the reset values could start
+    reg_cycles(4);
+    read_expect(ADDR_FREQ_OFFSET, 32'd0, "FREQ_OFFSET after register reset");
+    status_flags(core_down, sync);
+    if (sync !== 1'b0)
+      fail("SYNC must be low while a copy waits for a stopped clk");
+    clk_enable = 1'b1;
+
+    // the set from before the reset first, then the reset values
+    wait_sync("copy of the reset values after clk restarts");
+    read_expect(ADDR_KP, 32'h100, "KP after register reset");
+    read_expect(ADDR_KI, 32'h004, "KI after register reset");
+    read_expect(ADDR_KF, 32'h000, "KF after register reset");
     stream(case_words[CASE_BLOCKS]);
   endtask
 
@@ -1065,8 +1052,6 @@ module cpr_tb;
       "reg_reset":   run_reg_reset();
       "reset_pulse": run_reset_pulse();
       "stopped_copy": run_stopped_copy();
-      "reset_copy":  run_reset_copy();
-      "reset_push":  run_reset_push();
       "status":      run_status();
       "collisions":  run_collisions();
       "ranges":      run_ranges();
