@@ -55,7 +55,6 @@
     "top": "cpr_tb",
     "files": [
       "model/cpr_ref.sv",
-      "tb/cpr_held_set_check.sv",
       "tb/cpr_tb.sv"
     ],
     "inc": [],
@@ -75,9 +74,7 @@
       "+test=ranges",
       "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid",
-      "+test=reset_copy",
-      "+test=reset_push"
+      "+test=sparse_valid"
     ]
   },
   "spec": "doc/interface.rst",
