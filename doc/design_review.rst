@@ -107,10 +107,42 @@ cases. Each held for the plan as first written.
      - Already in the design: ``acc`` adds ``8*LANES*F`` on the upcoming block's valid and ``P*256`` on the valid that travels with its error (plan, Loop arithmetic), in the RTL and the model alike
      - Bench run ``sparse_valid`` (every fourth cycle valid, a frequency pull-in and a phase step): passes on the design, with ``ERROR`` settled within 150 valid blocks; it fails on a scratch copy that adds ``P`` on the upcoming block's valid (``FREQ`` ends at 15 and 71 against 512), which the random gaps of ``gaps`` also catch
    * - S2
-     - A reset of the sender can reload a held set while the receiver takes it, so the core or the status copies take a mixture of two sets
-     - Held sets have no reset and are reloaded only after the sender sees the acknowledge; two cases remain (a register reset while ``clk`` is stopped with a request in flight, and a short core reset during a push), stated in the interface (Resets during a transfer)
-     - Open: no directed test yet; listed in ``signoff/pending`` with the planned fix
+     - A reset of the sender can reload a held set while the receiver takes it, so the core or the status copies take a mixture of two sets: a register reset while ``clk`` is stopped with a request in the core's synchronizer, and a short core reset during a push
+     - A sender keeps its request and held set through its own reset until acknowledged, and drops it at once only when the receiver is seen in reset too (interface, Resets during a transfer); the scheme was reviewed before the RTL changed (C1 and C2 below)
+     - Bench runs ``reset_copy`` and ``reset_push`` with an assertion on both held sets (fail on the frozen RTL, pass on the fix), and the crossing's unit bench (``make sim-cdc``)
    * - S3
      - With no stated reference for the 380 and 420 ps bus budgets, the block and the chip can each close timing on different clock edges
      - The interface states that every budget counts from the mean clock arrival at the top's registers and gives those latencies per corner for the chip's clock tree (interface, Port timing); the constraints already used that reference
      - Sign-off timing of ``top_signoff_6``, whose port budgets count from the mean arrival (port skew 14.8 ps)
+
+Review of the crossing scheme
+-----------------------------
+
+The fix for S2 changes the crossing scheme, so it was reviewed before the RTL
+followed, from the requirements, the plan and the interface alone. The review
+drove the crossing unit through every step of a settings copy and of a status
+push (before the request, in the sender, in each synchronizer flop, at the
+capture, in each flop of the acknowledge's synchronizer, as the request
+falls, as the acknowledge falls), with a register reset, a core reset or both,
+each one edge, a few edges or many edges long, with both clocks running or
+one stopped at that step, at eight phases between the clocks: 6480 runs.
+The first form of the scheme met the interface's rules for the settings copy
+in every run and failed two cases of the status push.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Item
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - C1
+     - A one-edge register reset at the capture, either acknowledge step or the fall of a push, with ``clk`` running: the reset clears ``stat_ack`` while the register side's synchronizer still shows the old request, the core sees the acknowledge low and starts a new push, and the register side takes ``stat_hold`` 1.3 ns after the core reloaded it; every later push then lands one phase early (medium: status copies can mix two pushes)
+     - A push starts only once the register block has been seen out of reset for 12 edges of ``clk``, two ``reg_clk`` periods and a margin, by which its synchronizer holds no request from before its reset; a settings copy likewise waits for the core to be seen running at two ``reg_clk`` edges (interface, Status push and Resets during a transfer)
+     - Crossing unit bench (``make sim-cdc``): 342 of 6480 runs failed on the first form, all pass now
+   * - C2
+     - Both resets together for two ``reg_clk`` edges with both clocks running: the core drops ``stat_req`` inside its reset without an acknowledge, the register side's synchronizer has caught the request during its own short reset, and the first push after the resets reloads ``stat_hold`` 1.7 ns before the register side takes the old request (medium)
+     - The same wait as C1, since the register block is seen in reset in this case too
+     - Crossing unit bench (``make sim-cdc``), both-domain cases of medium length: fail on the first form, pass now
+

@@ -16,7 +16,7 @@ export FLOW_HOOKS := tools/hooks
 # COMMAND LINES
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
-SIM_RUN = $(SIM) sim
+SIM_RUN = $(SIM) sim --threads $(THREADS) --build-threads $(THREADS)
 LINT_RUN = $(SYNTH) lint
 LEC_RUN = $(LEC) --config
 
