@@ -109,7 +109,7 @@ cases. Each held for the plan as first written.
    * - S2
      - A reset of the sender can reload a held set while the receiver takes it, so the core or the status copies take a mixture of two sets: a register reset while ``clk`` is stopped with a request in the core's synchronizer, and a short core reset during a push
      - A sender keeps its request and held set through its own reset until acknowledged, and drops it at once only when the receiver is seen in reset too (interface, Resets during a transfer); the scheme was reviewed before the RTL changed (C1 and C2 below)
-     - Bench runs ``reset_copy`` and ``reset_push`` with an assertion on both held sets (fail on the frozen RTL, pass on the fix), and the crossing's unit bench (``make sim-cdc``)
+     - Bench runs ``stopped_copy`` (a register reset with ``clk`` stopped and the copy request in the core's first synchronizer stage) and ``reset_pulse`` (a one-edge core reset with a push in flight), with the bound check on both held sets (``make sim-bound``): on the frozen RTL the check fails in both, ``set_hold`` changing from 0x1800060000240 to 0x1000040000000 and ``stat_hold`` 38 times; all pass on the fix. Also the crossing's unit bench (``make sim-cdc``)
    * - S3
      - With no stated reference for the 380 and 420 ps bus budgets, the block and the chip can each close timing on different clock edges
      - The interface states that every budget counts from the mean clock arrival at the top's registers and gives those latencies per corner for the chip's clock tree (interface, Port timing); the constraints already used that reference
