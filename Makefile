@@ -193,7 +193,7 @@ ci:
 # levels check reads the tile's run), and then the project's own checks. Every step runs, and the
 # target fails if any of them failed.
 OWN_CHECKS := check-fanout check-slvt check-geometry check-clock check-flat check-stages \
-    scan-shift-tile scan-shift-top xcheck-tile xcheck-top
+    scan-shift-tile scan-shift-top xcheck-tile xcheck-top views
 
 .PHONY: signoff
 signoff: tile top macro-views

@@ -65,16 +65,21 @@ stage when the content of its inputs changes, not their dates.
 | `make views` | the hand-off views of both levels in `build/handoff/`, checked (see `doc/integration.rst`) |
 | `make signoff` | both levels from a clean checkout, then the sign-off command at both levels and the project's own checks |
 | `make sim TEST=workload` | one testbench run in the simulator |
+| `make sim-bound` | every testbench run with the bound checks of the held sets, the tile ports and the lane clock gates |
+| `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
+| `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps) |
+| `make timing-groups` | flat timing of both levels, worst path of each group, both corners and modes |
 | `make ci` | the test command: see below |
 
 `make ci` (called by `.ci/run`, which installs what it needs) runs the
-sign-off command's lock, design, bench and mutant checks at both levels, the
-tile flow through placement with its flow checks (unconstrained endpoints,
-constraints that match nothing, illegal macros, open supply pins), the
-equivalence check of the placed tile against the RTL, the floorplan and scan
-check of the placed tile, the tests of the project's own checks, and the
-early sign-off of both levels. It ends with a line of passed and failed
-steps.
+sign-off command's lock, design, bench, coverage and mutant checks at both
+levels, the tile flow through placement with its flow checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, open supply
+pins), the equivalence check of the placed tile against the RTL, the
+floorplan and scan check of the placed tile, the tests of the project's own
+checks, the crossing's unit bench, the bench with its bound checks, and the
+early sign-off of both levels: 13 steps in three lanes side by side. It ends
+with a line of passed and failed steps.
 
 The flow's tools, their versions and the step each one runs are listed in
 `tools/README.rst`. Everything that names a tool stays in `tools/`.
@@ -96,6 +101,7 @@ measure:
 | Tile utilization and channels between tiles | `make check-geometry` |
 | Worst routed path of each loop stage, both corners | `make check-stages` |
 | Scan shift through every chain; no unknown control output after reset | `make scan-shift-tile scan-shift-top xcheck-tile xcheck-top` |
+| Hand-off views of both levels load, match the netlist and stay within the outline | `make views` |
 
 ## Open items
 
