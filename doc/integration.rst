@@ -141,13 +141,15 @@ flight in section Resets during a transfer. In short:
 - ``reg_rst_n`` alone returns the settings to their reset values. The core
   keeps running on the set it holds until the register block, once out of
   reset, copies the reset values to it.
-- Two cases of a reset during a transfer are not met yet (Open items).
+- A reset of either domain keeps a copy or push in flight until the other
+  side has taken it, so neither side ever takes a set that is changing.
 
 We bring the macro up in this order:
 
 #. Hold ``scan_en`` low. Start ``clk`` and ``reg_clk``.
-#. Hold ``rst_n`` and ``reg_rst_n`` low together for the power-up time
-   that the interface gives (section Resets), then release both.
+#. Hold ``rst_n`` and ``reg_rst_n`` low together, with both clocks
+   running, for at least 8 cycles of ``reg_clk`` (interface, section
+   Resets), then release both. This starts both handshakes from idle.
 #. Access the register port from edge Y3 of ``reg_clk`` on (interface,
    section Resets). Reading ``ID`` (0x00) gives ``0x4350_5209`` with
    ``LANES`` = 9.
