@@ -22,16 +22,9 @@ set_timing_derate -late -net_delay 1.05
 # Every port is flop-to-pin on both sides. The top's part of each path is a register, at most two tile
 # widths (160 um) of repeated M6 wire and up to 100 ps of clock skew between the levels, about 270 ps at
 # the slow corner, so it gets 380 ps on inputs and 420 ps on outputs and the tile keeps the rest.
-#
-# The earliest bus input that the top delivers at the fast corner comes from a top register 29 ps after the
-# tile's mean register clock, and the delay line's read data comes from the macros 185 ps after it
-# (tile pins of the top's layout at RTL freeze). The tile counts on 25 ps and 100 ps, and the top's
-# own hold repair keeps its side to that through the tile's timing view.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 380 [all_inputs -no_clocks]
 set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -min 25 [get_ports {sym_* dly_valid ph1_* ph2_*}]
-set_input_delay {*}$core_clock -min 100 [get_ports dly_data*]
 set_output_delay {*}$core_clock -max 420 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]

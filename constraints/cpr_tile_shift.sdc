@@ -22,10 +22,5 @@ source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival clk]
 set_input_delay {*}$shift_clock -max 2000 [all_inputs -no_clocks]
 set_input_delay {*}$shift_clock -min 0 [all_inputs -no_clocks]
-
-# The bus inputs reach the tile no earlier in shift than in function, because the same tree clocks the
-# top's registers and macros (functional constraints).
-set_input_delay {*}$shift_clock -min 25 [get_ports {sym_* dly_valid ph1_* ph2_*}]
-set_input_delay {*}$shift_clock -min 100 [get_ports dly_data*]
 set_output_delay {*}$shift_clock -max 2000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]

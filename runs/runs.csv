@@ -42,5 +42,5 @@ top_signoff_6,2026-12-20,2619e86,cpr,signoff whole,31.2,0.0,8.6,0,0,52679,,"SIGN
 top_bench_7,2026-12-20,0910b7b,cpr,signoff design and bench,,,,,,,,"--only design,bench: 16 of 16 bench items pass with the new run sparse_valid (every fourth cycle valid); it fails on a scratch copy that adds P on the upcoming block's valid"
 tile_bench_7,2026-12-20,0910b7b,cpr_tile,signoff design and bench,,,,,,,,"--only design,bench: 15 of 15 bench items pass with sparse_valid"
 tile_area_0,2026-12-20,c82155f,cpr_tile,route,10.7,0.0,9.1,0,0,,3374.3,"layout of record at RTL freeze rebuilt unchanged; 61.48% of the core; 755 hold buffers, 313 chains on input registers"
-tile_area_2,2026-12-20,c82155f,cpr_tile,signoff slack and electrical,30.5,0.0,9.6,0,,,3315.0,"bus inputs get the minimum delays the top's layout shows (25 ps, dly_data 100 ps) in both modes; 92 hold buffers; 60.40%"
+tile_area_2,2026-12-20,c82155f,cpr_tile,signoff slack and electrical,30.5,0.0,9.6,0,,,3315.0,"bus inputs get the minimum delays the top's layout shows (25 ps, dly_data 100 ps) in both modes; 92 hold buffers; 60.40%; withdrawn: the tile's limits hold input minimum delays at 0 or below (sdc)"
 tile_area_3,2026-12-20,c82155f,cpr_tile,route,11.1,0.0,9.6,0,,,3313.1,"tile_area_2 with area recovery after setup repair (size down and unbuffer only); 60.36%, within the spread of placement; not kept"

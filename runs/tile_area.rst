@@ -105,10 +105,20 @@ No port buffers, min input 25 ps and 100 ps                59.92%     sign-off's
 Result
 ------
 
-``tile_area_2`` is the flow's layout: 60.40% of the core, and sign-off's slack and electrical
-checks pass on it (setup +30.5 ps, hold +9.6 ps, every item of both). ``tile_area_3`` reached
-60.36%, which is within the spread that any change of placement gives the hold and repair
-buffers, so its extra step was not kept. Both stay above the geometry check's 60% and the
-specification's 58%: in the frozen outline the synthesized logic, its scan swap, taps, port
-buffers and clock tree already come to 59.1%, and a tile at 58% needs about 2% less synthesized
-logic.
+``tile_area_2`` and ``tile_area_3`` routed at 60.40% and 60.36%, and sign-off's slack and
+electrical checks passed on ``tile_area_2`` (setup +30.5 ps, hold +9.6 ps). Its ``sdc`` check
+then failed them in the early sign-off of a CI trial, because the tile's limits hold every input's
+minimum delay at 0 ps or below:
+
+    fail input_delay/func: dly_data[0], dly_data[100], dly_data[101] and 123 more: [0.1, 0.38] ns
+    as written at SS (min at most 0, max at least 0.38); dly_valid, ph1_base[0], ph1_base[10] and
+    191 more: [0.025, 0.38] ns as written at SS (min at most 0, max at least 0.38)
+
+The minimum delays that the top's layout shows cannot be used, since the specification sets the
+budget, so both attempts were withdrawn and the tile went back to the constraints and layout of
+``tile_area_0`` (61.48%). The hold buffers on the input registers are what that budget costs:
+313 chains, 1.2% of the core. The area recovery of ``tile_area_3`` gained 0.04 points on its own,
+within the spread that any change of placement gives the hold and repair buffers. With the
+budget at 0 ps, the taps, the port buffers that sign-off requires, the clock tree and the input
+hold buffers already take the layout from 57.7% to 60.3% before any timing repair, and a tile at
+58% needs about 4% less synthesized logic. The row stays open at 61.48% (``tile_area_0``).
