@@ -121,4 +121,4 @@ budget, so both attempts were withdrawn and the tile went back to the constraint
 within the spread that any change of placement gives the hold and repair buffers. With the
 budget at 0 ps, the taps, the port buffers that sign-off requires, the clock tree and the input
 hold buffers already take the layout from 57.7% to 60.3% before any timing repair, and a tile at
-58% needs about 4% less synthesized logic. The row stays open at 61.48% (``tile_area_0``).
+58% needs about 6% less cell area. The row stays open at 61.48% (``tile_area_0``).
