@@ -44,3 +44,4 @@ tile_bench_7,2026-12-20,0910b7b,cpr_tile,signoff design and bench,,,,,,,,"--only
 tile_area_0,2026-12-20,c82155f,cpr_tile,route,10.7,0.0,9.1,0,0,,3374.3,"layout of record at RTL freeze rebuilt unchanged; 61.48% of the core; 755 hold buffers, 313 chains on input registers"
 tile_area_2,2026-12-20,c82155f,cpr_tile,signoff slack and electrical,30.5,0.0,9.6,0,,,3315.0,"bus inputs get the minimum delays the top's layout shows (25 ps, dly_data 100 ps) in both modes; 92 hold buffers; 60.40%; withdrawn: the tile's limits hold input minimum delays at 0 or below (sdc)"
 tile_area_3,2026-12-20,c82155f,cpr_tile,route,11.1,0.0,9.6,0,,,3313.1,"tile_area_2 with area recovery after setup repair (size down and unbuffer only); 60.36%, within the spread of placement; not kept"
+tile_area_4,2026-12-20,25fc4d1,cpr_tile,route,10.6,0.0,8.8,0,,,3373.8,"layout of record with area recovery after setup repair (size down and unbuffer only, no threshold swaps); 61.47%; not kept"

@@ -100,6 +100,8 @@ Output buffers only, min input 25 ps on every input        60.22%     ``delayed_
 Slack spent on area, min input 25 ps                       60.57%     hold buffers +0.3 points
 No port buffers, min input 25 ps and 100 ps                59.92%     sign-off's electrical and
                                                                       shift hold checks fail
+Area recovery after setup repair on the layout of record    61.47%     no gain at the 0 ps budget
+(``tile_area_4``)
 =========================================================  =========  ===========================
 
 Result
