@@ -288,24 +288,16 @@ target builds the layouts first where they are out of date.
 Open items
 ----------
 
-These stand in the sign-off command's pending list:
+These stand in ``signoff/pending``, each with its figure and cause:
 
 - ``tile_utilization``: the routed tile fills 61.5% of its core against the
-  specification's 58%. The outline is frozen at the first size.
-- ``tile_ir_estimate``: the project's own bound of the tile's drop reads
-  0.67% on ``VDD`` and 0.88% on ``VSS`` against 0.5%, while sign-off reads
-  0.24% at the same landings.
-- ``cdc_reset_transfer``: a reset of the sender during a settings copy or
-  status push can reload the held set while the receiver takes it, in two
-  cases (interface, section Resets during a transfer). The fix is an RTL
-  change, not made yet.
+  specification's 58%. It changes nothing at the macro's boundary.
+- ``handoff_gds_outline``: the top's GDS reaches 23 nm beyond the
+  abstract's outline on the north and south edges, where cell rows, the M1
+  and M2 rails and the power grid's via stacks meet the die edge, and the
+  M9 pins reach 9 nm beyond it. Until the top's rows and grid are kept
+  inside the outline, the chip must treat that band as occupied and keep
+  its own shapes clear of it.
 
-The views add two more, not yet on that list:
-
-- The top's GDS reaches 23 nm beyond the abstract's outline on the north and
-  south edges, where cell rows, the M1 rails and the power grid's M5 via
-  stacks meet the die edge, and the M9 pins reach 9 nm beyond it. Until the
-  top's rows and grid are kept inside the outline, the chip must treat that
-  band as occupied and keep its own shapes clear of it.
-- The typical corner is in no sign-off run, so the TT timing views and SDCs
-  are unverified beyond the checks above.
+The typical corner is in no sign-off run, so the TT timing views and SDCs
+are checked only as ``make views`` checks them.
