@@ -13,7 +13,7 @@ cpr,power_mw,225.908
 cpr,setup_slack_ns,0.026418
 cpr,synth_cells,24050
 cpr,timed_endpoints,50513
-cpr,wire_length_um,1.04287e+06
+cpr,wire_length_um,1.06755e+06
 cpr_tile,bench_loop_cycles,14
 cpr_tile,bench_symbols_per_cycle,72
 cpr_tile,cell_area_um2,3347.28
