@@ -11,9 +11,9 @@ are specified in the interface (Corbridge-CPR interface), and the floorplan
 and clocking in the plan (Corbridge-CPR plan). These notes give what the
 chip team needs beyond them.
 
-Figures named *views run* below were read by ``make views`` from the
-routed layouts of commit 031cdc9. The other figures name their sign-off
-run.
+Figures named *views run* below were read by ``make views`` in the release
+checkout (commit d6aa879), from the routed layouts of the release runs. The
+other figures name their sign-off run.
 
 Pins
 ----
@@ -80,17 +80,18 @@ The mean arrivals from the clock pin, midway between early and late, are:
 ======  ================  ===================
 Corner  ``clk`` (ps)      ``reg_clk`` (ps)
 ======  ================  ===================
-SS      437.8             80.0
-TT      350.3             61.4
-FF      303.5             51.2
+SS      425.3             81.4
+TT      339.3             62.6
+FF      293.1             52.2
 ======  ================  ===================
 
-These are figures of the views run, over 9955 registers on ``clk`` and 224
+These are figures of the views run, over 9961 registers on ``clk`` and 227
 on ``reg_clk``, read by the router's timer on its own parasitics. The
-interface gives those of sign-off's own extraction (run ``top_signoff_6``),
-which are 3.4 to 4.3 ps later on ``clk`` and within 0.6 ps on ``reg_clk``.
-The macro's own insertion delay and skew over both levels were 505.0 ps and
-67.6 ps at SS (``make check-clock`` on ``top_signoff_5``).
+interface gives those of sign-off's own extraction (run ``top_signoff_7``:
+429.2, 343.6 and 297.8 ps on ``clk``, 80.9, 62.3 and 52.1 ps on
+``reg_clk``), which are the figures to match; the two differ by up to
+4.7 ps. The macro's own insertion delay and skew over both levels were
+516.4 ps and 93.3 ps at SS (``make check-clock`` on ``top_signoff_7``).
 
 Port budgets
 ------------
@@ -108,12 +109,12 @@ For the functional mode the hand-off SDC thus holds (views run, ps):
 =======================================  ===========  ======  ==============  ==============  ==============
 Ports                                    Clock        Side    SS              TT              FF
 =======================================  ===========  ======  ==============  ==============  ==============
-``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   847.8 / 405.3   750.6 / 321.5   703.2 / 281.3
-``dm_``, ``scan_out[17:0]``              ``clk``      output  -47.8 / -405.3  49.4 / -321.5   96.8 / -281.3
-``reg_`` inputs                          ``reg_clk``  input   2087.1 / 73.1   2066.5 / 56.3   2055.1 / 47.1
-``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.9 / -73.1  1933.5 / -56.3  1944.9 / -47.1
-``scan_in[18]``                          ``reg_clk``  input   467.1 / 73.1    446.5 / 56.3    435.1 / 47.1
-``scan_out[18]``                         ``reg_clk``  output  332.9 / -73.1   353.5 / -56.3   364.9 / -47.1
+``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   846.2 / 403.2   753.6 / 323.7   703.6 / 280.8
+``dm_``, ``scan_out[17:0]``              ``clk``      output  -46.2 / -403.2  46.4 / -323.7   96.4 / -280.8
+``reg_`` inputs                          ``reg_clk``  input   2087.4 / 73.4   2066.6 / 56.5   2055.1 / 47.2
+``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.6 / -73.4  1933.4 / -56.5  1944.9 / -47.2
+``scan_in[18]``                          ``reg_clk``  input   467.4 / 73.4    446.6 / 56.5    435.1 / 47.2
+``scan_out[18]``                         ``reg_clk``  output  332.6 / -73.4   353.4 / -56.5   364.9 / -47.2
 =======================================  ===========  ======  ==============  ==============  ==============
 
 Each cell gives the max and the min delay. ``rst_n`` and ``reg_rst_n``
@@ -193,15 +194,15 @@ from its bumps down to those pins keeps what the macro leaves:
 ==================  =====  =====  ==================
 Level               VDD    VSS    Run
 ==================  =====  =====  ==================
-Top                 1.54%  1.22%  ``top_signoff_6``
-Tile                0.24%  0.24%  ``tile_signoff_6``
-Macro, both levels  1.78%  1.46%
-Left for the chip   1.22%  1.54%
+Top                 1.60%  1.30%  ``top_signoff_7``
+Tile                0.20%  0.24%  ``tile_signoff_7``
+Macro, both levels  1.80%  1.54%
+Left for the chip   1.20%  1.46%
 ==================  =====  =====  ==================
 
-The tile's run, fed at the landings of the top's mesh, reports one figure,
-which we count on both rails. The macro draws 225.9 mW in ``top_signoff_6``,
-an estimate, since the delay-line macros' share is assumed (below).
+The tile's run is fed at the landings of the top's mesh. The macro draws
+225.4 mW in ``top_signoff_7`` (each tile 15.41 mW of it), an estimate,
+since the delay-line macros' share is assumed (below).
 
 Scan
 ----
@@ -213,14 +214,14 @@ location (plan, section Test):
 Chains                   Clock        Flops  Registers              Inverts
 =======================  ===========  =====  =====================  =======
 2t and 2t+1, t = 0 to 7  ``clk``      1367   tile ``u_tile<t>``     yes
-16                       ``clk``      4970   top, spine and strips  no
-17                       ``clk``      4969   top, spine and strips  yes
-18                       ``reg_clk``  224    top, register block    no
+16                       ``clk``      4973   top, spine and strips  no
+17                       ``clk``      4972   top, spine and strips  yes
+18                       ``reg_clk``  227    top, register block    no
 =======================  ===========  =====  =====================  =======
 
 The lengths are those of the stitching in the layouts of the views run.
-They add up to the 32,035 flops that the shift simulation counted on the
-netlists of ``top_signoff_5``. Each scan flop passes its inverted output
+They add up to the 32,044 flops that the shift simulation counted on the
+netlists of ``top_signoff_7``. Each scan flop passes its inverted output
 to the next, so a chain of odd length returns its input inverted.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
@@ -279,9 +280,9 @@ level's single top cell in the GDS, at the abstract's outline. An SDC with a por
 netlist lacks, an SDC without the delays of ``sym_valid``, an abstract with
 a pin renamed and a cut timing view each failed the check.
 
-In the views run the target took 10 min 22 s with four threads from the
-routed layouts, about nine minutes of it in the twelve timer sessions of
-the checks. The tile's views passed every check. The top's passed
+The target takes about ten minutes with four threads from the routed
+layouts, most of it in the twelve timer sessions of the checks. In the
+views run the tile's views passed every check. The top's passed
 every timing and pin check but failed the GDS check (Open items). The
 target builds the layouts first where they are out of date.
 
@@ -298,6 +299,11 @@ These stand in ``signoff/pending``, each with its figure and cause:
   M9 pins reach 9 nm beyond it. Until the top's rows and grid are kept
   inside the outline, the chip must treat that band as occupied and keep
   its own shapes clear of it.
+
+- ``flat_hold``: flat timing of both levels misses hold at FF by up to
+  1.9 ps on four of the top's input registers, where the flat session
+  places the input budget 11.4 ps earlier than the sign-off constraints
+  do; sign-off's own hold check of the same path reads +5.5 ps.
 
 The typical corner is in no sign-off run, so the TT timing views and SDCs
 are checked only as ``make views`` checks them.

@@ -84,15 +84,15 @@ Ports                             Max (ps)  Min (ps)  Counted from
 An input delay is the latest (max) and earliest (min) time after that edge
 at which the input changes; an output delay is the time before the next
 edge by which the output must be stable (max) and the hold it needs (min).
-The mean arrivals of the signed-off layout (run ``top_signoff_6``) are the
+The mean arrivals of the signed-off layout (run ``top_signoff_7``) are the
 insertion delays that the chip's clock tree must match:
 
 ======  ==================  ======================
 Corner  ``clk`` (ps)        ``reg_clk`` (ps)
 ======  ==================  ======================
-SS      441.2               79.4
-TT      354.2               61.0
-FF      307.8               50.9
+SS      429.2               80.9
+TT      343.6               62.3
+FF      297.8               52.1
 ======  ==================  ======================
 
 Register port

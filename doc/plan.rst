@@ -56,6 +56,18 @@ tile registers each set once for every four lanes. Each lane carries its own
 valid flags, which enable its clock gates. So no flop of the phase broadcast
 or of the lane enables drives more than 16 sinks.
 
+The copies were decided from the placed layout. ``make check-fanout``
+counts every sink of each such flop through the buffers that repair added.
+On the first whole layout (``top_signoff_3``) it found four of the top's
+valid flags over 16: the reduction's capture valid (82 sinks), the loop
+filter's step valid (31), its valid for the NCO's step (17) and the NCO's
+block valid (16). Each was split in the RTL by the groups that its loads
+form in the floorplan (commit 0a3253c): the capture valid into one flag for
+the error valid and eight byte copies, the step valid into four copies, the
+NCO's step valid into two and its block valid into three. In the release
+layout the worst is 13 sinks at the top and 14 in the tile
+(``runs/top_signoff_7/fanout.rst``).
+
 Loop arithmetic
 ---------------
 
@@ -360,14 +372,24 @@ every register of both levels at the slow corner with the 5% late derate.
 With the port driver's 25 ps, ``(25 + top + tile) * 1.05`` must stay at or
 below 575 ps, which leaves 20 ps for the skew between taps. We give the top
 330 ps to the tile pins, its pin buffer included, and the tile 190 ps:
-``(25 + 330 + 190) * 1.05 = 572 ps``.
+``(25 + 330 + 190) * 1.05 = 572 ps``. In the release run the tree
+reached 516.4 ps at SS with 93.3 ps of skew over 31,833 registers of both
+levels (``make check-clock`` on ``top_signoff_7``), and the tile's own
+insertion was 148.5 ps.
+
+Timing margins. The constraints carry 30 ps of setup and 8 ps of hold
+uncertainty on ``clk`` and the 5% derate both ways. Above that the flow
+aims for 5 ps of setup and 6 ps of hold in the tile, since hold inside a
+tile reads 4 to 6 ps worse in flat timing than alone. The release run kept
++35.9 ps of setup and +11.5 ps of hold in the tile and +30.3 ps and +5.5 ps
+at the top (``tile_signoff_7``, ``top_signoff_7``).
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir
 check: the top's run fed at the bumps, and the tile's run fed at the points
 where the top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed
-for the tile. In ``tile_signoff_6`` and ``top_signoff_6`` they read 0.24%
-and 1.54% (VDD), 1.78% together against 3%:
+for the tile. In the release runs ``tile_signoff_7`` and ``top_signoff_7``
+they read 0.24% and 1.60%, 1.84% together against 3%:
 
 - The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
   pitch. The M5 run from a landing to the farthest rail is the tile's main
@@ -414,7 +436,10 @@ flops and the output pipeline 2 x 1008.
 
 The routed nine-lane tile, sized at 58% from its synthesized area, comes
 to 61.5% of its core once the clock tree and repair are in, against the
-specification's 58%. Sized at 55% instead, it routed at 58% as an 81.216
+specification's 58% (``tile_signoff_7``). Synthesis and the scan swap take
+57.7% of the core, and the taps, port buffers, clock tree and the hold
+buffers that the 0 ps input budget needs on the input registers 2.7% more
+(``runs/tile_area.rst``). Sized at 55% instead, it routed at 58% as an 81.216
 by 75.6 um tile, but the wider die left the far columns' feeder stages
 80 ps short at the top's global route, because the placer gathers a
 column's feeder stages at its tile. The outline was frozen at 79.164 by

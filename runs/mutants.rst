@@ -54,3 +54,44 @@ Both whole runs on the new bench passed: ``tile_signoff_6`` caught 93% of the ge
 85% of the control draw (survivors 2, 25, 96, 109 and 111, all above), and ``top_signoff_6``
 93% and 100% (survivors 22 and 31). Excerpts are in ``tile_signoff_6/signoff.rpt`` and
 ``top_signoff_6/signoff.rpt``.
+
+After the crossing change
+-------------------------
+
+The plan now states what a tile's ``out_data`` carries while ``out_valid`` is low (zero) and
+what each lane's ten clock-gate enables follow (a tile input valid delayed by a stated number of
+edges). Checks of both, bound into every tile and every lane, and a check of the two held sets
+bound into the crossing, run with every bench run in ``make sim-bound``. Sign-off's bench may
+not reach inside the design, so these checks stand outside it, and sign-off's mutant draw does
+not see their kills. Each survivor below was made by hand in a scratch copy of the RTL and run
+through ``make sim-bound``; the bench alone passes every run on each of them, and the bound
+checks fail every run:
+
+=========  =================================================  ==========================================================
+Survivor   Mutant as made                                     First line of the bound check
+=========  =================================================  ==========================================================
+tile 2     lane 1 ``second_phase_valid`` stuck at 1           enable of the second sine and cosine gate 1, expected 0
+tile 25    reset write of ``delayed_valid`` copy 2, address   enable of the second product gate x, expected 0
+           bit 0 inverted
+tile 96    lane 5 ``second_product_valid`` takes 1 outside    enable of the result gate 1, expected 0 from the tile's
+           reset                                              inputs
+tile 109   lane 8 ``second_product_valid`` resets to 1        enable of the result gate 1, expected 0 from the tile's
+                                                              inputs
+tile 111   lane 0 ``second_phase_valid`` stuck at 1           enable of the second sine and cosine gate 1, expected 0
+top 31     ``u_tile4.out_valid`` stuck at 1                   out_valid 1, but dly_valid four edges earlier gives 0
+=========  =================================================  ==========================================================
+
+Top survivor 22 (bit 5 of ``OFFSET + (first_negative << 6)`` stuck at 1) is an equivalent mutant:
+``OFFSET`` is 0xAC7F, so bits 0 to 5 of the sum are ones in every cycle and no input can change
+any output. No test can kill it.
+
+Top survivor 94 (``!settings_written`` stuck at 1 in ``u_cdc.copy_start``) was killed by
+``stopped_copy`` on the frozen RTL. With the crossing change the register side keeps its request
+through its own reset, so in that run no copy can start at the write's edge Y3; the bench alone
+and with the bound checks passes every run on it. In ``top_signoff_7`` the same mutant is control
+survivor 98. It stays a survivor: no run yet lands a write at the one edge at which an idle
+handshake with a pending copy would start the next copy.
+
+Mutant figures of the release runs: ``tile_signoff_7`` caught 93% of the general draw and 85% of
+the control draw (survivors 2, 25, 96, 109 and 111, all above; bars 26 of 30 and 14 of 20), and
+``top_signoff_7`` 97% and 95% (survivors 22 and control 98).

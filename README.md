@@ -10,48 +10,54 @@ work. The top level (`cpr`) holds the input and output pipelines, a
 reduction, the second-order loop filter, the NCO, the feedforward estimator
 and a register block on its own 250 MHz clock.
 
-![Routed top level](runs/top_route_9/cpr.png)
+![Routed top level](runs/top_signoff_7/cpr.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Status: RTL frozen; both levels SIGNOFF PASS** (`tile_signoff_6` and
-`top_signoff_6`, whole runs in both modes on the GDS of both levels). Two
-of the project's own checks and one reset case stay open, each in `signoff/pending` with its
-figure (see Open items), and the figures below name the run that made them.
-The bench run `sparse_valid`, added after those runs, passed the sign-off
-command's design and bench checks at both levels on its own.
+**Release 1.0 (tag `v1.0`, commit d6aa879): both levels SIGNOFF PASS**
+in `tile_signoff_7` and `top_signoff_7`, the sign-off command's whole runs
+from `make signoff` in a clean checkout of that commit. The runs of
+`signoff run --release` on the same checkout are `tile_release_1` and
+`top_release_1` (see Release run below). Three of the project's own checks
+stay open, each in `signoff/pending` with its figure and cause (see Open
+items). Every figure below names the run that made it.
 
-**RTL freeze.** The RTL is frozen as of commit 0a3253c. The outline is
-frozen with it: the tile is 79.164 x 73.44 um, sized at 58% utilization of
-its synthesized scan netlist, and the die is 381.888 x 190.890 um (2:1),
-with channels of 11.988 um. `make check-geometry` holds both layouts to
-these outlines. A later RTL change needs a reason from a report, a review
-or a failing test, and its commit names it (see `doc/plan.rst`, RTL freeze).
+**RTL freeze.** The RTL was frozen at commit 0a3253c, with the outline: the
+tile is 79.164 x 73.44 um, sized at 58% utilization of its synthesized scan
+netlist, and the die is 381.888 x 190.890 um (2:1), with channels of 11.988
+um. `make check-geometry` holds both layouts to these outlines. One late
+change followed, for review case S2 (resets during a transfer, commit
+c82155f); it touched only the crossing at the top, and the outline did not
+move (`doc/plan.rst`, RTL freeze).
 
 ## Targets and measured figures
 
-| Target | Specification | Measured | Run, commit |
+All runs below are on commit d6aa879 unless a commit is named.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `tile_signoff_6`, 6a7f975 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_6`, 2619e86 |
-| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +31.2 ps; flat over both levels +30.8 ps | `tile_signoff_6`; `top_signoff_6`; `make check-flat` on the same layouts (`top_signoff_5`) |
-| Hold at FF and SS | slack >= 0 | tile +11.5 ps; top +8.6 ps in both modes; flat +7.9 ps at FF | same runs |
-| Symbols per cycle | 48 or more | 72 | bench `workload` in `top_signoff_6` |
-| Loop latency | 16 cycles or fewer | 14 | bench `phase_step` in `top_signoff_6` |
-| Clock insertion delay over both levels | 595 ps or less | 505.0 ps at SS, 352.4 ps at FF | `make check-clock` on `top_signoff_5`'s netlists |
-| Clock skew over both levels | 100 ps or less | 67.6 ps at SS, 47.6 ps at FF | same |
-| SLVT share | 25% of cells or less | 0.9% over the whole design (tile 0.7%, top 1.6%) | `make check-slvt`, 814544f |
-| Tile utilization | 58% | sized at 58% of the synthesized scan netlist; 61.5% routed (open) | `make check-geometry`, 814544f |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_7` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_7` |
+| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +30.3 ps; flat over both levels +30.1 ps | `tile_signoff_7`; `top_signoff_7`; `make check-flat` |
+| Hold at FF and SS, both modes | slack >= 0 | tile +11.5 ps; top +5.5 ps; flat -1.9 ps at FF on four top input registers (open) | same |
+| Symbols per cycle | 72 or more | 72 | bench `workload` in `top_signoff_7` |
+| Loop latency | 16 cycles or fewer | 14 on the RTL and on the synthesized and routed netlists | bench `phase_step` in `top_signoff_7` (`runs/top_signoff_7/stages.rst`) |
+| Clock insertion delay over both levels | 595 ps or less | 516.4 ps at SS, 370.4 ps at FF | `make check-clock` |
+| Clock skew over both levels | 100 ps or less | 93.3 ps at SS, 77.2 ps at FF | same |
+| SLVT share | 25% of cells or less | 0.9% of 241,014 cells | `make check-slvt` |
+| Tile utilization | 58% | 61.5% routed (open; `runs/tile_area.rst`) | `make check-geometry` |
 | Channels between tiles | 12 um or less | 11.99 um | same |
-| Static IR drop, tile | 0.5% | 0.24%, fed at the top mesh's 168 + 154 landings | `tile_signoff_6` |
-| Static IR drop, top | 2.5% | 1.54% on VDD, 1.22% on VSS | `top_signoff_6` |
-| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout`, 814544f |
-| Loop stages at both corners | slack >= 0 | every stage met, worst 30.8 ps at SS | `runs/top_signoff_5/stage_table.txt` |
-| Placed cells | about 223,000 | 241,623 standard cells over both levels (tile 23,618, top 52,679) | `make check-slvt`, 814544f |
-| Die outline | 2:1 | 381.888 x 190.890 um, tile 79.164 x 73.44 um (frozen) | `make check-geometry`, 814544f |
+| Static IR drop, tile | 0.5% | 0.20% VDD, 0.24% VSS, fed at the top mesh's 168 + 154 landings | `tile_signoff_7` |
+| Static IR drop, top | 2.5% | 1.60% | `top_signoff_7` |
+| Power | (reported) | 225.4 mW (tile 15.41 mW each), an estimate: each delay-line macro counts 2.5 mW | `top_signoff_7` |
+| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout` (`runs/top_signoff_7/fanout.rst`) |
+| Loop stages at both corners | slack >= 0 | every stage met, worst setup 30.1 ps, worst hold 12.1 ps | `make check-stages` |
+| Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 93% and 85%, top 97% and 95% | `tile_signoff_7`, `top_signoff_7` |
+| Placed cells | about 223,000 | 241,014 standard cells over both levels (tile 23,618, top 52,070) | `make check-slvt` |
+| Die outline | 2:1, fixed at freeze | 381.888 x 190.890 um, tile 79.164 x 73.44 um | `make check-geometry` |
 
 ## Building
 
@@ -105,16 +111,28 @@ measure:
 
 ## Open items
 
-The misses of the last runs, each with its cause, are in `signoff/pending`:
+Each stands in `signoff/pending` with its figure and cause:
 
-- the routed tile at 61.5% of its core against the specification's 58%.
-  The core is sized at 58% of the synthesized scan netlist, as the plan
-  sizes it, and the clock tree, repair and hold buffers add 6% of cell
-  area. A tile sized to route at 58% widened the die and left the far
-  feeder stages 80 ps short at the top's global route (`top_route_8`), so
-  the outline was frozen at the first size;
-- a reset of one clock domain during a settings copy or status push can
-  reload the held set while the other domain takes it, in two cases that
-  the interface lists (Resets during a transfer); the fix is an RTL change
-  that keeps each request through the sender's reset, not yet made;
+- `tile_utilization`: the routed tile fills 61.5% of its core against the
+  specification's 58%. Synthesis and the scan swap alone take 57.7%, and
+  the taps, port buffers, clock tree and the hold buffers that the 0 ps
+  input budget needs take it past 60% before timing repair. Three attempts
+  after the freeze are recorded in `runs/tile_area.rst`.
+- `flat_hold`: flat timing of both levels misses hold at FF by up to 1.9 ps
+  on four of the top's input registers. The flat session places the input
+  budget at a reference register whose clock arrives 11.4 ps earlier than
+  the one the sign-off constraints resolve to, and sign-off's own hold check
+  of the same path reads +5.5 ps.
+- `handoff_gds_outline`: the top's GDS reaches 23 nm past the abstract's
+  outline at the north and south edges (`make views`).
 
+Not signed off by any run: the typical corner (no sign-off run covers TT),
+and everything that rests on the delay-line macro's typical-only model,
+which is an estimate (`doc/integration.rst`, Estimates).
+
+## Release run
+
+`make views` builds the hand-off views of both levels into
+`build/handoff/` and checks them; `doc/integration.rst` says what the chip
+team receives and how to rebuild it. The release runs are recorded in
+`runs/release_1.rst`.
