@@ -17,13 +17,16 @@ registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Release 1.0 (tag `v1.0`, commit d6aa879): both levels SIGNOFF PASS**
-in `tile_signoff_7` and `top_signoff_7`, the sign-off command's whole runs
-from `make signoff` in a clean checkout of that commit. The runs of
+**Release 1.0 (tag `v1.0`, commit d6aa879) is not signed off.** Both
+levels give SIGNOFF PASS in `tile_signoff_7` and `top_signoff_7`, the
+sign-off command's whole runs from `make signoff` in a clean checkout of
+that commit, but three of the project's own checks fail in the same run:
+the tile's utilization, flat hold at FF on four of the top's input
+registers, and the hand-off GDS's outline. Each stands in `signoff/pending`
+with its figure and cause (see Open items). The runs of
 `signoff run --release` on the same checkout are `tile_release_1` and
-`top_release_1` (see Release run below). Three of the project's own checks
-stay open, each in `signoff/pending` with its figure and cause (see Open
-items). Every figure below names the run that made it.
+`top_release_1` (see Release run below). Every figure below names the run
+that made it.
 
 **RTL freeze.** The RTL was frozen at commit 0a3253c, with the outline: the
 tile is 79.164 x 73.44 um, sized at 58% utilization of its synthesized scan
