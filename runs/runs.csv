@@ -47,3 +47,5 @@ tile_area_3,2026-12-20,c82155f,cpr_tile,route,11.1,0.0,9.6,0,,,3313.1,"tile_area
 tile_area_4,2026-12-20,25fc4d1,cpr_tile,route,10.6,0.0,8.8,0,,,3373.8,"layout of record with area recovery after setup repair (size down and unbuffer only, no threshold swaps); 61.47%; not kept"
 tile_signoff_7,2026-12-20,d6aa879,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618,3347.3,"SIGNOFF PASS, 28 checks; make signoff in a clean checkout; layout of record unchanged; IR 0.20% VDD, 0.24% VSS; 15.41 mW; mutants 93% and 85%"
 top_signoff_7,2026-12-20,d6aa879,cpr,signoff whole,30.3,0.0,5.5,0,0,52070,7197.7,"SIGNOFF PASS, 30 checks; make signoff in a clean checkout; crossing change; IR 1.60% VDD, 1.30% VSS; 225.4 mW; mutants 97% and 95%; own checks fail on tile utilization, flat hold at FF (-1.9 ps) and the hand-off GDS outline"
+tile_release_1,2026-12-20,d6aa879,cpr_tile,signoff release,35.9,0.0,11.5,0,0,23618,3347.3,"signoff run --release in the clean checkout of v1.0: SIGNOFF PASS, 28 checks, figures as tile_signoff_7"
+top_release_1,2026-12-20,d6aa879,cpr,signoff release,30.3,0.0,5.5,0,0,52070,7197.7,"signoff run --release in the clean checkout of v1.0: SIGNOFF PASS, 30 checks, figures as top_signoff_7"

@@ -23,9 +23,9 @@ sign-off command's whole runs from `make signoff` in a clean checkout of
 that commit, but three of the project's own checks fail in the same run:
 the tile's utilization, flat hold at FF on four of the top's input
 registers, and the hand-off GDS's outline. Each stands in `signoff/pending`
-with its figure and cause (see Open items). The runs of
-`signoff run --release` on the same checkout are `tile_release_1` and
-`top_release_1` (see Release run below). Every figure below names the run
+with its figure and cause (see Open items). `signoff run
+--release` on the same checkout passed at both levels too (`tile_release_1`,
+`top_release_1`; see Release run below). Every figure below names the run
 that made it.
 
 **RTL freeze.** The RTL was frozen at commit 0a3253c, with the outline: the
@@ -135,7 +135,13 @@ which is an estimate (`doc/integration.rst`, Estimates).
 
 ## Release run
 
-`make views` builds the hand-off views of both levels into
-`build/handoff/` and checks them; `doc/integration.rst` says what the chip
-team receives and how to rebuild it. The release runs are recorded in
+From the clean checkout of `v1.0`, `signoff run --release` gave SIGNOFF
+PASS at both levels (`tile_release_1`, 28 checks; `top_release_1`, 30
+checks), with the figures of the plain runs; nothing failed there that the
+plain run passed. Both runs and the own checks are recorded in
 `runs/release_1.rst`.
+
+To rebuild the hand-off views, run `make views`: it builds both levels'
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone SDC for
+each mode into `build/handoff/` and checks them; `doc/integration.rst`
+says what the chip team receives.
