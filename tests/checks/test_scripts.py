@@ -118,7 +118,7 @@ class StageTable(unittest.TestCase):
     def test_positive_slacks_pass(self):
         status, verdict = self.merge("0\tinput\t4\ta/QN\tb/D\t12.0\t3.0\n", "0\tinput\t4\ta/QN\tb/D\t300.0\t1.0\n")
         self.assertEqual(status, 0)
-        self.assertEqual(verdict, "PASS stages: 1 stages, worst setup 12.0 ps")
+        self.assertEqual(verdict, "PASS stages: 1 stages, worst setup 12.0 ps, worst hold 1.0 ps")
 
 
 if __name__ == "__main__":
