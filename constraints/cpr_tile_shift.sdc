@@ -21,6 +21,13 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set shift_clock [at_mean_arrival clk]
 set_input_delay {*}$shift_clock -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$shift_clock -min 0 [all_inputs -no_clocks]
+
+# The same tree clocks the top's registers and macros in both modes, so the inputs keep their
+# functional minimum delays.
+set_input_delay {*}$shift_clock -min 25 [get_ports {sym_* ph1_* ph2_* dly_valid}]
+set_input_delay {*}$shift_clock -min 145 [get_ports dly_data*]
+set_input_delay {*}$shift_clock -min 30 [get_ports rst_n]
+set_input_delay {*}$shift_clock -min 85 [get_ports scan_in*]
+set_input_delay {*}$shift_clock -min 0 [get_ports scan_en]
 set_output_delay {*}$shift_clock -max 2000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]

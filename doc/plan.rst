@@ -319,6 +319,12 @@ south row, each from west to east.
   their pins.
 - Channels between tiles in a row are plain routing channels of at most
   12 um, with a placement blockage.
+- The top's core stops one row (0.27 um) short of the die at the north
+  and south edges, where the tiles meet the die. The rails on a row edge
+  are 18 nm wide and their via stacks up to 46 nm, so a row on the die edge
+  puts metal 23 nm past the outline. One row is the least inset that keeps
+  them inside and keeps the top's rows on the tiles' row grid. The supply
+  grid and its M9 pins end at the core, 0.26 um inside the die.
 
 Clocks and resets
 -----------------
@@ -383,6 +389,37 @@ aims for 5 ps of setup and 6 ps of hold in the tile, since hold inside a
 tile reads 4 to 6 ps worse in flat timing than alone. The release run kept
 +35.9 ps of setup and +11.5 ps of hold in the tile and +30.3 ps and +5.5 ps
 at the top (``tile_signoff_7``, ``top_signoff_7``).
+
+Tile port budgets. The requirements leave the tile's port budgets to us.
+The maximum budgets give the top 380 ps on inputs and 420 ps on outputs,
+its register, up to two tile widths of repeated M6 wire and the skew
+between the levels. The minimum budgets come from the top's layout:
+``scripts/tile_input_arrivals.tcl`` times the top at the fast corner with
+the tile's fast timing view and gives each input group's earliest arrival
+after the tile's mean register clock. We take 15 ps off each, the distance
+by which the earliest bus arrival moved between the top's layouts at RTL
+freeze and at release 1.0, and round down to 5 ps. The delay line's read
+data loses 39 ps more, because its macro has a typical view only: the
+timing constraints derate that view to 0.90 at the fast corner, while the
+kit's registers are 0.72 times as slow there as at typical, and 0.18 of its
+218 ps read delay is 39 ps.
+
+=========================================  =========  ==========  ==========
+Inputs                                     Earliest   Margin      Budget
+=========================================  =========  ==========  ==========
+``sym_*``, ``ph1_*``, ``ph2_*``,           43.8 ps    15 ps       25 ps
+``dly_valid``
+``dly_data``                               201.2 ps   15 + 39 ps  145 ps
+``rst_n``                                  46.9 ps    15 ps       30 ps
+``scan_in``                                104.6 ps   15 ps       85 ps
+``scan_en``                                (case)                 0 ps
+=========================================  =========  ==========  ==========
+
+The arrivals are those of the release 1.0 layouts (``top_release_1``). Both
+modes carry the same minimum delays, because one tree clocks the top's
+registers and macros in both. The tile's timing views carry the hold
+requirement that follows at each input, so the top's hold repair, its
+sign-off and the flat check at the fast corner hold the top to its side.
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir

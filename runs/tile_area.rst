@@ -61,7 +61,7 @@ timing view, the earliest arrival at any tile input comes 322.2 ps into the cycl
 (``u_tile2/ph2_freq[5]``, launched by a top register), against 207.6 ps at that tile's clock pin
 and 85.3 ps from there to the tile's mean register clock, so 29 ps after the mean. The delay
 line's read data (``dly_data``) comes straight from the macros and arrives first at 477.7 ps, 185
-ps after the mean. The tile now counts on 25 ps and 100 ps (``tile_area_2``), which leaves 4 ps and
+ps after the mean. In ``tile_area_2`` the tile counted on 25 ps and 100 ps, which left 4 ps and
 85 ps in hand; the top's own hold repair sees the tile's requirement through its timing view and
 keeps its side. The reset and scan ports keep 0 ps, since their arrivals were not measured. With
 those budgets 92 hold buffers remain, most of them on scan inputs.
@@ -104,23 +104,67 @@ Area recovery after setup repair on the layout of record    61.47%     no gain a
 (``tile_area_4``)
 =========================================================  =========  ===========================
 
-Result
-------
+Result of the first round
+-------------------------
 
 ``tile_area_2`` and ``tile_area_3`` routed at 60.40% and 60.36%, and sign-off's slack and
 electrical checks passed on ``tile_area_2`` (setup +30.5 ps, hold +9.6 ps). Its ``sdc`` check
-then failed them in the early sign-off of a CI trial, because the tile's limits hold every input's
-minimum delay at 0 ps or below:
+then failed them in the early sign-off of a CI trial:
 
     fail input_delay/func: dly_data[0], dly_data[100], dly_data[101] and 123 more: [0.1, 0.38] ns
     as written at SS (min at most 0, max at least 0.38); dly_valid, ph1_base[0], ph1_base[10] and
     191 more: [0.025, 0.38] ns as written at SS (min at most 0, max at least 0.38)
 
-The minimum delays that the top's layout shows cannot be used, since the specification sets the
-budget, so both attempts were withdrawn and the tile went back to the constraints and layout of
-``tile_area_0`` (61.48%). The hold buffers on the input registers are what that budget costs:
-313 chains, 1.2% of the core. The area recovery of ``tile_area_3`` gained 0.04 points on its own,
-within the spread that any change of placement gives the hold and repair buffers. With the
-budget at 0 ps, the taps, the port buffers that sign-off requires, the clock tree and the input
-hold buffers already take the layout from 57.7% to 60.3% before any timing repair, and a tile at
-58% needs about 6% less cell area. The row stays open at 61.48% (``tile_area_0``).
+Both attempts were withdrawn then, on the reading that the specification's limits hold every
+input's minimum delay at 0 ps. That reading was wrong. The tile's limits carry no port budget,
+and the requirements leave the tile's port budgets to the project (Contractor tasks). The
+``[0.0, 0.380]`` that the check enforced stood in the tile's own sign-off configuration, which
+still held the first budget that the plan had given every port. The tile went back to
+``tile_area_0`` (61.48%) for release 1.0 on that false reading.
+
+Budgets from the top's layout
+-----------------------------
+
+The plan now derives each input group's minimum budget (Sizes and margins, tile port budgets):
+``scripts/tile_input_arrivals.tcl`` times the top of release 1.0 at the fast corner with the
+tile's fast view and gives each group's earliest arrival after the tile's mean register clock,
+and the plan takes its margins off. The constraints of both modes and the port entries of the
+tile's sign-off configuration carry the result::
+
+    group dly_data   earliest   201.2 ps after the tile's mean register clock (u_tile3/dly_data[15] ...)
+    group ph2_freq   earliest    43.8 ps after the tile's mean register clock (u_tile2/ph2_freq[14] ...)
+    group rst_n      earliest    46.9 ps after the tile's mean register clock (u_tile3/rst_n ...)
+    group scan_in    earliest   104.6 ps after the tile's mean register clock (u_tile4/scan_in[1] ...)
+    group sym_data   earliest    44.6 ps after the tile's mean register clock (u_tile3/sym_data[17] ...)
+
+The tile routed from these constraints (``tile_area_5``) took 82 hold buffers in all, against
+755 in ``tile_area_0``, and none of them on an input register:
+
+==========================  ===============  ===============
+Class                       ``tile_area_0``  ``tile_area_5``
+==========================  ===============  ===============
+Synthesized logic           54.03%           54.03%
+Scan flop swap              3.64%            3.65%
+Resizing                    0.17%            0.19%
+Clock tree                  0.34%            0.34%
+Hold buffers                1.20%            0.11%
+Port buffers                0.66%            0.63%
+Timing repair               0.94%            0.93%
+Taps                        0.49%            0.49%
+Removed by the layout       -0.26%           -0.25%
+**Total**                   **61.48%**       **60.38%**
+==========================  ===============  ===============
+
+One more run (``tile_area_6``) kept the netlist through timing-driven placement, so that only
+the tree stage's repair could add cells. The placement's repair passes had added 567 buffers, and
+without them the tree stage found 562 failing endpoints and added repair and design buffers of
+its own, and the router's hold padding grew from 65 to 166 buffers: 60.48%, not kept.
+
+Result
+------
+
+``tile_area_5`` is the tile's layout of record. Its 60.38% is the best routed figure, against the
+specification's 58%. Synthesis and the scan swap alone take 57.7% of the core, because the core
+was sized at 58% of the synthesized scan netlist, and the taps, the port buffers that sign-off
+requires and the clock tree add 1.5%, so the classes that limit the tile are the synthesized
+logic and those three. A tile at 58% needs about 4% less cell area, and the outline is frozen.

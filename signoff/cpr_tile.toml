@@ -21,19 +21,61 @@ stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by location after placement"
 
 # PORT BUDGETS
-# The tile's ports are flop to pin on both sides. The budgets leave the top
-# its flop, up to about two tile widths of wire and the skew between levels.
+# The tile's ports are flop to pin on both sides. The maximum budgets leave the
+# top its flop, up to about two tile widths of wire and the skew between levels.
+# The minimum budgets are the earliest arrivals of the top's layout at the fast
+# corner, less the plan's margins; the delay line's read data comes latest.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [0.145, 0.380]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.145, 2.0]
 output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["sym_*", "ph1_*", "ph2_*", "dly_valid"]
+modes = ["func"]
+input_ns = [0.025, 0.380]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.030, 0.380]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.085, 0.380]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["sym_*", "ph1_*", "ph2_*", "dly_valid"]
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.030, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.085, 2.0]
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
