@@ -191,9 +191,10 @@ ci:
 # SIGN-OFF OF BOTH LEVELS
 # Builds both levels to GDS, runs the sign-off command at the tile and then at the top (whose
 # levels check reads the tile's run), and then the project's own checks. Every step runs, and the
-# target fails if any of them failed.
-OWN_CHECKS := check-fanout check-slvt check-geometry check-clock check-flat check-stages \
-    scan-shift-tile scan-shift-top xcheck-tile xcheck-top views
+# target fails if any of them failed. The hand-off views are built and checked before the flat
+# check, which times the top's ports by their SDC.
+OWN_CHECKS := check-fanout check-slvt check-geometry check-clock views check-flat check-stages \
+    scan-shift-tile scan-shift-top xcheck-tile xcheck-top
 
 .PHONY: signoff
 signoff: tile top macro-views

@@ -50,9 +50,12 @@ check-clock:
 	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)),clock_report.tcl,clock_$(corner))) \
 	exit $$status
 
-check-flat:
+# The flat check times the top's ports by the hand-off SDC of each corner, as the chip will.
+flat_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_func_$(1).sdc
+
+check-flat: $(foreach corner,$(CHECK_CORNERS),$(call flat_port_sdc,$(corner)))
 	@mkdir -p $(CHECK_FOLDER); status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)),flat_timing.tcl,flat_$(corner))) \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)) CHECK_PORT_SDC=$(call flat_port_sdc,$(corner)),flat_timing.tcl,flat_$(corner))) \
 	exit $$status
 
 check-stages:

@@ -1,4 +1,5 @@
 set check_name flat
+set handoff_port_delays 1
 source [file join [file dirname [info script]] timing_session.tcl]
 
 # WORST PATHS

@@ -24,6 +24,42 @@ if {$tile_instances ne ""} {
     set tile_spef [input_files CHECK_TILE_SPEF]
 }
 
+# HAND-OFF PORT DELAYS
+# A hand-off SDC gives the top's port delays as plain numbers for one corner. Its header names
+# the design and the corner, which must be this session's.
+if {[info exists handoff_port_delays]} {
+    set port_sdc [input_files CHECK_PORT_SDC]
+} else {
+    set port_sdc [optional_files CHECK_PORT_SDC]
+}
+set port_delays {}
+set handoff_ports {}
+if {$port_sdc ne ""} {
+    set channel [open $port_sdc]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {![regexp {^# (\S+), \S+ mode, (\S+) corner} [lindex $lines 0] -> written_design written_corner]} {
+        check_fail "$port_sdc does not begin with the design and corner of a hand-off SDC"
+    }
+    if {$written_design ne $design || $written_corner ne $corner} {
+        check_fail "$port_sdc is written for $written_design at the $written_corner corner, not $design at $corner"
+    }
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay } $line]} {
+            continue
+        }
+        if {![regexp {\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+            check_fail "a port delay in $port_sdc names no single port: $line"
+        }
+        lappend port_delays $line
+        lappend handoff_ports $port
+    }
+    if {$port_delays eq ""} {
+        check_fail "$port_sdc sets no port delay"
+    }
+    set handoff_ports [lsort -unique $handoff_ports]
+}
+
 # NETLISTS AND PARASITICS
 foreach netlist $netlists {
     read_verilog $netlist
@@ -42,7 +78,40 @@ read_parasitics
 # The SDC places port delays at the mean clock arrival of the built tree, as sign-off does. Loads
 # that it sets after the parasitics are timed wrongly until the SPEF is read again, so it is.
 set ::clock_tree_built 1
-read_sdc $sdc
+if {$port_sdc eq ""} {
+    read_sdc $sdc
+} else {
+    # Sign-off takes the mean over the top's own registers, but this session holds the tiles'
+    # registers too, which moves the mean. The SDC's own port delays therefore only record their
+    # ports, and the delays of the hand-off SDC, which the chip integrates with, take their place.
+    set constrained_ports {}
+    foreach command {set_input_delay set_output_delay} {
+        rename $command sdc_$command
+        proc $command {args} {
+            foreach port [lindex $args end] {
+                lappend ::constrained_ports [get_full_name $port]
+            }
+        }
+    }
+    read_sdc $sdc
+    foreach command {set_input_delay set_output_delay} {
+        rename $command {}
+        rename sdc_$command $command
+    }
+    foreach line $port_delays {
+        if {[catch $line message]} {
+            check_fail "cannot apply $line: $message"
+        }
+    }
+
+    # Both files must name the same ports, so that no port loses its delay or gains one.
+    set constrained_ports [lsort -unique $constrained_ports]
+    set only_sdc [lmap port $constrained_ports {expr {$port in $handoff_ports ? [continue] : $port}}]
+    set only_handoff [lmap port $handoff_ports {expr {$port in $constrained_ports ? [continue] : $port}}]
+    if {$only_sdc ne "" || $only_handoff ne ""} {
+        check_fail "[llength $only_sdc] ports have a delay in $sdc only ([lrange $only_sdc 0 4]), [llength $only_handoff] in $port_sdc only ([lrange $only_handoff 0 4])"
+    }
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
@@ -64,3 +133,6 @@ foreach line [split $annotation \n] {
     }
 }
 puts "session: $design at the $corner corner, [llength $tile_instances] tile instances, $unannotated loaded nets without parasitics"
+if {$port_sdc ne ""} {
+    puts "session: [llength $port_delays] port delays on [llength $handoff_ports] ports from $port_sdc"
+}

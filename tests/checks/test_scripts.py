@@ -96,6 +96,51 @@ class TimingInputs(unittest.TestCase):
                 self.assertRegex(verdict, r"^FAIL .*: cannot read .*absent\.spef \(CHECK_SPEF\)")
 
 
+class FlatTiming(unittest.TestCase):
+    inputs = {"CHECK_CORNER": "slow", "CHECK_DESIGN": "flat_top", "CHECK_NETLISTS": str(CASES / "flat_top.v"),
+              "CHECK_SDC": str(CASES / "flat_top.sdc"), "CHECK_SPEF": str(CASES / "flat_top.spef")}
+    handoff = (CASES / "flat_top_func_slow.sdc").read_text()
+
+    def check(self, handoff, **changes):
+        with tempfile.TemporaryDirectory() as folder:
+            variables = {**self.inputs, "CHECK_PORT_SDC": edited(handoff, folder, "flat_top_func_slow.sdc")}
+            for name, (old, new) in changes.items():
+                text = Path(variables[name]).read_text()
+                self.assertIn(old, text)
+                variables[name] = edited(text.replace(old, new), folder, Path(variables[name]).name)
+            return run(TCL + ["scripts/flat_timing.tcl"], **variables)
+
+    def test_handoff_delays_pass(self):
+        status, verdict = self.check(self.handoff)
+        self.assertEqual(status, 0)
+        self.assertRegex(verdict, r"^PASS flat slow: .*hold WNS 24\.5 ps")
+
+    def test_lowered_input_minimum_fails(self):
+        status, verdict = self.check(self.handoff.replace("set_input_delay 28.9 ", "set_input_delay 0.0 "))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL flat slow: .*hold WNS -4\.4 ps")
+
+    def test_constraint_delays_are_replaced(self):
+        status, verdict = self.check(self.handoff, CHECK_SDC=("-min 0 [get_ports eq_*]", "-min -40 [get_ports eq_*]"))
+        self.assertEqual(status, 0)
+        self.assertRegex(verdict, r"^PASS flat slow: .*hold WNS 24\.5 ps")
+
+    def test_port_without_handoff_delay_fails(self):
+        status, verdict = self.check("".join(line for line in self.handoff.splitlines(True) if "dm_data" not in line))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL flat slow: 1 ports have a delay in \S+ only \(dm_data\), 0 in")
+
+    def test_other_corner_fails(self):
+        status, verdict = self.check(self.handoff.replace("slow corner (SS)", "fast corner (FF)"))
+        self.assertNotEqual(status, 0)
+        self.assertRegex(verdict, r"^FAIL flat slow: .* is written for flat_top at the fast corner, not flat_top at slow")
+
+    def test_missing_handoff_fails(self):
+        status, verdict = run(TCL + ["scripts/flat_timing.tcl"], **self.inputs)
+        self.assertNotEqual(status, 0)
+        self.assertEqual(verdict, "FAIL flat slow: CHECK_PORT_SDC names no file")
+
+
 class StageTable(unittest.TestCase):
     header = "cycle\tstage\tregisters\tstartpoint\tendpoint\tsetup\thold\n"
 
