@@ -64,13 +64,12 @@ Port timing
 -----------
 
 Every port budget counts from the clock as it arrives at this block's
-registers, not from its clock pin. Each budget is taken from the mean
-arrival of the port's clock at the top's registers, at each corner, so the
-chip must clock the equalizer that drives ``eq_`` and the demapper that
-takes ``dm_`` with that same insertion delay, within its own skew budget.
-The register port and the scan ports follow the same rule on their clocks.
-The table gives the functional mode; in the shift mode, with both clocks
-at 10 ns, every port has 2000 ps each way.
+registers, not from its clock pin, so the chip must clock the equalizer
+that drives ``eq_`` and the demapper that takes ``dm_`` with that same
+insertion delay, within its own skew budget. The register port and the scan
+ports follow the same rule on their clocks. The table gives the functional
+mode; in the shift mode, with both clocks at 10 ns, every port has 2000 ps
+each way.
 
 ================================  ========  ========  =================================
 Ports                             Max (ps)  Min (ps)  Counted from
@@ -84,6 +83,23 @@ Ports                             Max (ps)  Min (ps)  Counted from
 An input delay is the latest (max) and earliest (min) time after that edge
 at which the input changes; an output delay is the time before the next
 edge by which the output must be stable (max) and the hold it needs (min).
+
+The reference edge of each clock is fixed as follows:
+
+- The mean arrival is taken over the top's own rising-edge registers, each
+  counted midway between its early and late arrival. Registers inside the
+  tiles, the delay-line macros and the clock gates are not counted.
+- Each corner has its own mean. The budgets count from the top register
+  whose arrival lies nearest that mean, with its early arrival under a min
+  delay and its late arrival under a max delay.
+- The hand-off SDC of each mode and corner writes these references as
+  numbers. Each of its port delays counts from the edge at the clock pin
+  and already holds the reference arrival.
+
+Timing of both levels together uses these same references, taken from the
+hand-off SDC of the corner, and not a mean over the registers of both
+levels, which lies elsewhere.
+
 The mean arrivals of the signed-off layout (run ``top_signoff_7``) are the
 insertion delays that the chip's clock tree must match:
 
