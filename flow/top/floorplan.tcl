@@ -74,22 +74,24 @@ set spine_top [expr {$tile_height + $spine_height}]
 puts [format "floorplan: die %.3f x %.3f um, spine %.3f um, channels %.3f um, west strip %.3f um" \
     $die_width $die_height $spine_height $channel $west_strip]
 
+# The core stops one row short of the north and south edges, where the tiles meet the die. Rows,
+# rails and via stacks on the die edge would stand half a rail past the abstract's outline.
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # TILES
 # Tiles 0 to 3 form the north row and 4 to 7 the south row, west to east. The tile's pins are all
-# on its north edge, so the north row is mirrored about the x axis to face the spine.
+# on its north edge, so the north row is mirrored about the x axis to face the spine. The tiles
+# reach the die edge, past the core, so they are placed in the database directly.
 foreach inst [instances_of $tile_master] {
     regexp {u_tile(\d+)} [$inst getName] -> index
     set x [expr {$west_strip + ($index % $tile_columns) * $column_pitch}]
-    if {$index < $tile_columns} {
-        place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation MX -exact
-    } else {
-        place_macro -macro_name [$inst getName] -location [list $x 0] -orientation R0 -exact
-    }
+    set y [expr {$index < $tile_columns ? $spine_top : 0}]
+    $inst setOrient [expr {$index < $tile_columns ? "MX" : "R0"}]
+    $inst setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+    $inst setPlacementStatus FIRM
 }
 
 # DELAY-LINE MACROS

@@ -19,9 +19,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_top_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+# Offsets count from the core's south edge, one row above the die's.
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $microns}]
 set spine_strap_pitch [expr {$spine_height / $spine_strap_count}]
 add_pdn_stripe -grid core -layer M6 -width $spine_strap_width -spacing $spine_strap_spacing \
-    -pitch $spine_strap_pitch -offset [expr {$spine_bottom + $spine_strap_pitch / 2}] -number_of_straps $spine_strap_count
+    -pitch $spine_strap_pitch -offset [expr {$spine_bottom - $core_bottom + $spine_strap_pitch / 2}] -number_of_straps $spine_strap_count
 # The M8 rows alternate VDD and VSS and are centred on the spine. The landing pitch is a quarter of
 # the spine plus half a margin, so a VDD row lands just inside the spine edge of every tile in both
 # rows and the rows fall alike in the mirrored north tiles. The rows are split that many times, so
@@ -29,7 +31,7 @@ add_pdn_stripe -grid core -layer M6 -width $spine_strap_width -spacing $spine_st
 # is computed from these landings.
 set mesh_row_pitch [expr {($spine_height / 2 + $mesh_land_margin) / 2 / $mesh_row_split}]
 set mesh_centre [expr {$die_height / 2}]
-set vdd_row_offset [expr {fmod($mesh_centre, $mesh_row_pitch)}]
+set vdd_row_offset [expr {fmod($mesh_centre - $core_bottom, $mesh_row_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_row_pitch / 2 - $mesh_width}] -pitch $mesh_row_pitch -offset $vdd_row_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
