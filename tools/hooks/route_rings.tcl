@@ -17,3 +17,10 @@ if {[llength $ringed]} {
     puts "route: [llength $ringed] nets routed again for rings"
     detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
 }
+
+# The router can close the same rings again on the second pass (ten clock leaf nets on one
+# placement), so any that stand are opened where they close.
+if {[llength $ringed]} {
+    set remaining [finish_route]
+    puts "route: $remaining markers or rings left after finish_route"
+}
