@@ -5,7 +5,7 @@ LEC_BUILD ?= $(BUILD)/lec
 LEC_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
 REGFILE_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-.PHONY: lec-tile lec-top
+.PHONY: lec-tile lec-top lec-top-final
 
 # REFERENCES
 # The RTL ties scan_out low and the layout drives it from the chains, so it is left out of both sides.
@@ -34,6 +34,18 @@ $(LEC_BUILD)/cpr/in/netlist.v: $(DFT_BUILD)/cpr/cpr_functional.v $(TOP)/synth/st
 	cp -r $(TOP)/synth/stages $(@D)/stages
 	cp $< $@
 
+# The routed top is checked against the same reference, in a folder of its own.
+$(LEC_BUILD)/cpr_final/in/ref.v: $(LEC_BUILD)/cpr/in/ref.v
+	@mkdir -p $(@D)
+	cp $< $@
+	cp $<.boxes $@.boxes
+
+$(LEC_BUILD)/cpr_final/in/netlist.v: $(DFT_BUILD)/cpr_final/cpr_functional.v $(TOP)/synth/stages/hints.lec
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r $(TOP)/synth/stages $(@D)/stages
+	cp $< $@
+
 $(TILE)/synth/stages/hints.lec $(TOP)/synth/stages/hints.lec:
 	@echo "FAIL equivalence: synthesis wrote no stages in $(@D)"
 	@exit 1
@@ -42,7 +54,7 @@ $(TILE)/synth/stages/hints.lec $(TOP)/synth/stages/hints.lec:
 # The job file gets the libraries from the kit in place.
 define equivalence
 	cd "$$(realpath $(LEC_BUILD)/$(1))"; \
-	{ cat $(CURDIR)/tools/lec_$(1).yaml; echo "liberty_files:"; printf "  - '%s'\n" $(2); } > job.yaml; \
+	{ cat $(CURDIR)/tools/$(or $(3),lec_$(1)).yaml; echo "liberty_files:"; printf "  - '%s'\n" $(2); } > job.yaml; \
 	if $(LEC_RUN) job.yaml > eqcheck.out 2>&1; then status=0; else status=$$?; fi; \
 	sed -n '/Found difference for/{p;q}' eqcheck.out; \
 	sed -n '/Verdict: /{s/.*Verdict: /eqcheck $(1): /;p;q}' eqcheck.out; \
@@ -51,6 +63,9 @@ endef
 
 lec-tile: $(LEC_BUILD)/cpr_tile/in/ref.v $(LEC_BUILD)/cpr_tile/in/netlist.v tools/lec_cpr_tile.yaml
 	@$(call equivalence,cpr_tile,$(LEC_LIBRARIES))
+
+lec-top-final: $(LEC_BUILD)/cpr_final/in/ref.v $(LEC_BUILD)/cpr_final/in/netlist.v tools/lec_cpr.yaml
+	@$(call equivalence,cpr_final,$(LEC_LIBRARIES) $(REGFILE_LIBRARY),lec_cpr)
 
 lec-top: $(LEC_BUILD)/cpr/in/ref.v $(LEC_BUILD)/cpr/in/netlist.v tools/lec_cpr.yaml
 	@$(call equivalence,cpr,$(LEC_LIBRARIES) $(REGFILE_LIBRARY))
