@@ -16,6 +16,11 @@ $(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr/cpr_functional.v &: $(TOP)/place/cpr.odb
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
+# The routed top's netlist serves the equivalence check of the final layout.
+$(DFT_BUILD)/cpr_final/cpr.v $(DFT_BUILD)/cpr_final/cpr_functional.v &: $(TOP)/final/cpr.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
 # SIMULATION COPIES
 # The LVT and SLVT cells are renamed to their RVT twins, which have the same function.
 $(DFT_BUILD)/%_sim.v: $(DFT_BUILD)/%.v
