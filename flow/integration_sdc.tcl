@@ -22,11 +22,16 @@ foreach library $libraries {
 }
 
 # DESIGN
+# The constraints pick their reference registers from the arrivals that they see, so sign-off's
+# parasitics of this corner come first. Loads that the constraints set are timed wrongly until the
+# parasitics are read again.
+set spef $::env(VIEW_SPEF)
 read_db $build_folder/final/$design.odb
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_folder/final/$design.spef
+read_spef $spef
 
 # MEAN CLOCK ARRIVAL
 # Each port budget counts from the mean arrival of its clock at this level's rising-edge registers,

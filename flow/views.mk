@@ -40,11 +40,16 @@ $(eval $(call handoff_copies,cpr,$(TOP)))
 
 # STANDALONE CONSTRAINTS
 # One session for each mode and corner, named by the file (cpr_func_slow.sdc). The top's sessions
-# read the tile's timing view of their corner.
-TILE_HANDOFF_INPUTS := $(TILE)/final/cpr_tile.def $(TILE)/final/cpr_tile.spef \
+# read the tile's timing view of their corner. Each session reads the parasitics that sign-off
+# extracted for its corner, so that the reference registers and their arrivals are sign-off's;
+# the sign-off run of the level must come first.
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+corner_kit = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
+TILE_HANDOFF_INPUTS := $(TILE)/final/cpr_tile.def $(foreach corner,SS TT FF,$(call signoff_spef,cpr_tile,$(corner))) \
     constraints/cpr_tile_func.sdc constraints/cpr_tile_shift.sdc flow/tile/config.tcl flow/integration_sdc.tcl
 $(eval $(call content_stamp,$(TILE)/handoff,$(TILE_HANDOFF_INPUTS)))
-TOP_HANDOFF_INPUTS := $(TOP)/final/cpr.def $(TOP)/final/cpr.spef $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/cpr_tile_$(corner).lib) \
+TOP_HANDOFF_INPUTS := $(TOP)/final/cpr.def $(foreach corner,SS TT FF,$(call signoff_spef,cpr,$(corner))) \
+    $(foreach corner,$(VIEW_CORNERS),$(TILE_VIEWS)/cpr_tile_$(corner).lib) \
     constraints/cpr_func.sdc constraints/cpr_shift.sdc flow/top/config.tcl flow/integration_sdc.tcl
 $(eval $(call content_stamp,$(TOP)/handoff,$(TOP_HANDOFF_INPUTS)))
 
@@ -52,6 +57,7 @@ define handoff_constraints
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(2)/handoff/inputs.sha256
 	@mkdir -p $$(@D)
 	VIEW_LEVEL=$(3) VIEW_BUILD=$(2) VIEW_MODE=$$(word 1,$$(subst _, ,$$*)) VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  VIEW_SPEF=$$(call signoff_spef,$(1),$$(call corner_kit,$$(word 2,$$(subst _, ,$$*)))) \
 	  VIEW_OUTPUT=$$@ $(TOP_ENV) $(PNR_RUN) flow/integration_sdc.tcl > $(2)/handoff/sdc_$$*.log 2>&1
 endef
 $(eval $(call handoff_constraints,cpr_tile,$(TILE),tile))
