@@ -79,10 +79,13 @@ area-tile:
 
 # WORST PATH BY GROUP
 # Not a check: flat timing of both levels split into register, port, macro and crossing paths, at
-# each corner and mode, for the timing report of a run.
+# each corner and mode, for the timing report of a run. The ports are timed by the hand-off SDC of
+# the mode and corner, as in the flat check.
 .PHONY: timing-groups
 
-timing-groups:
+group_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_$(1)_$(2).sdc
+
+timing-groups: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call group_port_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_FOLDER); status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call run_check,$(call flat_inputs,$(corner)) CHECK_SDC=constraints/$(FLAT_DESIGN)_$(mode).sdc CHECK_MODE=$(mode),timing_groups.tcl,timing_groups_$(mode)_$(corner)))) \
+	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call run_check,$(call flat_inputs,$(corner)) CHECK_SDC=constraints/$(FLAT_DESIGN)_$(mode).sdc CHECK_MODE=$(mode) CHECK_PORT_SDC=$(call group_port_sdc,$(mode),$(corner)),timing_groups.tcl,timing_groups_$(mode)_$(corner)))) \
 	exit $$status
