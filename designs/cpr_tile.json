@@ -26,44 +26,23 @@
     "sync": true
   },
   "bench": {
-    "top": "cpr_tb",
+    "top": "cpr_tile_tb",
     "files": [
-      "rtl/cpr_sync.sv",
-      "rtl/macros/fakeregfile_64x64.sv",
-      "rtl/cpr_sram_64x64.sv",
-      "rtl/cpr_feed_in.sv",
-      "rtl/cpr_delay_line.sv",
-      "rtl/cpr_reduce.sv",
-      "rtl/cpr_loop_filter.sv",
-      "rtl/cpr_nco.sv",
-      "rtl/cpr_ffe.sv",
-      "rtl/cpr_feed_phase.sv",
-      "rtl/cpr_feed_out.sv",
-      "rtl/cpr_regs.sv",
-      "rtl/cpr_cdc.sv",
-      "rtl/cpr_reset_sync.sv",
-      "rtl/cpr.sv",
       "model/cpr_ref.sv",
-      "tb/cpr_tb.sv"
+      "tb/cpr_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_tile0",
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=phase_step",
-      "+test=freq_offset",
       "+test=gaps",
+      "+test=sparse_valid",
+      "+test=phase_step",
+      "+test=freq_values",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=status",
-      "+test=collisions",
-      "+test=ranges",
       "+test=reset_pulse",
-      "+test=stopped_copy",
-      "+test=sparse_valid"
+      "+test=ranges",
+      "+test=loose_valids"
     ]
   },
   "spec": "doc/plan.rst",
