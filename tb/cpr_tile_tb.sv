@@ -373,7 +373,7 @@ module cpr_tile_tb;
 
   typedef struct {
     logic [BUS-1:0] symbols;
-    logic [BUS-1:0] levels;          // carrier only: the points sent, for the decision check
+    logic [BUS-1:0] levels;          // points sent on the carrier, for the decision check
     logic [15:0]    first_base;
     logic [15:0]    first_freq;
     logic [15:0]    second_base;
@@ -447,10 +447,11 @@ module cpr_tile_tb;
     block.levels = '0;
     case (content)
       CARRIER: begin
-        // the phases track the carrier within about a third of a degree
-        block.first_base = carrier_phase[31:16] + 16'(int'(random_word() & 63) - 32);
+        // The phases track the carrier within 8 LSB, and both rotations take one phase, as the
+        // top gives them with KF at zero.
+        block.first_base = carrier_phase[31:16] + 16'(int'(random_word() & 15) - 8);
         block.first_freq = carrier_freq[31:16];
-        block.second_base = block.first_base + 16'(int'(random_word() & 15) - 8);
+        block.second_base = block.first_base;
         block.second_freq = block.first_freq;
         for (int lane = 0; lane < LANES; lane++) begin
           level_i = 32 * int'(random_word() & 3) - 48;
@@ -640,8 +641,8 @@ module cpr_tile_tb;
   // RUNS
   task automatic run_workload();
     content = CARRIER;
-    carrier_freq = 32'h0123_4567;
-    carrier_phase = 32'h2000_0000;
+    carrier_freq = 32'h0004_488D;
+    carrier_phase = 32'h0200_0000;
     noise = 3.0;
     decision_check = 1'b1;
     launch_chance = 256;
