@@ -95,3 +95,118 @@ handshake with a pending copy would start the next copy.
 Mutant figures of the release runs: ``tile_signoff_7`` caught 93% of the general draw and 85% of
 the control draw (survivors 2, 25, 96, 109 and 111, all above; bars 26 of 30 and 14 of 20), and
 ``top_signoff_7`` 97% and 95% (survivors 22 and control 98).
+
+Tile bench at its own ports
+---------------------------
+
+Until now the tile's sign-off configuration ran the top's bench and judged the tile as
+``cpr_tb.dut.u_tile0``, so a tile mutant that the top hides (a lane's ``out_data`` while
+``out_valid`` is low, a gate enable that only matters when the phase and symbol valids come apart)
+survived sign-off's draw, and only the bound checks of ``make sim-bound`` killed it. The tile now
+has its own bench, ``tb/cpr_tile_tb.sv`` (top ``cpr_tile_tb``), named as the bench of
+``designs/cpr_tile.json``, so sign-off's bench, coverage, gatesim and mutant checks of
+``cpr_tile`` run it. The top's bench and the bound checks are unchanged.
+
+The bench drives the tile's ports directly and checks, in every cycle once the tile's reset has
+acted:
+
+- ``err_valid`` and ``err_sum``, and ``out_valid`` and the ``out_data`` of each lane, against a
+  tile reference
+- ``out_data`` at zero while ``out_valid`` is low, and ``err_sum`` at zero while ``err_valid`` is
+  low
+
+In the reference each lane register loads when its enable from the plan's gate table (plan,
+Valid flags and clock gates) is high and holds otherwise, so held values, drops at a reset and
+valids in any order are followed. The arithmetic is the model's ``rotate`` and ``lane_error``.
+Two pieces are the bench's own, because the model works on the whole block: the lane phase from
+the tile's 16-bit base and frequency, and the 13-bit tile sum. The latencies are the plan's:
+the first phase is sampled two edges before the symbols and the second two edges before the
+delayed symbols, ``err_valid`` is ``sym_valid(7)`` and ``out_valid`` is ``dly_valid(4)``. A
+valid output that rests on a lane register that no valid has loaded fails the run, so every
+valid output is judged. ``scan_en`` is held low in every run while ``scan_in`` toggles.
+``scan_out`` is not checked, because the stitched netlist drives it from its chains.
+
+=================  ====================================================================================
+Run                Stimulus
+=================  ====================================================================================
+``workload``       16QAM on a carrier, phases within 8 LSB of it, a block in every cycle, 4000 blocks,
+                   and every output symbol must decide as the point sent
+``gaps``           random symbols and phases, a block with chance 1, 1/2, 1/8 or 0 per cycle in bursts
+                   of 20 to 80 cycles
+``sparse_valid``   a block every 4th, then 9th, then 23rd cycle
+``phase_step``     the workload's carrier with five steps of its phase (a quarter turn, a half turn and
+                   others), the phases stepping with it
+``freq_values``    bases and frequencies at the quadrant and table-index edges and at the 16-bit
+                   extremes, so that the lane phase wraps
+``core_reset``     resets of 2 to 20 edges in full traffic, then four resets with idle ports, each
+                   followed by a valid on every port in the first one to four cycles after ``rst_n``
+                   rises
+``reset_pulse``    sixteen resets of one edge in full traffic
+``ranges``         symbols at the axis extremes, and symbols whose I or Q sum before rounding ends in
+                   exactly one half (4230 ties and 2418 saturated axes in the run)
+``loose_valids``   the four valids drawn apart, each with chance 1/16 to 7/8, with resets of 1 to 4 edges
+=================  ====================================================================================
+
+The tile survivors of ``tile_signoff_7`` were made by hand in a scratch copy of the RTL and run
+through all nine runs in the simulator. All nine pass on the RTL as it stands.
+
+=========  ============================================  ==========================  ==================================================
+Survivor   Mutant as made                                Runs that fail              First failure in ``reset_pulse``
+=========  ============================================  ==========================  ==================================================
+tile 2     lane 1 ``second_phase_valid`` stuck at 1      core_reset, reset_pulse,    lane 1 out_data I -47 Q -16, expected I -3 Q 49
+                                                         loose_valids
+tile 25    ``delayed_valid`` copy 2 not reset            core_reset, reset_pulse,    out_data 0xedb0... while out_valid is low (lane 8)
+                                                         loose_valids
+tile 96    lane 5 ``second_product_valid`` takes 1       all nine                    out_data while out_valid is low (lane 5)
+           outside reset
+tile 109   lane 8 ``second_product_valid`` resets to 1   all nine                    out_data while out_valid is low (lane 8)
+tile 111   lane 0 ``second_phase_valid`` stuck at 1      core_reset, reset_pulse,    lane 0 out_data I -40 Q 35, expected I -34 Q -41
+                                                         loose_valids
+=========  ============================================  ==========================  ==================================================
+
+Survivors 2 and 111 show only when a second phase is loaded at the edge at which the reset
+clears ``second_phase_valid``, and the delayed symbols that follow the reset come without a new
+second phase. In the top every block after a reset brings its own second phase first, but the
+tile's ports allow the other order, and a one-edge reset in full traffic gives it.
+
+The bench's own checks were each seen to fail once on a scratch copy of the bench: the decision
+check with the phases negated against the carrier (30992 of 36000 symbols decided otherwise),
+the ranges count with the tie count left out (0 ties), and the amount check with
+``freq_values`` cut to 100 cycles. The check of unloaded registers failed in a first draft that
+started traffic at X1, where the tile drops the first phase of the first block.
+
+Sign-off's function checks of the tile on this bench are run ``so_fn`` (``--only
+design,bench,coverage,mutants,gatesim``), on the release netlists (the 21,853 synthesized cells
+of ``tile_signoff_7``):
+
+::
+
+    PASS  bench        12 of 12 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    all pass 100 % (at least 85), 30 of 30 caught (6 others proved equivalent, 1 set aside)
+    control pass 100 % (at least 70), 20 of 20 caught (4 others proved equivalent)
+
+=========================  ===============================  ===============================
+Figure                     ``tile_signoff_7`` (top bench)   ``so_fn`` (tile bench)
+=========================  ===============================  ===============================
+Lines covered              (not recorded)                   155 of 155 (100%)
+Branches covered           (not recorded)                   27 of 27 (100%)
+General draw               93%, survivors 2 and 25          30 of 30 (100%)
+Control draw               85%, survivors 96, 109, 111      20 of 20 (100%)
+Gate-level runs            24 of 24                         18 of 18
+Bench time, all runs       (not recorded)                   0.43 s
+=========================  ===============================  ===============================
+
+The same draw numbers name the same mutants in both runs, and ``so_fn`` caught all five, 2, 109
+and 111 in ``loose_valids`` and 25 and 96 in ``phase_step``. A second draw (``--seed 2``, run
+``so_mut_seed2``) also caught 30 of 30 and 20 of 20. The one mutant set aside in ``so_fn`` holds
+the enable of lane 4's second phase gate at 1, so the register loads noise in idle cycles. The
+second sine and cosine register reads it only in the cycle after a valid load, so no output can
+change. Gatesim ran every run from three random starts and from all ones on both netlists.
+
+The tile's power check now takes its activity from this bench's ``workload`` rather than from the
+top's. On the release layout it gave 16.615 mW (run ``so_power``), against
+15.414 mW from the top's workload. The other checks of a whole sign-off run were not rerun on the
+new bench.

@@ -76,6 +76,7 @@ stage when the content of its inputs changes, not their dates.
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make sim-bound` | every testbench run with the bound checks of the held sets, the tile ports and the lane clock gates |
 | `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
+| `signoff run signoff/cpr_tile.toml --only bench` | the tile's own bench (`tb/cpr_tile_tb.sv`): nine runs at the tile's ports, every output checked in every cycle |
 | `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps) |
 | `make timing-groups` | flat timing of both levels, worst path of each group, both corners and modes |
 | `make ci` | the test command: see below |
