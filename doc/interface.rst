@@ -94,7 +94,8 @@ The reference edge of each clock is fixed as follows:
   delay and its late arrival under a max delay.
 - The hand-off SDC of each mode and corner writes these references as
   numbers. Each of its port delays counts from the edge at the clock pin
-  and already holds the reference arrival.
+  and already holds the reference arrival. It is resolved on sign-off's
+  own parasitics of that corner, so its references are sign-off's.
 
 Timing of both levels together uses these same references, taken from the
 hand-off SDC of the corner, and not a mean over the registers of both
