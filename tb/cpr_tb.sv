@@ -733,6 +733,73 @@ module cpr_tb;
       fail("clk did not stop with the copy request in the first synchronizer stage alone");
   endtask
 
+  // A copy would start at the next reg_clk edge unless a write lands there
+  function automatic bit copy_starts_next();
+    return model.reg_running && !model.set_req && !model.set_ack_sync[1] && model.set_pending
+           && model.core_running_sync[1] && model.core_running_before;
+  endfunction
+
+  // A short core reset clears set_ack just after the register side has seen it, and clk stops between X5
+  // and X6, so set_req falls while the core's synchronizer still holds it. At X6 the core takes set_hold
+  // as the acknowledged copy left it, because a write at the edge at which the next copy would start
+  // holds that copy off for one edge.
+  task automatic write_at_copy_start();
+    logic [15:0] copied;
+    logic [15:0] written;
+    int          polls;
+    copied = case_words[CASE_FREQ_OFFSET][15:0];
+    written = case_words[CASE_FREQ_OFFSET_LATER][15:0];
+
+    // copy of one offset, the other written while it is in flight
+    reg_write(ADDR_FREQ_OFFSET, {16'd0, copied});
+    fork
+      reg_write(ADDR_FREQ_OFFSET, {16'd0, written});
+      begin
+        wait (model.set_ack === 1'b1);
+        wait (model.set_ack_sync[0] === 1'b1);
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait (high_edges == 5);
+        clk_enable = 1'b0;
+        @(negedge clk);
+        if (model.set_req_sync !== 2'b11 || model.set_ack !== 1'b0)
+          fail("clk did not stop before X6 with the acknowledged request in the core's synchronizer");
+      end
+    join
+
+    // the copied offset again, at the edge at which the next copy would start
+    polls = 0;
+    do begin
+      @(negedge reg_clk);
+      polls++;
+    end while (!copy_starts_next() && polls < 16);
+    if (!copy_starts_next() || model.set_req_sync !== 2'b11)
+      fail("no copy became ready to start while clk was stopped before X6");
+    reg_req = 1'b1;
+    reg_we = 1'b1;
+    reg_addr = ADDR_FREQ_OFFSET;
+    reg_wdata = {16'd0, copied};
+    @(negedge reg_clk);
+    if (reg_ack !== 1'b1)
+      fail("the write at the copy start edge was not acknowledged there");
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+
+    // X6 falls before the next reg_clk edge
+    clk_enable = 1'b1;
+    wait (high_edges == 6);
+    @(negedge clk);
+    if (model.set_core.freq_offset !== copied || model.set_req !== 1'b0)
+      fail($sformatf("after X6 the model holds FREQ_OFFSET 0x%04h with set_req %b, where it must have taken 0x%04h before the next copy",
+                     model.set_core.freq_offset, model.set_req, copied));
+    wait_sync("copy of the write at the copy start edge");
+    read_expect(ADDR_FREQ_OFFSET, {16'd0, copied}, "FREQ_OFFSET written at the copy start edge");
+  endtask
+
   task automatic run_stopped_copy();
     logic core_down;
     logic sync;
@@ -791,6 +858,9 @@ module cpr_tb;
     read_expect(ADDR_KP, 32'h100, "KP after register reset");
     read_expect(ADDR_KI, 32'h004, "KI after register reset");
     read_expect(ADDR_KF, 32'h000, "KF after register reset");
+
+    // core reset and clk stop against a copy, with a write at the next copy's start
+    write_at_copy_start();
     stream(case_words[CASE_BLOCKS]);
   endtask
 
