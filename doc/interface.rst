@@ -252,6 +252,16 @@ set. A settings copy therefore waits for the core to leave reset, and no
 status push starts while the register block is in reset or for 12 edges
 of ``clk`` after it is seen to leave.
 
+The settings copy's wait counts edges of ``reg_clk``, so it assumes that
+``clk`` runs. If ``clk`` stops between X5 and X6, the register side sees the
+core running while the core's synchronizer still holds a request that was
+acknowledged just before the reset and has since fallen. The core then takes
+``set_hold`` at X6 as it stands. That is the set of the acknowledged copy if
+X6 comes before the next copy starts, and the next copy's set otherwise. A
+write at the edge at which the next copy would start holds that copy off by
+one edge and leaves ``set_hold`` unchanged. Either way the core ends with
+the last written set.
+
 ``SYNC`` reports the status as last pushed. After a core reset it can
 therefore read high until the first push that the core starts after X6
 lands, which is within 12 cycles of ``reg_clk`` after X6 while both clocks
