@@ -4,6 +4,8 @@
 LEC_BUILD ?= $(BUILD)/lec
 LEC_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
 REGFILE_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+# The routed netlist also holds the layout's SLVT cells.
+LEC_FINAL_LIBRARIES = $(LEC_LIBRARIES) $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
 .PHONY: lec-tile lec-top lec-top-final
 
@@ -40,10 +42,13 @@ $(LEC_BUILD)/cpr_final/in/ref.v: $(LEC_BUILD)/cpr/in/ref.v
 	cp $< $@
 	cp $<.boxes $@.boxes
 
-$(LEC_BUILD)/cpr_final/in/netlist.v: $(DFT_BUILD)/cpr_final/cpr_functional.v $(TOP)/synth/stages/hints.lec
+# The stages name the tile without defining it, so each copy gets the reference's box of the tile;
+# without it no stage is read, and the routed netlist left 127 points undecided (exit 2).
+$(LEC_BUILD)/cpr_final/in/netlist.v: $(DFT_BUILD)/cpr_final/cpr_functional.v $(TOP)/synth/stages/hints.lec $(LEC_BUILD)/cpr_final/in/ref.v
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	cp -r $(TOP)/synth/stages $(@D)/stages
+	for stage in $(@D)/stages/*.v; do cat $(@D)/ref.v.boxes >> $$stage; done
 	cp $< $@
 
 $(TILE)/synth/stages/hints.lec $(TOP)/synth/stages/hints.lec:
@@ -65,7 +70,7 @@ lec-tile: $(LEC_BUILD)/cpr_tile/in/ref.v $(LEC_BUILD)/cpr_tile/in/netlist.v tool
 	@$(call equivalence,cpr_tile,$(LEC_LIBRARIES))
 
 lec-top-final: $(LEC_BUILD)/cpr_final/in/ref.v $(LEC_BUILD)/cpr_final/in/netlist.v tools/lec_cpr.yaml
-	@$(call equivalence,cpr_final,$(LEC_LIBRARIES) $(REGFILE_LIBRARY),lec_cpr)
+	@$(call equivalence,cpr_final,$(LEC_FINAL_LIBRARIES) $(REGFILE_LIBRARY),lec_cpr)
 
 lec-top: $(LEC_BUILD)/cpr/in/ref.v $(LEC_BUILD)/cpr/in/netlist.v tools/lec_cpr.yaml
 	@$(call equivalence,cpr,$(LEC_LIBRARIES) $(REGFILE_LIBRARY))
