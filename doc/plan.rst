@@ -258,6 +258,40 @@ no stale result is seen at a tile's port. Every tile has the same
 ``out_valid`` at every edge, because the top drives the eight tiles'
 ``dly_valid`` from copies of one register, loaded at the same edges.
 
+Tile ports. Every tile input is sampled into a register at the tile's edge,
+and every output comes from one. ``x(k)`` has the meaning above; cycles are
+those of the pipeline table.
+
+=================  ===  =====  ======================================================
+Port               Dir  Width  Use
+=================  ===  =====  ======================================================
+``clk``            in   1      core clock
+``rst_n``          in   1      synchronous reset, active low, from the top's core
+                               reset
+``sym_valid``      in   1      a block's symbols on ``sym_data``, taken at cycle 0
+``sym_data``       in   14L    symbol ``j`` of the tile in bits ``14j+13:14j``, I
+                               above Q, as on the ``eq_`` bus
+``ph1_valid``      in   1      first phase, taken at cycle -2, two edges before the
+                               block's symbols
+``ph1_base``       in   16     ``B1[t]``; lane ``j`` turns by ``ph1_base + j*ph1_freq``
+``ph1_freq``       in   16     ``F16``
+``ph2_valid``      in   1      second phase, taken at cycle 12, two edges before the
+                               delayed symbols
+``ph2_base``       in   16     ``B2[t]``
+``ph2_freq``       in   16     ``F2[23:8]``
+``dly_valid``      in   1      delayed symbols on ``dly_data``, taken at cycle 14
+``dly_data``       in   14L    the same block's raw symbols from the delay line
+``err_valid``      out  1      ``sym_valid(7)``
+``err_sum``        out  13     sum of the tile's lane errors ``S``; zero while
+                               ``err_valid`` is low
+``out_valid``      out  1      ``dly_valid(4)``
+``out_data``       out  14L    corrected symbols, packed as ``sym_data``; zero while
+                               ``out_valid`` is low
+``scan_en``        in   1      scan shift enable; 0 in functional mode
+``scan_in``        in   2      scan chain inputs
+``scan_out``       out  2      scan chain outputs; tied low in the RTL
+=================  ===  =====  ======================================================
+
 The bench's ``FIGURE loop_cycles`` is measured at the ports with ``KF`` at
 zero and every cycle valid: a phase step enters on block ``s``, and the
 figure is the number of blocks from ``s`` to the first output block that
