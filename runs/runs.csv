@@ -49,3 +49,8 @@ tile_signoff_7,2026-12-20,d6aa879,cpr_tile,signoff whole,35.9,0.0,11.5,0,0,23618
 top_signoff_7,2026-12-20,d6aa879,cpr,signoff whole,30.3,0.0,5.5,0,0,52070,7197.7,"SIGNOFF PASS, 30 checks; make signoff in a clean checkout; crossing change; IR 1.60% VDD, 1.30% VSS; 225.4 mW; mutants 97% and 95%; own checks fail on tile utilization, flat hold at FF (-1.9 ps) and the hand-off GDS outline"
 tile_release_1,2026-12-20,d6aa879,cpr_tile,signoff release,35.9,0.0,11.5,0,0,23618,3347.3,"signoff run --release in the clean checkout of v1.0: SIGNOFF PASS, 28 checks, figures as tile_signoff_7"
 top_release_1,2026-12-20,d6aa879,cpr,signoff release,30.3,0.0,5.5,0,0,52070,7197.7,"signoff run --release in the clean checkout of v1.0: SIGNOFF PASS, 30 checks, figures as top_signoff_7"
+tile_area_5,2026-12-20,a4ea794,cpr_tile,route,10.9,0.0,9.6,0,0,,3314.0,"layout of record: input minimum delays from the top's layout at FF less the plan's margins (25 ps bus, 145 ps delay-line data, 30 ps reset, 85 ps scan) in both modes; 82 hold buffers; 60.38% of the core"
+tile_area_6,2026-12-20,a4ea794,cpr_tile,route,11.1,0.0,10.3,0,0,,3319.8,"tile_area_5 with the netlist kept through timing-driven placement (no repair passes there): 562 failing endpoints at the tree stage, more design repair and 166 padding hold buffers; 60.48%; not kept"
+top_route_10,2026-12-20,374b1c8,cpr,route,37.4,0.0,7.6,0,0,53170,,"core one row inside the die at north and south, on tile_area_5; ten clock leaf nets closed rings twice and were opened by the router's finish step; GDS within the abstract's outline"
+tile_signoff_8,2026-12-20,378b051,cpr_tile,signoff whole,30.0,0.0,9.5,0,0,22930,3287.0,"SIGNOFF PASS, 27 checks, --record; tile's own bench (mutants 100% and 100%, coverage 100%); IR 0.21% VDD, 0.25% VSS; 16.62 mW from the tile bench's workload"
+top_signoff_8,2026-12-20,378b051,cpr,signoff whole,46.0,0.0,6.4,0,0,53170,7288.0,"SIGNOFF PASS, 29 checks, --record; IR 1.55% VDD, 1.31% VSS; 234.25 mW; mutants 96.7% and 100% (survivor 22, equivalent); flat check SS +29.2/+32.2 ps, FF hold +6.4 ps; clock 497.7 ps, skew 71.0 ps"
