@@ -146,3 +146,41 @@ in every run and failed two cases of the status push.
      - The same wait as C1, since the register block is seen in reset in this case too
      - Crossing unit bench (``make sim-cdc``), both-domain cases of medium length: fail on the first form, pass now
 
+
+Tile input budgets and the top's core inset
+-------------------------------------------
+
+Release 1.1 took the tile's input minimum delays from the top's layout and
+stopped the top's core one row short of the die at the north and south
+edges. Both were reviewed from the requirements, the plan and the
+interface's port timing alone, with the kit's Liberty for the two figures
+that the plan takes from it. The review recomputed each budget and worked
+the corners, both modes, scan, a new top layout and the die edge through
+them. It found one medium and two low faults. None affects the layouts of
+release 1.1, whose figures are given below, and the first two stand open
+for the next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - B1
+     - medium
+     - The 39 ps taken off the ``dly_data`` budget for the macro's typical-only view is seen by no check: the top's hold repair, its sign-off and the flat check all time the macro's read at 0.90 of typical (196.2 ps). A later top layout with +20 ps of hold at a tile's ``dly_data`` pin passes every check, yet with the macro read at the kit's fast ratio it would miss by about 19 ps
+     - Time the macro's read arcs for hold at the fast corner at the kit's fast ratio with the early derate (0.68 of typical), with a written reason, so that repair and every check see it, and take only the 15 ps margin off the measured arrival; or give the macro-to-tile paths that much hold margin at the top
+     - Open. The layouts of release 1.1 keep the budget with the fast read too: the earliest ``dly_data`` arrival is 201.2 ps, 154.1 ps with the read at 0.68, against a budget of 145 ps
+   * - B2
+     - low
+     - The 39 ps compares the derated view (0.90) with the kit's nominal fast ratio (0.72); with the early derate on both sides the gap is (0.90 - 0.684) x 218 = 47.1 ps, and the budget would round to 135 ps, not 145 ps
+     - Derive the term from 0.684; the plan now gives both figures. The budget stays at 145 ps for the layouts of release 1.1, which keep 9.1 ps over it with the fast read (B1)
+     - Open with B1; the next tile layout takes 135 ps or the timing of B1
+   * - B3
+     - low
+     - The plan said that the grid and its M9 pins end at the core and also 0.26 um inside the die; the M9 stripes and pins in fact run 9 nm past the core, to 0.261 um inside the die
+     - The plan states the pin ends as the layout has them
+     - ``make views``: the top's GDS at the abstract's outline; plan corrected

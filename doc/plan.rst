@@ -66,7 +66,7 @@ form in the floorplan (commit 0a3253c): the capture valid into one flag for
 the error valid and eight byte copies, the step valid into four copies, the
 NCO's step valid into two and its block valid into three. In the release
 layout the worst is 13 sinks at the top and 14 in the tile
-(``runs/top_signoff_7/fanout.rst``).
+(``runs/top_signoff_9/fanout.rst``).
 
 Loop arithmetic
 ---------------
@@ -358,7 +358,8 @@ south row, each from west to east.
   are 18 nm wide and their via stacks up to 46 nm, so a row on the die edge
   puts metal 23 nm past the outline. One row is the least inset that keeps
   them inside and keeps the top's rows on the tiles' row grid. The supply
-  grid and its M9 pins end at the core, 0.26 um inside the die.
+  grid ends at the core, and its M9 stripes and pins 9 nm past it, 0.261 um
+  inside the die.
 
 Clocks and resets
 -----------------
@@ -413,16 +414,15 @@ With the port driver's 25 ps, ``(25 + top + tile) * 1.05`` must stay at or
 below 575 ps, which leaves 20 ps for the skew between taps. We give the top
 330 ps to the tile pins, its pin buffer included, and the tile 190 ps:
 ``(25 + 330 + 190) * 1.05 = 572 ps``. In the release run the tree
-reached 516.4 ps at SS with 93.3 ps of skew over 31,833 registers of both
-levels (``make check-clock`` on ``top_signoff_7``), and the tile's own
-insertion was 148.5 ps.
+reached 497.7 ps at SS with 71.0 ps of skew over 31,833 registers of both
+levels (``make check-clock`` on ``top_signoff_9``).
 
 Timing margins. The constraints carry 30 ps of setup and 8 ps of hold
 uncertainty on ``clk`` and the 5% derate both ways. Above that the flow
 aims for 5 ps of setup and 6 ps of hold in the tile, since hold inside a
 tile reads 4 to 6 ps worse in flat timing than alone. The release run kept
-+35.9 ps of setup and +11.5 ps of hold in the tile and +30.3 ps and +5.5 ps
-at the top (``tile_signoff_7``, ``top_signoff_7``).
++30.0 ps of setup and +9.5 ps of hold in the tile and +46.0 ps and +6.4 ps
+at the top (``tile_signoff_9``, ``top_signoff_9``).
 
 Tile port budgets. The requirements leave the tile's port budgets to us.
 The maximum budgets give the top 380 ps on inputs and 420 ps on outputs,
@@ -435,8 +435,11 @@ by which the earliest bus arrival moved between the top's layouts at RTL
 freeze and at release 1.0, and round down to 5 ps. The delay line's read
 data loses 39 ps more, because its macro has a typical view only: the
 timing constraints derate that view to 0.90 at the fast corner, while the
-kit's registers are 0.72 times as slow there as at typical, and 0.18 of its
-218 ps read delay is 39 ps.
+kit's registers take 0.72 of their typical delay there, and 0.18 of the
+macro's 218 ps read delay is 39 ps. With the 5% early derate on the fast
+side too (0.684) the gap is 47.1 ps, which would round the budget to
+135 ps. The layouts of release 1.1 keep 145 ps even so, and no check sees
+the faster read (design review, B1 and B2).
 
 =========================================  =========  ==========  ==========
 Inputs                                     Earliest   Margin      Budget
@@ -459,8 +462,8 @@ IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir
 check: the top's run fed at the bumps, and the tile's run fed at the points
 where the top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed
-for the tile. In the release runs ``tile_signoff_7`` and ``top_signoff_7``
-they read 0.24% and 1.60%, 1.84% together against 3%:
+for the tile. In the release runs ``tile_signoff_9`` and ``top_signoff_9``
+they read 0.25% and 1.55%, 1.80% together against 3%:
 
 - The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
   pitch. The M5 run from a landing to the farthest rail is the tile's main
@@ -506,15 +509,15 @@ above its estimate because the input and feeder pipeline holds 6 x 1008
 flops and the output pipeline 2 x 1008.
 
 The routed nine-lane tile, sized at 58% from its synthesized area, comes
-to 61.5% of its core once the clock tree and repair are in, against the
-specification's 58% (``tile_signoff_7``). Synthesis and the scan swap take
-57.7% of the core, and the taps, port buffers, clock tree and the hold
-buffers that the 0 ps input budget needs on the input registers 2.7% more
-(``runs/tile_area.rst``). Sized at 55% instead, it routed at 58% as an 81.216
+to 60.4% of its core once the clock tree and repair are in, against the
+specification's 58% (``tile_signoff_9``). Synthesis and the scan swap take
+57.7% of the core, and the taps, port buffers and clock tree 1.5% more;
+the hold buffers fell from 1.2% to 0.1% of the core once the input
+minimum delays came from the top's layout (``runs/tile_area.rst``). Sized at 55% instead, it routed at 58% as an 81.216
 by 75.6 um tile, but the wider die left the far columns' feeder stages
 80 ps short at the top's global route, because the placer gathers a
 column's feeder stages at its tile. The outline was frozen at 79.164 by
-73.44 um (RTL freeze, below), so the routed 61.5% stands open against the
+73.44 um (RTL freeze, below), so the routed 60.4% stands open against the
 specification.
 
 The spine was planned at 36 um (a 28 um macro plus halos). The first global
@@ -554,7 +557,7 @@ during a transfer). The same change took out the 36 gain bits of
 ``set_core`` that nothing read. It touches only ``cpr_cdc`` and the top's
 wiring of it, so the tile is unchanged and the outline did not move.
 
-The routed tile fills 61.5% of its core, which stands open against the
+The routed tile fills 60.4% of its core, which stands open against the
 specification's 58% (see Tile and die size above). ``make check-geometry``
 holds both layouts to these outlines. A later RTL change needs a reason from
 a report, a review or a failing test, and its commit names that reason.
