@@ -12,7 +12,7 @@ and clocking in the plan (Corbridge-CPR plan). These notes give what the
 chip team needs beyond them.
 
 Figures named *views run* below were read by ``make views`` in the release
-checkout (commit d6aa879), from the routed layouts of the release runs. The
+checkout (commit d7de9ae), from the routed layouts of the release runs. The
 other figures name their sign-off run.
 
 Pins
@@ -80,18 +80,16 @@ The mean arrivals from the clock pin, midway between early and late, are:
 ======  ================  ===================
 Corner  ``clk`` (ps)      ``reg_clk`` (ps)
 ======  ================  ===================
-SS      425.3             81.4
-TT      339.3             62.6
-FF      293.1             52.2
+SS      426.4             80.2
+TT      341.3             61.7
+FF      295.6             51.6
 ======  ================  ===================
 
 These are figures of the views run, over 9961 registers on ``clk`` and 227
-on ``reg_clk``, read by the router's timer on its own parasitics. The
-interface gives those of sign-off's own extraction (run ``top_signoff_7``:
-429.2, 343.6 and 297.8 ps on ``clk``, 80.9, 62.3 and 52.1 ps on
-``reg_clk``), which are the figures to match; the two differ by up to
-4.7 ps. The macro's own insertion delay and skew over both levels were
-516.4 ps and 93.3 ps at SS (``make check-clock`` on ``top_signoff_7``).
+on ``reg_clk``, timed on sign-off's own parasitics of each corner, as the
+interface gives them. The macro's own insertion delay and skew over both
+levels were 497.7 ps and 71.0 ps at SS (``make check-clock`` on
+``top_signoff_9``).
 
 Port budgets
 ------------
@@ -109,23 +107,24 @@ For the functional mode the hand-off SDC thus holds (views run, ps):
 =======================================  ===========  ======  ==============  ==============  ==============
 Ports                                    Clock        Side    SS              TT              FF
 =======================================  ===========  ======  ==============  ==============  ==============
-``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   846.2 / 403.2   753.6 / 323.7   703.6 / 280.8
-``dm_``, ``scan_out[17:0]``              ``clk``      output  -46.2 / -403.2  46.4 / -323.7   96.4 / -280.8
-``reg_`` inputs                          ``reg_clk``  input   2087.4 / 73.4   2066.6 / 56.5   2055.1 / 47.2
-``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.6 / -73.4  1933.4 / -56.5  1944.9 / -47.2
-``scan_in[18]``                          ``reg_clk``  input   467.4 / 73.4    446.6 / 56.5    435.1 / 47.2
-``scan_out[18]``                         ``reg_clk``  output  332.6 / -73.4   353.4 / -56.5   364.9 / -47.2
+``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   837.3 / 395.4   746.0 / 316.6   697.4 / 273.8
+``dm_``, ``scan_out[17:0]``              ``clk``      output  -37.3 / -395.4  54.0 / -316.6   102.6 / -273.8
+``reg_`` inputs                          ``reg_clk``  input   2087.2 / 73.1   2066.8 / 56.6   2055.6 / 47.5
+``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.8 / -73.1  1933.2 / -56.6  1944.4 / -47.5
+``scan_in[18]``                          ``reg_clk``  input   467.2 / 73.1    446.8 / 56.6    435.6 / 47.5
+``scan_out[18]``                         ``reg_clk``  output  332.8 / -73.1   353.2 / -56.6   364.4 / -47.5
 =======================================  ===========  ======  ==============  ==============  ==============
 
 Each cell gives the max and the min delay. ``rst_n`` and ``reg_rst_n``
 have no port budget. Each enters a synchronizer and is bounded only by one
 period of its own clock (``set_max_delay``).
 
-The router's timer places the reference register's clock a picosecond or
-two from where OpenSTA places it. On the top at SS, OpenSTA timed the
-paths from ``eq_`` and to ``dm_`` within 2.5 ps of the sign-off constraints
-with the hand-off SDC, on the same netlist and parasitics. This comparison
-was run once by hand and is not part of ``make views``.
+The hand-off SDC resolves its reference registers on sign-off's parasitics
+of its corner, as sign-off does. Where two registers lie equally near the
+mean, the two sessions can pick different ones: on the layouts of release
+1.0 the picked arrivals differed by 0.2 ps at FF and 2.1 ps at SS
+(``runs/flat_check.rst``). The flat check of both levels reads the hand-off
+SDC itself.
 
 Resets and bring-up
 -------------------
@@ -194,14 +193,14 @@ from its bumps down to those pins keeps what the macro leaves:
 ==================  =====  =====  ==================
 Level               VDD    VSS    Run
 ==================  =====  =====  ==================
-Top                 1.60%  1.30%  ``top_signoff_7``
-Tile                0.20%  0.24%  ``tile_signoff_7``
-Macro, both levels  1.80%  1.54%
-Left for the chip   1.20%  1.46%
+Top                 1.55%  1.31%  ``top_signoff_9``
+Tile                0.21%  0.25%  ``tile_signoff_9``
+Macro, both levels  1.76%  1.56%
+Left for the chip   1.24%  1.44%
 ==================  =====  =====  ==================
 
 The tile's run is fed at the landings of the top's mesh. The macro draws
-225.4 mW in ``top_signoff_7`` (each tile 15.41 mW of it), an estimate,
+234.2 mW in ``top_signoff_9`` (each tile 16.62 mW of it), an estimate,
 since the delay-line macros' share is assumed (below).
 
 Scan
@@ -221,7 +220,7 @@ Chains                   Clock        Flops  Registers              Inverts
 
 The lengths are those of the stitching in the layouts of the views run.
 They add up to the 32,044 flops that the shift simulation counted on the
-netlists of ``top_signoff_7``. Each scan flop passes its inverted output
+netlists of ``top_signoff_9``. Each scan flop passes its inverted output
 to the next, so a chain of odd length returns its input inverted.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
@@ -282,28 +281,17 @@ a pin renamed and a cut timing view each failed the check.
 
 The target takes about ten minutes with four threads from the routed
 layouts, most of it in the twelve timer sessions of the checks. In the
-views run the tile's views passed every check. The top's passed
-every timing and pin check but failed the GDS check (Open items). The
-target builds the layouts first where they are out of date.
+views run the views of both levels passed every check. The target builds
+the layouts first where they are out of date, and the hand-off SDCs need
+the sign-off runs of both levels, whose parasitics they read.
 
 Open items
 ----------
 
 These stand in ``signoff/pending``, each with its figure and cause:
 
-- ``tile_utilization``: the routed tile fills 61.5% of its core against the
+- ``tile_utilization``: the routed tile fills 60.4% of its core against the
   specification's 58%. It changes nothing at the macro's boundary.
-- ``handoff_gds_outline``: the top's GDS reaches 23 nm beyond the
-  abstract's outline on the north and south edges, where cell rows, the M1
-  and M2 rails and the power grid's via stacks meet the die edge, and the
-  M9 pins reach 9 nm beyond it. Until the top's rows and grid are kept
-  inside the outline, the chip must treat that band as occupied and keep
-  its own shapes clear of it.
-
-- ``flat_hold``: flat timing of both levels misses hold at FF by up to
-  1.9 ps on four of the top's input registers, where the flat session
-  places the input budget 11.4 ps earlier than the sign-off constraints
-  do; sign-off's own hold check of the same path reads +5.5 ps.
 
 The typical corner is in no sign-off run, so the TT timing views and SDCs
 are checked only as ``make views`` checks them.

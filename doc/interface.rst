@@ -101,15 +101,16 @@ Timing of both levels together uses these same references, taken from the
 hand-off SDC of the corner, and not a mean over the registers of both
 levels, which lies elsewhere.
 
-The mean arrivals of the signed-off layout (run ``top_signoff_7``) are the
-insertion delays that the chip's clock tree must match:
+The mean arrivals of the signed-off layout (run ``top_signoff_9``, as the
+hand-off SDC writes them) are the insertion delays that the chip's clock
+tree must match:
 
 ======  ==================  ======================
 Corner  ``clk`` (ps)        ``reg_clk`` (ps)
 ======  ==================  ======================
-SS      429.2               80.9
-TT      343.6               62.3
-FF      297.8               52.1
+SS      426.4               80.2
+TT      341.3               61.7
+FF      295.6               51.6
 ======  ==================  ======================
 
 Register port

@@ -107,6 +107,33 @@ picks ``u_feed_in.g_tile[4].g_data[5].held[44]`` at FF and
 parasitics, whose mean arrival lies up to 4.7 ps below that of sign-off's extraction. The flat
 check follows whatever the hand-off SDC writes, so a corrected SDC needs no change here.
 
+Hand-off SDC on sign-off's parasitics
+-------------------------------------
+
+The hand-off SDC now reads sign-off's parasitics of its corner before and after the constraints
+(``flow/integration_sdc.tcl``, ``flow/views.mk``), so that its references are chosen on the
+arrivals that sign-off sees. Reading the router's parasitics first instead moved the FF reference
+to 271.9 ps, 4.9 ps before sign-off's, since the router's parasitics are not sign-off's. On the
+release 1.0 layouts the hand-off SDC then gives:
+
+===========  ======  ==========================================  =============  =============
+Clock        Corner  Hand-off SDC's reference register           Sign-off       Hand-off SDC
+===========  ======  ==========================================  =============  =============
+``clk``      SS      ``u_feed_in.g_tile[4].g_data[0].held[62]``  398.6 / 459.9  396.5 / 462.1
+``clk``      FF      ``u_feed_in.g_tile[6].g_data[4].held[9]``   276.8 / 318.7  277.0 / 318.5
+``reg_clk``  SS      ``u_cdc.set_hold[49]``                      73.8 / 88.1    73.8 / 88.1
+===========  ======  ==========================================  =============  =============
+
+The two sessions still pick different registers on ``clk``, among those nearest the mean, and
+their arrivals differ by 0.2 ps at FF and 2.1 ps at SS. The hand-off SDC now needs the level's
+sign-off run first, which ``make signoff`` gives it.
+
+On the layouts of release 1.1 (``tile_signoff_8`` and ``top_signoff_8``, the same layouts as the
+release runs) the flat check with these hand-off SDCs passed at both corners::
+
+    PASS flat slow: WNS 29.2 ps, TNS 0.0 ps, hold WNS 32.2 ps
+    PASS flat fast: WNS 314.0 ps, TNS 0.0 ps, hold WNS 6.4 ps
+
 Not checked
 -----------
 

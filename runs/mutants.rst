@@ -93,7 +93,9 @@ survivor 98, and a later step of ``stopped_copy`` kills it (Control survivor 98,
 
 Mutant figures of the release runs: ``tile_signoff_7`` caught 93% of the general draw and 85% of
 the control draw (survivors 2, 25, 96, 109 and 111, all above; bars 26 of 30 and 14 of 20), and
-``top_signoff_7`` 97% and 95% (survivors 22 and control 98).
+``top_signoff_7`` 97% and 95% (survivors 22 and control 98). In the runs of release 1.1,
+``tile_signoff_9`` caught 100% of both draws on the tile's own bench (below), and
+``top_signoff_9`` 97% and 100%, with survivor 22 alone.
 
 Tile bench at its own ports
 ---------------------------
