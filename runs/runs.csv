@@ -54,3 +54,7 @@ tile_area_6,2026-12-20,a4ea794,cpr_tile,route,11.1,0.0,10.3,0,0,,3319.8,"tile_ar
 top_route_10,2026-12-20,374b1c8,cpr,route,37.4,0.0,7.6,0,0,53170,,"core one row inside the die at north and south, on tile_area_5; ten clock leaf nets closed rings twice and were opened by the router's finish step; GDS within the abstract's outline"
 tile_signoff_8,2026-12-20,378b051,cpr_tile,signoff whole,30.0,0.0,9.5,0,0,22930,3287.0,"SIGNOFF PASS, 27 checks, --record; tile's own bench (mutants 100% and 100%, coverage 100%); IR 0.21% VDD, 0.25% VSS; 16.62 mW from the tile bench's workload"
 top_signoff_8,2026-12-20,378b051,cpr,signoff whole,46.0,0.0,6.4,0,0,53170,7288.0,"SIGNOFF PASS, 29 checks, --record; IR 1.55% VDD, 1.31% VSS; 234.25 mW; mutants 96.7% and 100% (survivor 22, equivalent); flat check SS +29.2/+32.2 ps, FF hold +6.4 ps; clock 497.7 ps, skew 71.0 ps"
+tile_signoff_9,2026-12-20,d7de9ae,cpr_tile,signoff whole,30.0,0.0,9.5,0,0,22930,3287.0,"SIGNOFF PASS, 28 checks; make signoff in a clean checkout with an empty build folder (80 minutes); DEFs identical to tile_signoff_8; own geometry check fails at 60.4%"
+top_signoff_9,2026-12-20,d7de9ae,cpr,signoff whole,46.0,0.0,6.4,0,0,53170,7288.0,"SIGNOFF PASS, 30 checks, record within 2%; same run; own checks all pass but the tile's utilization: flat SS +29.2/+32.2 ps, FF hold +6.4 ps, views and GDS outline pass; make lec-top-final equivalent"
+tile_release_2,2026-12-20,d7de9ae,cpr_tile,signoff release,30.0,0.0,9.5,0,0,22930,3287.0,"signoff run --release in the clean checkout of v1.1: SIGNOFF PASS, 28 checks, figures as tile_signoff_9"
+top_release_2,2026-12-20,d7de9ae,cpr,signoff release,46.0,0.0,6.4,0,0,53170,7288.0,"signoff run --release in the clean checkout of v1.1: SIGNOFF PASS, 30 checks, figures as top_signoff_9"

@@ -10,23 +10,23 @@ work. The top level (`cpr`) holds the input and output pipelines, a
 reduction, the second-order loop filter, the NCO, the feedforward estimator
 and a register block on its own 250 MHz clock.
 
-![Routed top level](runs/top_signoff_7/cpr.png)
+![Routed top level](runs/top_signoff_9/cpr.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Release 1.0 (tag `v1.0`, commit d6aa879) is not signed off.** Both
-levels give SIGNOFF PASS in `tile_signoff_7` and `top_signoff_7`, the
+**Release 1.1 (tag `v1.1`, commit d7de9ae) is not signed off.** Both
+levels give SIGNOFF PASS in `tile_signoff_9` and `top_signoff_9`, the
 sign-off command's whole runs from `make signoff` in a clean checkout of
-that commit, but three of the project's own checks fail in the same run:
-the tile's utilization, flat hold at FF on four of the top's input
-registers, and the hand-off GDS's outline. Each stands in `signoff/pending`
-with its figure and cause (see Open items). `signoff run
---release` on the same checkout passed at both levels too (`tile_release_1`,
-`top_release_1`; see Release run below). Every figure below names the run
-that made it.
+that commit with an empty build folder, and every project check of the same
+run passes but one: the tile's utilization, 60.4% of its core against the
+specification's 58%. It stands in `signoff/pending` with its figure and
+cause (see Open items). `signoff run --release` on the same checkout gave
+SIGNOFF PASS at both levels too (`tile_release_2`, `top_release_2`; see
+Release run below). Every figure below names the run that made it.
+Release 1.0 (tag `v1.0`) stays buildable.
 
 **RTL freeze.** The RTL was frozen at commit 0a3253c, with the outline: the
 tile is 79.164 x 73.44 um, sized at 58% utilization of its synthesized scan
@@ -38,29 +38,30 @@ move (`doc/plan.rst`, RTL freeze).
 
 ## Targets and measured figures
 
-All runs below are on commit d6aa879 unless a commit is named.
+All runs below are on commit d7de9ae unless a commit is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_7` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_7` |
-| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +35.9 ps; top +30.3 ps; flat over both levels +30.1 ps | `tile_signoff_7`; `top_signoff_7`; `make check-flat` |
-| Hold at FF and SS, both modes | slack >= 0 | tile +11.5 ps; top +5.5 ps; flat -1.9 ps at FF on four top input registers (open) | same |
-| Symbols per cycle | 72 or more | 72 | bench `workload` in `top_signoff_7` |
-| Loop latency | 16 cycles or fewer | 14 on the RTL and on the synthesized and routed netlists | bench `phase_step` in `top_signoff_7` (`runs/top_signoff_7/stages.rst`) |
-| Clock insertion delay over both levels | 595 ps or less | 516.4 ps at SS, 370.4 ps at FF | `make check-clock` |
-| Clock skew over both levels | 100 ps or less | 93.3 ps at SS, 77.2 ps at FF | same |
-| SLVT share | 25% of cells or less | 0.9% of 241,014 cells | `make check-slvt` |
-| Tile utilization | 58% | 61.5% routed (open; `runs/tile_area.rst`) | `make check-geometry` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_9` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_9` |
+| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +30.0 ps; top +46.0 ps; flat over both levels +29.2 ps | `tile_signoff_9`; `top_signoff_9`; `make check-flat` |
+| Hold at FF and SS, both modes | slack >= 0 | tile +9.5 ps; top +6.4 ps; flat +6.4 ps at FF, +32.2 ps at SS | same |
+| Symbols per cycle | 72 or more | 72 | bench `workload` in `top_signoff_9` |
+| Loop latency | 16 cycles or fewer | 14 on the RTL and on the synthesized and routed netlists | bench `phase_step` in `top_signoff_9` (`runs/top_signoff_9/stages.rst`) |
+| Clock insertion delay over both levels | 595 ps or less | 497.7 ps at SS, 361.1 ps at FF | `make check-clock` |
+| Clock skew over both levels | 100 ps or less | 71.0 ps at SS, 65.7 ps at FF | same |
+| SLVT share | 25% of cells or less | 0.9% of 236,610 cells | `make check-slvt` |
+| Tile utilization | 58% | 60.4% routed (open; `runs/tile_area.rst`) | `make check-geometry` |
 | Channels between tiles | 12 um or less | 11.99 um | same |
-| Static IR drop, tile | 0.5% | 0.20% VDD, 0.24% VSS, fed at the top mesh's 168 + 154 landings | `tile_signoff_7` |
-| Static IR drop, top | 2.5% | 1.60% | `top_signoff_7` |
-| Power | (reported) | 225.4 mW (tile 15.41 mW each), an estimate: each delay-line macro counts 2.5 mW | `top_signoff_7` |
-| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout` (`runs/top_signoff_7/fanout.rst`) |
-| Loop stages at both corners | slack >= 0 | every stage met, worst setup 30.1 ps, worst hold 12.1 ps | `make check-stages` |
-| Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 93% and 85%, top 97% and 95% | `tile_signoff_7`, `top_signoff_7` |
-| Placed cells | about 223,000 | 241,014 standard cells over both levels (tile 23,618, top 52,070) | `make check-slvt` |
+| Static IR drop, tile | 0.5% | 0.21% VDD, 0.25% VSS, fed at the top mesh's 168 + 154 landings | `tile_signoff_9` |
+| Static IR drop, top | 2.5% | 1.55% VDD, 1.31% VSS | `top_signoff_9` |
+| Power | (reported) | 234.2 mW (tile 16.62 mW each, from the tile bench's workload), an estimate: each delay-line macro counts 2.5 mW | `top_signoff_9`, `tile_signoff_9` |
+| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout` (`runs/top_signoff_9/fanout.rst`) |
+| Loop stages at both corners | slack >= 0 | every stage met, worst setup 29.2 ps, worst hold 15.7 ps | `make check-stages` |
+| Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 100% and 100% (own bench), top 97% and 100% | `tile_signoff_9`, `top_signoff_9` |
+| Placed cells | about 223,000 | 236,610 standard cells over both levels (tile 22,930, top 53,170) | `make check-slvt` |
 | Die outline | 2:1, fixed at freeze | 381.888 x 190.890 um, tile 79.164 x 73.44 um | `make check-geometry` |
+| Routed top against the RTL | (own check) | equivalent, every compare point proved, `integral_step` included | `make lec-top-final` |
 
 ## Building
 
@@ -78,6 +79,7 @@ stage when the content of its inputs changes, not their dates.
 | `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
 | `signoff run signoff/cpr_tile.toml --only bench` | the tile's own bench (`tb/cpr_tile_tb.sv`): nine runs at the tile's ports, every output checked in every cycle |
 | `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps) |
+| `make lec-top-final` | the equivalence check of the routed top's netlist against the RTL |
 | `make timing-groups` | flat timing of both levels, worst path of each group, both corners and modes |
 | `make ci` | the test command: see below |
 
@@ -117,18 +119,12 @@ measure:
 
 Each stands in `signoff/pending` with its figure and cause:
 
-- `tile_utilization`: the routed tile fills 61.5% of its core against the
+- `tile_utilization`: the routed tile fills 60.4% of its core against the
   specification's 58%. Synthesis and the scan swap alone take 57.7%, and
-  the taps, port buffers, clock tree and the hold buffers that the 0 ps
-  input budget needs take it past 60% before timing repair. Three attempts
-  after the freeze are recorded in `runs/tile_area.rst`.
-- `flat_hold`: flat timing of both levels misses hold at FF by up to 1.9 ps
-  on four of the top's input registers. The flat session places the input
-  budget at a reference register whose clock arrives 11.4 ps earlier than
-  the one the sign-off constraints resolve to, and sign-off's own hold check
-  of the same path reads +5.5 ps.
-- `handoff_gds_outline`: the top's GDS reaches 23 nm past the abstract's
-  outline at the north and south edges (`make views`).
+  the taps, the port buffers and the clock tree 1.5% more. The input
+  minimum delays now come from the top's layout, which took the hold
+  buffers from 1.2% to 0.1% of the core. The attempts since the freeze
+  are recorded in `runs/tile_area.rst`.
 
 Not signed off by any run: the typical corner (no sign-off run covers TT),
 and everything that rests on the delay-line macro's typical-only model,
@@ -136,11 +132,11 @@ which is an estimate (`doc/integration.rst`, Estimates).
 
 ## Release run
 
-From the clean checkout of `v1.0`, `signoff run --release` gave SIGNOFF
-PASS at both levels (`tile_release_1`, 28 checks; `top_release_1`, 30
-checks), with the figures of the plain runs; nothing failed there that the
-plain run passed. Both runs and the own checks are recorded in
-`runs/release_1.rst`.
+From the clean checkout of `v1.1`, `signoff run --release` gave SIGNOFF
+PASS at both levels (`tile_release_2`, `top_release_2`), with the figures
+of the plain runs. Both runs, the own checks and the equivalence of the
+routed top with the RTL are recorded in `runs/release_1_1.rst`; release 1.0
+is recorded in `runs/release_1.rst`.
 
 To rebuild the hand-off views, run `make views`: it builds both levels'
 GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone SDC for
