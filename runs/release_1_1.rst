@@ -24,8 +24,8 @@ Run of record
 -------------
 
 ``make signoff`` built both levels from RTL to GDS in the empty folder, ran the sign-off command
-at the tile and then at the top, and then the project's own checks. It took 80 minutes with eight threads for sign-off and four for the layout. The
-tile's and the top's final DEFs were identical, byte for byte, to those of ``tile_signoff_8`` and
+at the tile and then at the top, and then the project's own checks. It took 80 minutes, with
+eight threads for sign-off and four for the layout. The tile's and the top's final DEFs were identical, byte for byte, to those of ``tile_signoff_8`` and
 ``top_signoff_8``, from which ``runs/signoff.csv`` had been recorded.
 
 ==========  ===================  ===================================================
@@ -96,4 +96,7 @@ What was not run
 ----------------
 
 No sign-off run covers the typical corner, whose views ``make views`` only loads and checks, and
-the delay-line macros' figures rest on their typical-only model.
+the delay-line macros' figures rest on their typical-only model. The review of the new tile
+budgets found that no check sees a macro read faster than its derated typical view (design
+review, B1 and B2); the layouts of this release keep 9.1 ps over the ``dly_data`` budget with the
+kit's fast ratio, by the plan's arithmetic, and no run measured it.
