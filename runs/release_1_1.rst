@@ -92,6 +92,13 @@ The target's first form left 127 points undecided: the stages of the synthesis r
 checker reads as hints name the tile without defining it, so none of them was read. Each copy of
 a stage now carries the reference's box of the tile (``tools/lec.mk``).
 
+Continuous integration
+----------------------
+
+The test command of the README (``.ci/run``) ran in a fresh clone of commit 956e9e6, which adds
+only records and documents to the release, with the lock beside it and an empty home folder: all
+13 steps passed in three lanes, in 19 minutes.
+
 What was not run
 ----------------
 
