@@ -61,7 +61,7 @@ All runs below are on commit d7de9ae unless a commit is named.
 | Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 100% and 100% (own bench), top 97% and 100% | `tile_signoff_9`, `top_signoff_9` |
 | Placed cells | about 223,000 | 236,610 standard cells over both levels (tile 22,930, top 53,170) | `make check-slvt` |
 | Die outline | 2:1, fixed at freeze | 381.888 x 190.890 um, tile 79.164 x 73.44 um | `make check-geometry` |
-| Routed top against the RTL | (own check) | equivalent, every compare point proved, `integral_step` included | `make lec-top-final` |
+| Routed top against the RTL | (own check) | equivalent: all 6207 compare points (outputs and the pins of tiles and macros) proved with registers free, so `integral_step` is proved through what it drives | `make lec-top-final` (`runs/release_1_1.rst`) |
 
 ## Building
 
