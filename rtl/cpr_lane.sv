@@ -43,10 +43,10 @@ module cpr_lane #(
 
   logic [15:7]       first_phase;
   logic [15:7]       second_phase;
-  logic signed [8:0] first_sine;
-  logic signed [8:0] first_cosine;
-  logic signed [8:0] second_sine;
-  logic signed [8:0] second_cosine;
+  logic [8:0]        first_sine;      // sign and magnitude
+  logic [8:0]        first_cosine;
+  logic [8:0]        second_sine;
+  logic [8:0]        second_cosine;
   logic signed [6:0] rotated_i;
   logic signed [6:0] rotated_q;
   logic signed [2:0] decision_i;

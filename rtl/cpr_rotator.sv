@@ -4,8 +4,8 @@ module cpr_rotator (
   input  logic              sum_clk,
   input  logic signed [6:0] in_i,
   input  logic signed [6:0] in_q,
-  input  logic signed [8:0] sine,
-  input  logic signed [8:0] cosine,
+  input  logic [8:0]        sine,      // sign and magnitude
+  input  logic [8:0]        cosine,    // sign and magnitude
   output logic signed [6:0] out_i,
   output logic signed [6:0] out_q
 );
@@ -129,8 +129,10 @@ module cpr_rotator (
   endfunction
 
   // PRODUCT ROWS
-  assign i_rows = {product_rows(in_i, cosine, 1'b0), product_rows(in_q, sine, 1'b0), constant_row(in_i[6], in_q[6])};
-  assign q_rows = {product_rows(in_q, cosine, 1'b0), product_rows(in_i, sine, 1'b1), constant_row(in_q[6], ~in_i[6])};
+  // A row of a negative table value takes the subtract flag, since the tables give sign and
+  // magnitude.
+  assign i_rows = {product_rows(in_i, {1'b0, cosine[7:0]}, cosine[8]), product_rows(in_q, {1'b0, sine[7:0]}, sine[8]), constant_row(in_i[6] ^ cosine[8], in_q[6] ^ sine[8])};
+  assign q_rows = {product_rows(in_q, {1'b0, cosine[7:0]}, cosine[8]), product_rows(in_i, {1'b0, sine[7:0]}, ~sine[8]), constant_row(in_q[6] ^ cosine[8], ~in_i[6] ^ sine[8])};
 
   // CARRY-SAVE SUMS
   assign i_compressed = compress(i_rows);
