@@ -19,10 +19,14 @@ module cpr_rotator (
   logic [8:0][15:0] q_rows;
   logic [1:0][15:0] i_compressed;
   logic [1:0][15:0] q_compressed;
-  logic [15:0]      i_sum;      // carry-save form of in_i*cosine + in_q*sine + 127
-  logic [15:2]      i_carry;
-  logic [15:0]      q_sum;      // carry-save form of in_q*cosine - in_i*sine + 127
-  logic [15:2]      q_carry;
+  logic [15:8]      i_sum;      // upper byte of in_i*cosine + in_q*sine + 127 in carry-save form
+  logic [15:8]      i_carry;
+  logic             i_low_carry;
+  logic             i_low_ones;
+  logic [15:8]      q_sum;      // upper byte of in_q*cosine - in_i*sine + 127 in carry-save form
+  logic [15:8]      q_carry;
+  logic             q_low_carry;
+  logic             q_low_ones;
 
   // Rows of symbol * multiplicand in radix-4 Booth form, or of its negative
   // when subtract is set. The negative flag of row k is added at bit 2k, which
@@ -88,18 +92,26 @@ module cpr_rotator (
     return carry_save(third[2], third[1], third[0]);
   endfunction
 
-  // Sums of two rows with a carry in of 0 and of 1, modulo 2^16. A parallel
-  // prefix carries both, because a ripple adder here sets the stage's path.
-  function automatic logic [1:0][15:0] add_both(input logic [15:0] first, input logic [15:0] second);
-    logic [15:0] propagated;
-    logic [15:0] group_generate;
-    logic [15:0] group_propagate;
-    int          lower_end;
+  // Carry out of the low byte of the two rows, and whether that byte sums to all ones. Two bytes
+  // sum to all ones exactly when they differ in every bit.
+  function automatic logic [1:0] low_byte(input logic [7:0] first, input logic [7:0] second);
+    logic [8:0] total;
+    total = {1'b0, first} + {1'b0, second};
+    return {total[8], &(first ^ second)};
+  endfunction
+
+  // Sums of two bytes with a carry in of 0 and of 1. A parallel prefix carries both, because a
+  // ripple adder here sets the stage's path.
+  function automatic logic [1:0][7:0] add_both(input logic [7:0] first, input logic [7:0] second);
+    logic [7:0] propagated;
+    logic [7:0] group_generate;
+    logic [7:0] group_propagate;
+    int         lower_end;
     propagated = first ^ second;
     group_generate = first & second;
     group_propagate = propagated;
-    for (int level = 0; level < 4; level++) begin
-      for (int position = 0; position < 16; position++) begin
+    for (int level = 0; level < 3; level++) begin
+      for (int position = 0; position < 8; position++) begin
         if (position[level]) begin
           lower_end = ((position >> level) << level) - 1;
           group_generate[position] = group_generate[position] | (group_propagate[position] & group_generate[lower_end]);
@@ -107,21 +119,22 @@ module cpr_rotator (
         end
       end
     end
-    return {propagated ^ {group_generate[14:0], 1'b0}, propagated ^ {group_generate[14:0] | group_propagate[14:0], 1'b1}};
+    return {propagated ^ {group_generate[6:0], 1'b0}, propagated ^ {group_generate[6:0] | group_propagate[6:0], 1'b1}};
   endfunction
 
-  // The registers hold w = v + 127, which fits in 16 bits because |v| is at
-  // most 2 * 64 * 255. Rounding needs v + 127 for a negative v and v + 128
-  // otherwise. The two differ only when the low byte of w is all ones, and
-  // then v is negative exactly when w is, so the sign of w picks w or w + 1.
-  // A w of 32767 wraps w + 1 to a negative value, which still saturates to 63.
-  function automatic logic signed [6:0] round_saturate(input logic [15:0] sum_row, input logic [15:2] carry_row);
-    logic [1:0][15:0]  sums;
+  // The registers hold w = v + 127, which fits in 16 bits because |v| is at most 2 * 64 * 255,
+  // as its upper byte in carry-save form and two flags of its low byte. Rounding needs v + 127 for
+  // a negative v and v + 128 otherwise. The two differ only when the low byte of w is all ones, and
+  // then v is negative exactly when w is, so the sign of w picks w or w + 1. The carry of w + 1
+  // into the upper byte is set when the low byte carries or sums to all ones. A w of 32767 wraps
+  // w + 1 to a negative value, which still saturates to 63.
+  function automatic logic signed [6:0] round_saturate(input logic [15:8] sum_row, input logic [15:8] carry_row, input logic low_carry, input logic low_ones);
+    logic [1:0][7:0]   sums;
     logic signed [7:0] lower;     // w >>> 8
     logic signed [7:0] upper;     // (w + 1) >>> 8
-    sums = add_both(sum_row, {carry_row, 2'b00});
-    lower = sums[1][15:8];
-    upper = sums[0][15:8];
+    sums = add_both(sum_row, carry_row);
+    lower = low_carry ? sums[0] : sums[1];
+    upper = (low_carry | low_ones) ? sums[0] : sums[1];
     if (lower[7]) begin
       return lower[6] ? lower[6:0] : -7'sd64;
     end
@@ -139,16 +152,18 @@ module cpr_rotator (
   assign q_compressed = compress(q_rows);
 
   always_ff @(posedge product_clk) begin
-    i_sum <= i_compressed[1];
-    i_carry <= i_compressed[0][15:2];
-    q_sum <= q_compressed[1];
-    q_carry <= q_compressed[0][15:2];
+    i_sum <= i_compressed[1][15:8];
+    i_carry <= i_compressed[0][15:8];
+    {i_low_carry, i_low_ones} <= low_byte(i_compressed[1][7:0], i_compressed[0][7:0]);
+    q_sum <= q_compressed[1][15:8];
+    q_carry <= q_compressed[0][15:8];
+    {q_low_carry, q_low_ones} <= low_byte(q_compressed[1][7:0], q_compressed[0][7:0]);
   end
 
   // ROUNDING AND SATURATION
   always_ff @(posedge sum_clk) begin
-    out_i <= round_saturate(i_sum, i_carry);
-    out_q <= round_saturate(q_sum, q_carry);
+    out_i <= round_saturate(i_sum, i_carry, i_low_carry, i_low_ones);
+    out_q <= round_saturate(q_sum, q_carry, q_low_carry, q_low_ones);
   end
 
 endmodule
