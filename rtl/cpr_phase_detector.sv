@@ -9,18 +9,17 @@ module cpr_phase_detector (
   output logic signed [9:0] error
 );
 
-  logic signed [8:0] q_by_decision_i;   // yq * di, -192 to 192
-  logic signed [8:0] i_by_decision_q;   // yi * dq
+  logic signed [9:0] difference;   // yq * di - yi * dq, -384 to 384
 
-  // PRODUCTS
+  // PRODUCTS AND DIFFERENCE
   always_ff @(posedge product_clk) begin
-    q_by_decision_i <= symbol_q * decision_i;
-    i_by_decision_q <= symbol_i * decision_q;
+    difference <= 10'(symbol_q * decision_i) - 10'(symbol_i * decision_q);
   end
 
   // LANE ERROR
+  // The error stage only delays the difference, which the products stage has time to form.
   always_ff @(posedge error_clk) begin
-    error <= q_by_decision_i - i_by_decision_q;
+    error <= difference;
   end
 
 endmodule
