@@ -163,11 +163,13 @@ Cycle  Register                                                    Where
 -2     feeder stage 4; tile phase input registers                  top; tile edge
 -1     feeder stage 5, which also drives the macros' write port;   top; lane
        lane phase
-0      tile input register; sine and cosine registers              tile edge; lane
-1      rotator products, held as carry-save sum and carry rows     lane
+0      tile input register; sine and cosine registers, each held   tile edge; lane
+       as sign and magnitude
+1      rotator products, held as the upper byte of each sum in     lane
+       carry-save form with its low byte's carry and all-ones flags
 2      rotator sums, rounding and saturation                       lane
-3      slicer and detector products                                lane
-4      lane error ``e``                                            lane
+3      slicer, detector products and their difference              lane
+4      lane error ``e``, the difference delayed                    lane
 5      tile error sum ``S``                                        tile
 6      tile error output register                                  tile edge
 7      capture of the eight ``S``                                  top, spine
@@ -179,7 +181,7 @@ Cycle  Register                                                    Where
 12     tile phase input registers, second set; macro read address  tile edge; top
 13     lane phase, second set; macro read data                     lane; macro
 14     sine and cosine, second set; delayed symbol register        lane; tile edge
-15     second rotator products, carry-save                         lane
+15     second rotator products, as at cycle 1                      lane
 16     second rotator sums, rounding and saturation                lane
 17     tile output register                                        tile edge
 18     output relay                                                top
@@ -469,7 +471,7 @@ they read 0.25% and 1.55%, 1.80% together against 3%:
   pitch. The M5 run from a landing to the farthest rail is the tile's main
   share of the drop.
 - The top's M8 rows alternate VDD and VSS, centred on the spine. Their
-  landing pitch is a quarter of the spine plus 0.95 um (11.955 um), so a VDD
+  landing pitch is a quarter of the spine plus 0.95 um (11.9525 um), so a VDD
   row lands 1.9 um inside the spine edge of every tile, in the mirrored
   north row as well as the south row. A row of each net is added halfway
   between, which halves the pitch to 5.976 um: the spine draws about 95 of
@@ -524,8 +526,8 @@ The spine was planned at 36 um (a 28 um macro plus halos). The first global
 route of the top left about a tenth of the die short of tracks at that
 width, worst at the west end of the spine, so the spine was widened by a
 4 um band of rows above and below the macros to 44.01 um, as the plan
-allowed. With channels of 11.988 um and strips of 14.688 um, the die is
-381.888 by 190.890 um, exactly 2:1. The outline is fixed at RTL freeze.
+allowed. With channels of 11.988 um, a west strip of 14.688 um and an east
+strip of 14.580 um, the die is 381.888 by 190.890 um, a ratio of 2.0006. The outline is fixed at RTL freeze.
 
 RTL freeze
 ----------
@@ -543,8 +545,8 @@ Tile                   79.164 x 73.440 um     58% of the synthesized scan netlis
                                               (3,178.7 um2) in a core of 77.004 x
                                               71.28 um, in the plan's 80:74 shape
 Die                    381.888 x 190.890 um   two rows of four tiles, channels of
-                                              11.988 um, strips of 14.688 um, a spine of
-                                              44.01 um; 2:1
+                                              11.988 um, west and east strips of 14.688
+                                              and 14.580 um, a spine of 44.01 um; 2.0006:1
 =====================  =====================  ==========================================
 
 Late change. One RTL change was made after freeze, for review case S2 (the
@@ -556,6 +558,25 @@ been seen running long enough to empty its synchronizer (interface, Resets
 during a transfer). The same change took out the 36 gain bits of
 ``set_core`` that nothing read. It touches only ``cpr_cdc`` and the top's
 wiring of it, so the tile is unchanged and the outline did not move.
+
+Area recovery. A second change after freeze recovered cell area in the
+tile's RTL inside the frozen outline, because the routed tile filled 60.4%
+of its core against the specification's 58% (``runs/tile_area.rst``). It
+moves no cycle of the pipeline and no port of the tile:
+
+- The sine and cosine registers hold sign and magnitude, and the rotator's
+  Booth rows take the sign as their subtract flag, so the tables need no
+  negation.
+- The rotator's product register holds the upper byte of each sum in
+  carry-save form and two flags of the low byte, its carry out and whether
+  it sums to all ones, 18 flops an output in place of 30. The rounding
+  stage adds the upper byte with a carry in from those flags.
+- The phase detector forms the difference of its two products at cycle 3,
+  and cycle 4 only delays it, 10 flops a lane in place of 18.
+
+Synthesis and the scan swap went from 3,178.7 to 2,991.1 um2 (57.9% to
+54.5% of the core). The results stay bit-exact, so the model and the
+benches are unchanged.
 
 The routed tile fills 60.4% of its core, which stands open against the
 specification's 58% (see Tile and die size above). ``make check-geometry``

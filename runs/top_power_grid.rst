@@ -14,7 +14,7 @@ tiles. The instance powers of the same run put 95 of the top's 226 mW in the spi
 the logic between the macros 31 mW, the two bands 23 mW) on a sixth of the die.
 
 A count of the grid's vias in the final layout showed 238 VDD stacks from M5 to M8 in the whole
-spine. The VDD rows of M8 at the landing pitch (11.955 um) fell at 83.5, 95.4 and 107.4 um, all
+spine. The VDD rows of M8 at the landing pitch (11.9525 um) fell at 83.5, 95.4 and 107.4 um, all
 within the macros' height (82.08 to 110.08 um), so the bands' M5 straps, up to 10 um long and
 0.12 um wide, reached M8 only through the rows over the gaps between macros. VSS had rows in both
 bands, which is why it read half the drop.
