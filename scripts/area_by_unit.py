@@ -35,6 +35,16 @@ LANE_UNITS = {"lane phase", "sine and cosine tables", "rotator products",
               "rotator rounding and saturation", "slicer and detector products", "lane error",
               "lane clock gates", "lane valid flags"}
 
+# Logic of each unit by the function that it builds; flops and clock gates are counted apart
+FUNCTIONS = [
+    ("multipliers", ["rotator products", "slicer and detector products"]),
+    ("adders, rounding and saturation", ["lane phase", "rotator rounding and saturation", "lane error",
+                                         "tile sum"]),
+    ("tables and their quadrant muxes", ["sine and cosine tables"]),
+    ("valid, reset and output gating", ["lane valid flags", "output registers", "input registers",
+                                        "reset stage", "output ports", "lane clock gates"]),
+]
+
 KINDS = [
     ("full and half adders", r"^(FA|HA|MAJ)"),
     ("exclusive or", r"^(XOR|XNOR)"),
@@ -218,6 +228,18 @@ def main():
     if args.core_area:
         row += f"{100 * total / args.core_area:>7.2f}%"
     lines.append(row)
+    lines += ["", "By function", f"{'function':<34}{'um2':>8}{'share':>8}"]
+    flop_area = kind_area["flops"] + kind_area["scan swap"]
+    lines.append(f"{'flops with their scan swap':<34}{flop_area:>8.1f}{100 * flop_area / total:>7.1f}%")
+    lines.append(f"{'clock gates':<34}{kind_area['clock gates']:>8.1f}{100 * kind_area['clock gates'] / total:>7.1f}%")
+    counted = flop_area + kind_area["clock gates"]
+    for function, units in FUNCTIONS:
+        logic = sum(value for unit in units for part, value in unit_area.get(unit, {}).items()
+                    if part not in ("flops", "scan swap", "clock gates"))
+        counted += logic
+        lines.append(f"{function:<34}{logic:>8.1f}{100 * logic / total:>7.1f}%")
+    if abs(counted - total) > 0.05:
+        sys.exit(f"FAIL area by unit: functions count {counted:.1f} of {total:.1f} um2")
     lines += ["", "By kind of cell", f"{'kind':<34}{'um2':>8}{'share':>8}"]
     for kind in ["flops", "scan swap", "clock gates"] + [k for k, _ in KINDS]:
         if kind in kind_area:

@@ -69,13 +69,16 @@ test-checks:
 
 # CELL AREA BY CLASS
 # Not a check: the tile's cell area split into what synthesis made and what each layout step added,
-# as percent of the frozen core (77.004 x 71.28 um).
+# and the synthesized area by unit, function and kind of cell, as percent of the frozen core
+# (77.004 x 71.28 um).
 .PHONY: area-tile
 
 area-tile:
 	@mkdir -p $(CHECK_FOLDER)
 	python3 scripts/area_breakdown.py $(BUILD)/cpr_tile/synth/cpr_tile.v $(call check_def,cpr_tile) \
 	    $(filter-out %fakeregfile_64x64.lef,$(PLATFORM_LEFS)) --core-area 5488.85 --out $(CHECK_FOLDER)/area_tile.txt
+	python3 scripts/area_by_unit.py $(BUILD)/cpr_tile/synth/cpr_tile.v \
+	    $(filter-out %fakeregfile_64x64.lef,$(PLATFORM_LEFS)) --core-area 5488.85 --out $(CHECK_FOLDER)/area_tile_units.txt
 
 # WORST PATH BY GROUP
 # Not a check: flat timing of both levels split into register, port, macro and crossing paths, at

@@ -1,7 +1,7 @@
 set check_name geometry
 source [file join [file dirname [info script]] libraries.tcl]
 
-set utilization_range {56.0 60.0}       ;# percent, around the 58% target
+set utilization_range {56.0 58.0}       ;# percent, the 58% target at most
 set max_channel 12.0                    ;# um, between neighbouring tiles of a row
 set outline_tolerance 0.001             ;# um
 set die_aspect_range {1.98 2.02}        ;# width over height of the top's die
