@@ -168,3 +168,117 @@ specification's 58%. Synthesis and the scan swap alone take 57.7% of the core, b
 was sized at 58% of the synthesized scan netlist, and the taps, the port buffers that sign-off
 requires and the clock tree add 1.5%, so the classes that limit the tile are the synthesized
 logic and those three. A tile at 58% needs about 4% less cell area, and the outline is frozen.
+
+Area recovered in the RTL
+-------------------------
+
+The classes above showed that the limit was the synthesized netlist itself, so the next round
+looked for cell area in the tile's RTL that serves no function at this clock, inside the frozen
+outline. ``make area-tile`` now also splits the synthesized netlist by unit
+(``scripts/area_by_unit.py``): each register and clock gate belongs to the unit of its RTL name,
+each logic cell to the units of the registers that it feeds (shared equally, 1.8 um2 in all), and
+each flop carries the area of its later scan swap. Figures are um2 with the scan swap, and the last
+column is percent of the tile's core. The first columns are the netlist of release 1.1, the last
+the netlist after the three changes below (commit c521e62).
+
+===================================  ======  ========  =======  ======  ========  =======
+Unit (nine lanes where per lane)     Flops   um2       Core     Flops   um2       Core
+===================================  ======  ========  =======  ======  ========  =======
+Lane phase ``base + j*freq``         162     126.2     2.30%    162     125.9     2.29%
+Sine and cosine tables               324     482.6     8.79%    324     417.3     7.60%
+Rotator products                     1080    1697.1    30.92%   648     1644.8    29.97%
+Rotator rounding and saturation      252     370.9     6.76%    252     346.7     6.32%
+Slicer and detector products         162     136.9     2.49%    90      109.9     2.00%
+Lane error                           90      55.0      1.00%    90      36.7      0.67%
+Lane clock gates (90 ICG)            0       25.6      0.47%    0       25.6      0.47%
+Lane valid flags                     64      27.7      0.50%    64      27.7      0.50%
+Tile sum                             14      22.9      0.42%    14      23.1      0.42%
+Output registers                     141     64.5      1.18%    141     64.5      1.18%
+Input registers and phase copies     444     162.5     2.96%    444     162.2     2.95%
+Reset stage and output ports         1       6.8       0.13%    1       6.8       0.13%
+**Total**                            2734    3178.7    57.91%   2230    2991.1    54.49%
+===================================  ======  ========  =======  ======  ========  =======
+
+By function and by kind of cell (um2 with the scan swap):
+
+=================================  ========  ========  ==============================  ========  ========
+Function                           1.1       c521e62   Kind of cell                    1.1       c521e62
+=================================  ========  ========  ==============================  ========  ========
+Flops with their scan swap         996.8     813.0     Flops (DFFHQN)                  797.5     650.4
+Multipliers (rotator, detector)    1381.3    1485.7    Scan swap                       199.3     162.6
+Adders, rounding and saturation    386.1     343.6     Full and half adders            585.9     574.8
+Tables and their quadrant muxes    364.5     299.0     AND-OR and OR-AND               997.5     946.5
+Valid, reset and output gating     26.3      26.3      Exclusive or                    140.8     167.0
+Clock gates                        23.6      23.6      Simple gates, inverters         434.1     466.2
+=================================  ========  ========  ==============================  ========  ========
+
+The rotators are 38% of the core: their Booth rows and carry-save trees alone are 24%. Each
+rotator held its products as a 16-bit sum row and a 14-bit carry row for each output, 60 flops,
+although the rounding stage reads only the upper byte of the sum, its carry in from the low byte
+and whether the low byte is all ones.
+
+Levers and their estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each estimate was made from the first table before the change was built; each change was judged
+at synthesis and then laid out together with the others.
+
+==============================================  ==================  ==================  =========
+Change                                          Estimate            At synthesis        Commit
+==============================================  ==================  ==================  =========
+Rotator product register: upper byte of sum     432 flops, about    -128.3 um2          430ca68
+and carry, the low byte's carry and all-ones     -158 um2, less a
+flag, 18 flops an output in place of 30         low-byte carry
+Phase detector: difference formed at cycle 3,   72 flops, about     -50.5 um2           c521e62
+delayed at cycle 4 (10 flops a lane, was 18)    -26 um2, and the
+                                                error adder
+Sine and cosine as sign and magnitude, the      about -65 um2 of    -8.8 um2 (tables    65fa576
+sign taken by the rotator's Booth rows          negation            -65, rotator +57)
+==============================================  ==================  ==================  =========
+
+Synthesis and the scan swap went from 3178.7 to 2991.1 um2, 57.9% to 54.5% of the core. The sign
+fold gained least, because the Booth rows then need the sign in every row's negative flag and the
+constant row, which gave back most of what the tables lost. The locked benches pass unchanged on
+the new RTL, since the results are bit-exact.
+
+Levers not tried, and why:
+
+- One phase input copy per five lanes (two copies in place of three, 64 flops, about 23 um2): the
+  plan clones them per four lanes for the fanout rule (design review R5), and the tile's worst
+  broadcast flop already drives 14 sinks.
+- The whole sum in the product register (9 flops an output, a further 324 flops, about 118 um2):
+  the products stage's worst path is about 800 ps at SS after routing (Booth select and four
+  carry-save levels), and a 16-bit carry on top of it would not fit 941 ps.
+- A three-multiplication complex product: it needs pre-added table values (two more 10-bit
+  registers a table pair) and an adder on the symbol's path into the Booth select, which is the
+  products stage's critical path.
+- Synthesis for area or at a relaxed period: the earlier run for area gave 0.2% more area (first
+  round, above), and the layout closes the clock only after repair. Not needed once the RTL changes
+  met the target.
+- Sharing the lanes' valid flags (64 flops, 23 um2): each lane keeps its own so that no flag drives
+  more than 16 sinks.
+
+Routed result
+~~~~~~~~~~~~~
+
+``tile_area_7`` lays out the new netlist with the constraints of ``tile_area_5``:
+
+==========================  ===============  ===============
+Class                       ``tile_area_5``  ``tile_area_7``
+==========================  ===============  ===============
+Synthesized logic           54.03%           51.32%
+Scan flop swap              3.65%            3.02%
+Resizing                    0.19%            0.24%
+Clock tree                  0.34%            0.21%
+Hold buffers                0.11%            0.18%
+Port buffers                0.63%            0.75%
+Timing repair               0.93%            0.72%
+Taps                        0.49%            0.41%
+Removed by the layout       -0.25%           -0.21%
+**Total**                   **60.38%**       **56.87%**
+==========================  ===============  ===============
+
+Sign-off's slack and electrical checks pass on it (``signoff run --only slack,electrical,sdc``):
+setup +30.7 ps at SS and hold +10.1 ps at FF, against +30.0 and +9.5 ps for ``tile_area_5``.
+SLVT is 0.6% of 22,530 cells. The routed tile is 3121.4 um2 of cells, under the 3183 um2 that 58%
+of the core allows.
