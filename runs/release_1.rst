@@ -1,7 +1,8 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit d6aa879, tagged ``v1.0``. It was run twice from a clean checkout of that
+Release 1.0 is commit d6aa879 on ``main``, and a checkout of that commit builds it
+(``git checkout d6aa879``, then ``make signoff``). It was run twice from a clean checkout of that
 commit, with the lock copied beside it as the sign-off command expects: ``make signoff`` (the run
 of record), then ``signoff run --release`` at each level.
 

@@ -1,7 +1,8 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit d7de9ae, tagged ``v1.1``. It was run from a clean checkout of that commit
+Release 1.1 is commit d7de9ae on ``main``, and a checkout of that commit builds it
+(``git checkout d7de9ae``, then ``make signoff``). It was run from a clean checkout of that commit
 and an empty build folder, with the lock copied beside it as the sign-off command expects:
 ``make signoff`` (the run of record), then ``signoff run --release`` at each level, then
 ``make lec-top-final``. Release 1.0 left three of the project's own checks failing. This
