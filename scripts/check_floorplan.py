@@ -11,11 +11,11 @@ import tomllib
 # Pin sides are edges of the die (N, S, E, W), matched in order. Chains name the scan ports and
 # clocks, and the flow's configuration must list the same. Utilization counts standard cells and
 # taps over the placement rows. It is held to 75% after placement, because the clock tree and hold
-# repair still add about ten points before routing.
+# repair still add about ten points before routing. The tile's die is the outline of the RTL freeze.
 TARGETS = {
     "cpr_tile": {
         "pin_sides": [("*", "N")],
-        "floorplan_utilization": 0.58,
+        "die": (79.164, 73.44),
         "placed_utilization": 0.75,
         "chains": {0: "clk", 1: "clk"},
     },
@@ -194,10 +194,10 @@ def main():
     utilization = cell_area / row_area
     checker.check("utilization", utilization <= target["placed_utilization"],
                   f"{utilization:.1%} of {row_area:.0f} um2 of rows, at most {target['placed_utilization']:.0%}")
-    if "floorplan_utilization" in target:
-        setting = float(settings.get("core_utilization", "nan"))
-        checker.check("utilization setting", setting == target["floorplan_utilization"],
-                      f"core_utilization {setting}, specified {target['floorplan_utilization']}")
+    if "die" in target:
+        size = (die_x1 - die_x0, die_y1 - die_y0)
+        checker.check("outline", all(abs(a - b) <= 0.001 for a, b in zip(size, target["die"])),
+                      f"die {size[0]:.3f} x {size[1]:.3f} um, frozen at {target['die'][0]} x {target['die'][1]} um")
     unplaced = [n for n, c in components.items() if c["status"] == "UNPLACED"]
     checker.check("placed", not unplaced, f"{len(unplaced)} unplaced, such as {unplaced[:3]}")
 

@@ -38,10 +38,11 @@ set scan_chains {
 }
 
 # FLOORPLAN
-# The core is sized from the netlist with scan flops in at the specification's 58%, in the
-# plan's 80:74 outline. Margins are whole rows and sites, so tracks stay in step with the rows.
-set core_utilization 0.58
-set outline_ratio [expr {80.0 / 74.0}]
+# The outline was frozen at RTL freeze, when the synthesized scan netlist (3178.7 um2) filled the
+# specification's 58% of this core in the plan's 80:74 shape. Margins are whole rows and sites, so
+# tracks stay in step with the rows.
+set core_sites 1426
+set core_rows 264
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R

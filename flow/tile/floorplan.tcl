@@ -34,16 +34,12 @@ foreach library [[ord::get_db] getLibs] {
         break
     }
 }
-set site_width [expr {double([$site_master getWidth]) / $microns}]
-set row_height [expr {double([$site_master getHeight]) / $microns}]
-set core_area [expr {$cell_area / $core_utilization}]
-set sites [expr {int(ceil(sqrt($core_area * $outline_ratio) / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
-set rows [expr {$rows + $rows % 2}]
-puts [format "floorplan: cell area %.1f um2 with scan flops, core %d rows of %d sites" $cell_area $rows $sites]
+set core_area [expr {$core_sites * [$site_master getWidth] * $core_rows * [$site_master getHeight] / double($microns) / $microns}]
+puts [format "floorplan: cell area %.1f um2 with scan flops, %.1f%% of a core of %d rows of %d sites" \
+    $cell_area [expr {100.0 * $cell_area / $core_area}] $core_rows $core_sites]
 
 # OUTLINE AND ROWS
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $microns}]
