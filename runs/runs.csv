@@ -58,4 +58,5 @@ tile_signoff_9,2026-12-20,d7de9ae,cpr_tile,signoff whole,30.0,0.0,9.5,0,0,22930,
 top_signoff_9,2026-12-20,d7de9ae,cpr,signoff whole,46.0,0.0,6.4,0,0,53170,7288.0,"SIGNOFF PASS, 30 checks, record within 2%; same run; own checks all pass but the tile's utilization: flat SS +29.2/+32.2 ps, FF hold +6.4 ps, views and GDS outline pass; make lec-top-final equivalent"
 tile_release_2,2026-12-20,d7de9ae,cpr_tile,signoff release,30.0,0.0,9.5,0,0,22930,3287.0,"signoff run --release in the clean checkout of v1.1: SIGNOFF PASS, 28 checks, figures as tile_signoff_9"
 top_release_2,2026-12-20,d7de9ae,cpr,signoff release,46.0,0.0,6.4,0,0,53170,7288.0,"signoff run --release in the clean checkout of v1.1: SIGNOFF PASS, 30 checks, figures as top_signoff_9"
-tile_area_7,2026-12-21,c521e62,cpr_tile,route,30.7,0.0,10.1,0,0,22530,3121.4,"RTL area recovery (sign and magnitude tables, rotator product register 18 flops an output, detector difference at cycle 3): synthesis and scan swap 54.5% of the core, routed 56.87%; sign-off slack, electrical and sdc pass; SLVT 0.6%"
+tile_area_7,2026-12-21,c521e62,cpr_tile,route,30.7,0.0,10.1,0,0,22530,3121.4,"RTL area recovery (sign and magnitude tables, rotator product register 18 flops an output, detector difference at cycle 3), but the floorplan sized the core from the new netlist: die 76.842 x 71.28 um, not the frozen outline; the top on it overflowed at global route (36148 tracks); not kept"
+tile_area_8,2026-12-21,e206d17,cpr_tile,route,25.7,0.0,9.7,0,0,22560,3120.8,"tile_area_7 in the frozen outline (264 rows of 1426 sites): 56.86% of the core; sign-off slack, electrical and sdc pass; SLVT 0.7%"

@@ -261,24 +261,31 @@ Levers not tried, and why:
 Routed result
 ~~~~~~~~~~~~~
 
-``tile_area_7`` lays out the new netlist with the constraints of ``tile_area_5``:
+The first layout of the new netlist (``tile_area_7``) was not in the frozen outline. The floorplan
+script still sized the core from the synthesized netlist at 58%, as it had at RTL freeze, so the
+smaller netlist got a die of 76.842 x 71.28 um, and the top's global route on that tile
+overflowed (36,148 tracks, 55 gcell edges short). The floorplan now takes the frozen core's 264
+rows of 1426 sites, and the placed-design check in CI holds the tile's die to the frozen outline
+(it fails on the DEF of ``tile_area_7``: ``FAIL outline: die 76.842 x 71.280 um, frozen at 79.164 x
+73.44 um``). ``tile_area_8`` lays out the new netlist in the frozen outline with the constraints of
+``tile_area_5``:
 
 ==========================  ===============  ===============
-Class                       ``tile_area_5``  ``tile_area_7``
+Class                       ``tile_area_5``  ``tile_area_8``
 ==========================  ===============  ===============
-Synthesized logic           54.03%           51.32%
-Scan flop swap              3.65%            3.02%
-Resizing                    0.19%            0.24%
-Clock tree                  0.34%            0.21%
-Hold buffers                0.11%            0.18%
-Port buffers                0.63%            0.75%
-Timing repair               0.93%            0.72%
-Taps                        0.49%            0.41%
-Removed by the layout       -0.25%           -0.21%
-**Total**                   **60.38%**       **56.87%**
+Synthesized logic           54.03%           51.12%
+Scan flop swap              3.65%            3.01%
+Resizing                    0.19%            0.22%
+Clock tree                  0.34%            0.24%
+Hold buffers                0.11%            0.15%
+Port buffers                0.63%            0.63%
+Timing repair               0.93%            0.99%
+Taps                        0.49%            0.49%
+Removed by the layout       -0.25%           -0.41%
+**Total**                   **60.38%**       **56.86%**
 ==========================  ===============  ===============
 
 Sign-off's slack and electrical checks pass on it (``signoff run --only slack,electrical,sdc``):
-setup +30.7 ps at SS and hold +10.1 ps at FF, against +30.0 and +9.5 ps for ``tile_area_5``.
-SLVT is 0.6% of 22,530 cells. The routed tile is 3121.4 um2 of cells, under the 3183 um2 that 58%
+setup +25.7 ps at SS and hold +9.7 ps at FF, against +30.0 and +9.5 ps for ``tile_area_5``.
+SLVT is 0.7% of 22,560 cells. The routed tile is 3120.8 um2 of cells, under the 3183 um2 that 58%
 of the core allows.
