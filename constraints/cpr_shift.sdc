@@ -15,12 +15,17 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # DERATES
-# The delay-line macro has a typical view only, so it takes twice the derate of the cells.
+# The delay-line macro has a typical view only, so it takes twice the derate of the cells late. Early,
+# its read is timed at the kit's fast-to-typical ratio of the registers (0.72) with the 5% early derate,
+# 0.684 of typical, because no fast view of the macro exists and a read at 0.90 would hide 47 ps of
+# hold at the tiles' dly_data pins. The figure holds at the slow corner too, where it is pessimistic,
+# because the layout flow times both corners in one session. The read is the macro's only delay arc and
+# lies on no clock path, so setup does not change.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.684 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # CROSSINGS BETWEEN CLK AND REG_CLK
