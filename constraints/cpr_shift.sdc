@@ -6,10 +6,6 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# SHIFT MODE
-# Every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -65,3 +61,15 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[18]}]
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# SCAN ENABLE
+# scan_en is timed as an input in this mode, with the budget of the other ports, so that its tree to
+# every SE pin of the scan flops and clock gates is checked. It reaches the registers of both clocks,
+# so it carries a delay against each, and each register takes it against its own clock. The other
+# clock's launch of the same edge would meet the functional crossings' bound of 941 ps, which does
+# not apply to a port that every register of both clocks takes, so it keeps one shift period.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$register_clock -max 2000 -add_delay $scan_enable
+set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]

@@ -33,6 +33,9 @@ set_input_delay {*}$core_clock -min 25 [get_ports {sym_* ph1_* ph2_* dly_valid}]
 set_input_delay {*}$core_clock -min 145 [get_ports dly_data*]
 set_input_delay {*}$core_clock -min 30 [get_ports rst_n]
 set_input_delay {*}$core_clock -min 85 [get_ports scan_in*]
-set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+
+# scan_en is held at 0 in this mode, so its delays serve the layout flow, which frees it to build and
+# repair its tree. Its minimum is the shift mode's, derived like the others from the top's layout.
+set_input_delay {*}$core_clock -min -20 [get_ports scan_en]
 set_output_delay {*}$core_clock -max 420 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]

@@ -3,10 +3,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# SHIFT MODE
-# Every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -28,6 +24,13 @@ set_input_delay {*}$shift_clock -min 25 [get_ports {sym_* ph1_* ph2_* dly_valid}
 set_input_delay {*}$shift_clock -min 145 [get_ports dly_data*]
 set_input_delay {*}$shift_clock -min 30 [get_ports rst_n]
 set_input_delay {*}$shift_clock -min 85 [get_ports scan_in*]
-set_input_delay {*}$shift_clock -min 0 [get_ports scan_en]
 set_output_delay {*}$shift_clock -max 2000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]
+
+# SCAN ENABLE
+# scan_en is timed as an input in this mode, so that its tree to the SE pins of the scan flops and
+# clock gates is checked. Its budgets come from its arrivals at the tile pins on the top's layout,
+# after the top's 2 ns of input delay and a tree whose setup the top's flow leaves untimed
+# (Corbridge-CPR plan, Sizes and margins).
+set_input_delay {*}$shift_clock -max 4000 [get_ports scan_en]
+set_input_delay {*}$shift_clock -min -20 [get_ports scan_en]

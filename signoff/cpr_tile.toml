@@ -55,7 +55,7 @@ input_ns = [0.085, 0.380]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.380]
+input_ns = [-0.020, 0.380]
 
 [[timing.port]]
 name = ["sym_*", "ph1_*", "ph2_*", "dly_valid"]
@@ -75,7 +75,7 @@ input_ns = [0.085, 2.0]
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [-0.020, 4.0]
 
 [[timing.port]]
 name = ["*"]

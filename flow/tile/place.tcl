@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # SCAN ENABLE
 # The enable is left free here, so that it gets a buffer tree and the shift paths are timed.
-# Sign-off holds it in each mode by case analysis.
+# Sign-off holds it at 0 in the functional mode and times it as an input in the shift mode.
 unset_case_analysis [get_ports $scan_enable]
 
 # SCAN CHAINS

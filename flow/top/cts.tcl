@@ -20,8 +20,12 @@ unset_dont_use [list $trunk_buffer $clock_buffer]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # SCAN ENABLE
-# Left free for its buffer tree and cut from setup, because sign-off holds it at 0 in the
-# functional mode and shift runs at 10 ns.
+# Left free for its buffer tree.
+# Its setup is cut in these sessions, which time the functional constraints alone. They give it the
+# bus budget of 380 ps at 941 ps, which a net from the southwest corner to every tile's pin need not
+# meet, because sign-off holds it at 0 in the functional mode and times it in the shift mode against
+# 10 ns, with 2 ns of input delay. Its hold stays timed here, from the same minimum delay of 0 as in
+# the shift mode, so that repair sees it.
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -setup -from [get_ports $scan_enable]
 
@@ -263,7 +267,8 @@ detailed_placement
 
 # PORT BUDGETS
 # Port delays count from the mean arrival at the registers, which exists only once the tree is
-# built, so the constraints are read again.
+# built, so the constraints are read again. The scan enable is freed again, with its setup cut as
+# above.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

@@ -14,8 +14,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # SCAN ENABLE
-# The enable is left free here, so that it gets a port buffer and a buffer tree. Its paths are cut
-# from setup, because sign-off holds it at 0 in the functional mode and shift runs at 10 ns.
+# The enable is left free here, so that it gets a port buffer and a buffer tree.
+# Its setup is cut in these sessions, which time the functional constraints alone. They give it the
+# bus budget of 380 ps at 941 ps, which a net from the southwest corner to every tile's pin need not
+# meet, because sign-off holds it at 0 in the functional mode and times it in the shift mode against
+# 10 ns, with 2 ns of input delay. Its hold stays timed here, from the same minimum delay of 0 as in
+# the shift mode, so that repair sees it.
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -setup -from [get_ports $scan_enable]
 
