@@ -28,7 +28,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_dont_use $dont_use_cells
 unset_dont_use [list $clock_buffer $clock_gate_cell]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SCAN ENABLE
+# Left free for its buffer tree.
+# Its setup is cut in these sessions, which time the functional constraints alone. Sign-off holds
+# it at 0 in the functional mode and times it in the shift mode against 10 ns. Timed at 941 ps, its
+# path through the AND gate to scan_out takes the budgets of both ports, and setup repair then takes
+# back the hold buffers that the minimum delay of scan_en asks for on that path.
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 
 # CLOCK TREE
 # The tree starts at the clk pin in the middle of the north edge. Clock gates are sinks of the
@@ -41,11 +49,13 @@ clock_tree_synthesis {*}$cts_arguments
 
 # PORT BUDGETS
 # Port delays count from the mean arrival at the registers, which exists only once the tree is
-# built, so the constraints are read again. The scan enable is freed again for its buffer tree.
+# built, so the constraints are read again. The scan enable is freed again, with its setup cut as
+# above.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 
 # TIMING REPAIR
 estimate_parasitics -placement

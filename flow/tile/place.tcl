@@ -13,8 +13,12 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # SCAN ENABLE
 # The enable is left free here, so that it gets a buffer tree and the shift paths are timed.
-# Sign-off holds it at 0 in the functional mode and times it as an input in the shift mode.
+# Its setup is cut in these sessions, which time the functional constraints alone. Sign-off holds
+# it at 0 in the functional mode and times it in the shift mode against 10 ns. Timed at 941 ps, its
+# path through the AND gate to scan_out takes the budgets of both ports, and setup repair then takes
+# back the hold buffers that the minimum delay of scan_en asks for on that path.
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 
 # SCAN CHAINS
 global_placement -density $placement_density

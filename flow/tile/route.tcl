@@ -21,7 +21,15 @@ set_dont_use $dont_use_cells
 unset_dont_use [list $clock_buffer $clock_gate_cell]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# SCAN ENABLE
+# Left free for its buffer tree.
+# Its setup is cut in these sessions, which time the functional constraints alone. Sign-off holds
+# it at 0 in the functional mode and times it in the shift mode against 10 ns. Timed at 941 ps, its
+# path through the AND gate to scan_out takes the budgets of both ports, and setup repair then takes
+# back the hold buffers that the minimum delay of scan_en asks for on that path.
 unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
 
 # GLOBAL ROUTE
 # The route stops here with an error if any gcell overflows.
