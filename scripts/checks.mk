@@ -18,8 +18,10 @@ check_lefs = $(if $(filter cpr,$(1)),$(TILE_LEF))
 # OUTLINES FIXED AT RTL FREEZE
 # Width and height in um of the tile and of the top's die; the geometry check holds the layouts to them.
 frozen_outline = $(if $(filter cpr,$(1)),381.888 190.890,79.164 73.440)
-check_netlist = $(BUILD)/signoff/$(1)/layout/final.v
-check_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+# A sign-off run written elsewhere with --out is named by SIGNOFF_FOLDER, which holds one folder per level.
+SIGNOFF_FOLDER ?= $(BUILD)/signoff
+check_netlist = $(SIGNOFF_FOLDER)/$(1)/layout/final.v
+check_spef = $(SIGNOFF_FOLDER)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_inputs = CHECK_CORNER=$(1) CHECK_DESIGN=$(FLAT_DESIGN) \
     CHECK_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))" \
     CHECK_SDC=constraints/$(FLAT_DESIGN)_func.sdc \
@@ -50,12 +52,14 @@ check-clock:
 	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)),clock_report.tcl,clock_$(corner))) \
 	exit $$status
 
-# The flat check times the top's ports by the hand-off SDC of each corner, as the chip will.
-flat_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_func_$(1).sdc
+# The flat check times the top's ports by the hand-off SDC of each mode and corner, as the chip will.
+# The shift mode is where scan_en is timed.
+flat_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_$(1)_$(2).sdc
 
-check-flat: $(foreach corner,$(CHECK_CORNERS),$(call flat_port_sdc,$(corner)))
+check-flat: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call flat_port_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_FOLDER); status=0; \
-	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)) CHECK_PORT_SDC=$(call flat_port_sdc,$(corner)),flat_timing.tcl,flat_$(corner))) \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)) CHECK_PORT_SDC=$(call flat_port_sdc,func,$(corner)),flat_timing.tcl,flat_$(corner))) \
+	$(foreach corner,$(CHECK_CORNERS),$(call run_check,$(call flat_inputs,$(corner)) CHECK_SDC=constraints/$(FLAT_DESIGN)_shift.sdc CHECK_MODE=shift CHECK_PORT_SDC=$(call flat_port_sdc,shift,$(corner)),flat_timing.tcl,flat_shift_$(corner))) \
 	exit $$status
 
 check-stages:
@@ -88,4 +92,27 @@ group_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_$(1)_$(2).sdc
 timing-groups: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call group_port_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_FOLDER); status=0; \
 	$(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call run_check,$(call flat_inputs,$(corner)) CHECK_SDC=constraints/$(FLAT_DESIGN)_$(mode).sdc CHECK_MODE=$(mode) CHECK_PORT_SDC=$(call group_port_sdc,$(mode),$(corner)),timing_groups.tcl,timing_groups_$(mode)_$(corner)))) \
+	exit $$status
+
+# TILE INPUT ARRIVALS
+# Not a check: each tile input group's earliest and latest arrival on the top's layout, after the
+# tile's mean register clock, from which the plan derives the tile's input budgets. The functional
+# mode gives the minimum budgets at the fast corner, and the shift mode those of scan_en.
+.PHONY: tile-arrivals
+
+arrival_inputs = CHECK_CORNER=$(2) CHECK_LIBERTY=$(TILE_VIEWS)/cpr_tile_$(2).lib CHECK_LEFS=$(TILE_LEF) \
+    ARRIVAL_TILE_NETLIST=$(call check_netlist,cpr_tile) ARRIVAL_TILE_SPEF=$(call check_spef,cpr_tile,$(2)) \
+    ARRIVAL_TILE_SDC=constraints/cpr_tile_$(1).sdc ARRIVAL_TOP_NETLIST=$(call check_netlist,cpr) \
+    ARRIVAL_TOP_SPEF=$(call check_spef,cpr,$(2)) ARRIVAL_TOP_SDC=constraints/cpr_$(1).sdc
+arrival_run = log=$(CHECK_FOLDER)/arrivals_$(1)_$(2).log; \
+    mean=$$($(call arrival_inputs,$(1),$(2)) $(CHECK_TCL) scripts/tile_input_arrivals.tcl 2>&1 | sed -n 's/^tile mean //p'); \
+    if [ -z "$$mean" ]; then echo "arrivals $(1) $(2): no tile mean"; status=1; else \
+    ARRIVAL_TILE_MEAN=$$mean $(call arrival_inputs,$(1),$(2)) $(CHECK_TCL) scripts/tile_input_arrivals.tcl > $$log 2>&1 || status=1; \
+    echo "$(1) $(2), tile mean $$mean ps:"; grep -E '^(group|macro read|untimed|FAIL)' $$log || status=1; fi;
+
+tile-arrivals:
+	@mkdir -p $(CHECK_FOLDER); status=0; \
+	$(call arrival_run,func,fast) \
+	$(call arrival_run,shift,fast) \
+	$(call arrival_run,shift,slow) \
 	exit $$status
