@@ -157,8 +157,9 @@ interface's port timing alone, with the kit's Liberty for the two figures
 that the plan takes from it. The review recomputed each budget and worked
 the corners, both modes, scan, a new top layout and the die edge through
 them. It found one medium and two low faults. None affects the layouts of
-release 1.1, whose figures are given below, and the first two stand open
-for the next layout.
+release 1.1, whose figures are given below. B1 and B2 are fixed in the
+constraints and in the derivation; the tile's ``dly_data`` budget itself is
+derived again on the next top layout.
 
 .. list-table::
    :header-rows: 1
@@ -172,13 +173,13 @@ for the next layout.
    * - B1
      - medium
      - The 39 ps taken off the ``dly_data`` budget for the macro's typical-only view is seen by no check: the top's hold repair, its sign-off and the flat check all time the macro's read at 0.90 of typical (196.2 ps). A later top layout with +20 ps of hold at a tile's ``dly_data`` pin passes every check, yet with the macro read at the kit's fast ratio it would miss by about 19 ps
-     - Time the macro's read arcs for hold at the fast corner at the kit's fast ratio with the early derate (0.68 of typical), with a written reason, so that repair and every check see it, and take only the 15 ps margin off the measured arrival; or give the macro-to-tile paths that much hold margin at the top
-     - Open. The layouts of release 1.1 keep the budget with the fast read too: the earliest ``dly_data`` arrival is 201.2 ps, 154.1 ps with the read at 0.68, against a budget of 145 ps
+     - The top's constraints of both modes time the macro's read early at 0.684 of typical, the kit's fast ratio with the early derate, at every corner, with the reason beside it. The layout flow reads the same file, so the top's hold repair sees the fast read too. The read is the macro's only delay arc and lies on no clock path, so setup does not change
+     - Sign-off's hold check, seen to fail once: the release 1.1 top timed with a tile fast view whose ``dly_data`` hold requirement is raised by 165 ps passes ``hold/func/FF`` with the read at 0.90 (those paths at +24.9 ps) and fails with it at 0.684 (-22.2 ps, ``u_delay_line.g_macro[12].u_sram.u_macro/rdata_out[4]`` to ``u_tile3/dly_data[16]``, 585 of 24207 endpoints), with every setup item equal in both runs. With the tile's own fast view the worst macro-to-tile hold at FF falls from +189.9 to +142.8 ps on the release 1.1 top, which the top's flow relaid unchanged under the new constraints. Fixed
    * - B2
      - low
      - The 39 ps compares the derated view (0.90) with the kit's nominal fast ratio (0.72); with the early derate on both sides the gap is (0.90 - 0.684) x 218 = 47.1 ps, and the budget would round to 135 ps, not 145 ps
-     - Derive the term from 0.684; the plan now gives both figures. The budget stays at 145 ps for the layouts of release 1.1, which keep 9.1 ps over it with the fast read (B1)
-     - Open with B1; the next tile layout takes 135 ps or the timing of B1
+     - The term is dropped. ``make tile-arrivals`` times the top with its own constraints, so the ``dly_data`` arrival already counts the read at 0.684, and it prints the ratio that the read took; the budget is that arrival less the 15 ps margin (plan, Sizes and margins)
+     - ``make tile-arrivals`` on the release 1.1 top: earliest ``dly_data`` arrival 149.3 ps, with the read at 149.1 ps, 0.684 of 218.0 ps, which gives 130 ps. The constraints keep 145 ps until the budgets are derived again on the next top layout. Derivation fixed, budget open
    * - B3
      - low
      - The plan said that the grid and its M9 pins end at the core and also 0.26 um inside the die; the M9 stripes and pins in fact run 9 nm past the core, to 0.261 um inside the die

@@ -225,7 +225,9 @@ to the next, so a chain of odd length returns its input inverted.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
 Every port then has 2000 ps each way (interface, section Port timing), and
-every clock gate is held open. ``make scan-shift-top`` shifts a walking one
+every clock gate is held open. ``scan_en`` itself keeps that budget
+against either clock, and its tree to the scan flops and clock gates of
+both levels is timed in this mode. ``make scan-shift-top`` shifts a walking one
 and a random word through every chain of the routed netlist with both
 resets held low and the functional inputs at zero. ``scan_en`` is buffered
 as a tree inside the macro and must be 0 in functional mode. Each
@@ -235,8 +237,9 @@ Estimates
 ---------
 
 ``fakeregfile_64x64`` has a typical timing view only, and the kit has no
-layout of it. It serves every corner with a 10% derate, so these rest on it
-and are estimates:
+layout of it. It serves every corner with a 10% late derate, and its read
+is taken early at 0.684 of typical, the kit's fast ratio of its registers
+with the 5% early derate. These rest on it and are estimates:
 
 - setup and hold of every path into and out of the sixteen delay-line
   macros, at every corner, which sign-off notes as estimates;

@@ -69,7 +69,9 @@ that drives ``eq_`` and the demapper that takes ``dm_`` with that same
 insertion delay, within its own skew budget. The register port and the scan
 ports follow the same rule on their clocks. The table gives the functional
 mode; in the shift mode, with both clocks at 10 ns, every port has 2000 ps
-each way.
+each way. ``scan_en`` must be 0 throughout the functional mode. In the
+shift mode it is timed like the other ports, from the mean arrival of
+either clock, because the scan flops and clock gates of both take it.
 
 ================================  ========  ========  =================================
 Ports                             Max (ps)  Min (ps)  Counted from

@@ -311,8 +311,9 @@ valid flags travel beside the data in flip-flops. The macro count follows
 ``LANES`` as ``ceil(14*LANES/8)``, 16 for nine lanes.
 
 The kit's ``fakeregfile_64x64`` has a typical Liberty view only, so its paths
-take the 10% derate and every figure that rests on it is an estimate. Its
-clock pins hang on the register tree.
+take the 10% late derate, its read is timed early at the kit's fast ratio
+(Sizes and margins, tile port budgets), and every figure that rests on it
+is an estimate. Its clock pins hang on the register tree.
 
 Floorplan
 ---------
@@ -387,9 +388,9 @@ Test
 Full scan with ASAP7 scan flip-flops, chains stitched by location within one
 clock domain and never ending on a synchronizer's first stage. The tile has
 two chains and the top three (two on ``clk``, one on ``reg_clk``), 19 at the
-ports. ``scan_en`` is buffered as a tree. Every pipeline group of every lane
-has a clock gate, enabled by that stage's valid flag, with its test enable
-on ``scan_en``.
+ports. ``scan_en`` is buffered as a tree, and the shift mode times it as an
+input at both levels. Every pipeline group of every lane has a clock gate,
+enabled by that stage's valid flag, with its test enable on ``scan_en``.
 
 Settling bound. In the bench run ``sparse_valid`` (``KP`` 0x100, ``KI`` 4),
 ``E`` at 1.125 times the phase error gives a proportional gain of
@@ -428,18 +429,39 @@ Tile port budgets. The requirements leave the tile's port budgets to us.
 The maximum budgets give the top 380 ps on inputs and 420 ps on outputs,
 its register, up to two tile widths of repeated M6 wire and the skew
 between the levels. The minimum budgets come from the top's layout:
-``scripts/tile_input_arrivals.tcl`` times the top at the fast corner with
-the tile's fast timing view and gives each input group's earliest arrival
-after the tile's mean register clock. We take 15 ps off each, the distance
-by which the earliest bus arrival moved between the top's layouts at RTL
-freeze and at release 1.0, and round down to 5 ps. The delay line's read
-data loses 39 ps more, because its macro has a typical view only: the
-timing constraints derate that view to 0.90 at the fast corner, while the
-kit's registers take 0.72 of their typical delay there, and 0.18 of the
-macro's 218 ps read delay is 39 ps. With the 5% early derate on the fast
-side too (0.684) the gap is 47.1 ps, which would round the budget to
-135 ps. The layouts of release 1.1 keep 145 ps even so, and no check sees
-the faster read (design review, B1 and B2).
+``make tile-arrivals`` (``scripts/tile_input_arrivals.tcl``) times the top
+at the fast corner with the tile's fast timing view and the top's own
+constraints, and gives each input group's earliest arrival after the
+tile's mean register clock. We take 15 ps off each, the distance by which
+the earliest bus arrival moved between the top's layouts at RTL freeze and
+at release 1.0, and round down to 5 ps.
+
+The delay line's read data needs no term of its own. The macro has a
+typical view only, and the kit's registers take 0.72 of their typical
+delay at the fast corner, so the top's constraints time the macro's read
+early at 0.72 x 0.95 = 0.684 of typical, 149.1 ps of its 218 ps, at every
+corner (design review, B1). The script reads those constraints and prints
+the ratio that the earliest ``dly_data`` path took, so its arrival already
+counts the fast read and the budget is that arrival less 15 ps. The budget
+of 145 ps in the table below was derived before, from an arrival with the
+read at 0.90, less a term of 39 ps that should have been
+(0.90 - 0.684) x 218 = 47.1 ps (design review, B2). It stays in the
+constraints until the budgets are derived again on the next top layout.
+On the release 1.1 top the script gives 149.3 ps, which would give 130 ps.
+
+``scan_en`` is held at 0 in the functional mode, so its budgets come from
+the shift mode. At the top it takes the 2 ns of every shift-mode port, a
+fifth of the 10 ns period of the 100 MHz shift clock, and the trees of both
+levels share the rest less the 30 ps of uncertainty. The flows of both
+levels time the functional constraints only, so they cut the tree's setup,
+whose functional budget of 380 ps is no requirement, and repair its hold.
+For the tile, ``make tile-arrivals`` also times the top's shift-mode
+constraints: on the release 1.1 top ``scan_en`` reaches the tile pins
+between -4.1 ps (FF, tile 0) and 3423.2 ps (SS, tile 7) after the tile's
+mean register clock. Its minimum budget takes the 15 ps margin. Its maximum
+is rounded up to 4000 ps, well over the margin, because the length of a
+tree whose setup no flow times can move by hundreds of ps between layouts,
+and the tile still keeps about 6 ns.
 
 =========================================  =========  ==========  ==========
 Inputs                                     Earliest   Margin      Budget
@@ -449,14 +471,17 @@ Inputs                                     Earliest   Margin      Budget
 ``dly_data``                               201.2 ps   15 + 39 ps  145 ps
 ``rst_n``                                  46.9 ps    15 ps       30 ps
 ``scan_in``                                104.6 ps   15 ps       85 ps
-``scan_en``                                (case)                 0 ps
+``scan_en``                                -4.1 ps    15 ps       -20 ps
 =========================================  =========  ==========  ==========
 
-The arrivals are those of the release 1.0 layouts (``top_release_1``). Both
-modes carry the same minimum delays, because one tree clocks the top's
-registers and macros in both. The tile's timing views carry the hold
-requirement that follows at each input, so the top's hold repair, its
-sign-off and the flat check at the fast corner hold the top to its side.
+The arrivals are those of the release 1.0 layouts (``top_release_1``),
+except that of ``scan_en``, which comes from the release 1.1 layouts
+(``top_signoff_9``). Both modes carry the same minimum delays, because one
+tree clocks the top's registers and macros in both, and for ``scan_en``
+because the tile's flow times the functional constraints with the enable
+freed. The tile's timing views carry the hold requirement that follows at
+each input, so the top's hold repair, its sign-off and the flat check at
+the fast corner hold the top to its side.
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir
