@@ -65,11 +65,13 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # SCAN ENABLE
 # scan_en is timed as an input in this mode, with the budget of the other ports, so that its tree to
 # every SE pin of the scan flops and clock gates is checked. It reaches the registers of both clocks,
-# so it carries a delay against each, and each register takes it against its own clock. The other
-# clock's launch of the same edge would meet the functional crossings' bound of 941 ps, which does
-# not apply to a port that every register of both clocks takes, so it keeps one shift period.
+# so it carries a delay against each, and each register's hold takes it against its own clock.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$register_clock -max 2000 -add_delay $scan_enable
 set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through $scan_enable -to [get_clocks reg_clk]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
+
+# A launch of scan_en on one clock would meet the other clock's registers under the crossings' bound of
+# 941 ps, which does not apply to a port that the registers of both clocks take. Its setup is bounded
+# by one shift period to the registers of either clock instead.
+set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks reg_clk]
