@@ -6,21 +6,22 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 
-# SHIFT MODE
-# Every scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
-
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # DERATES
-# The delay-line macro has a typical view only, so it takes twice the derate of the cells.
+# The delay-line macro has a typical view only, so it takes twice the derate of the cells late. Early,
+# its read is timed at the kit's fast-to-typical ratio of the registers (0.72) with the 5% early derate,
+# 0.684 of typical, because no fast view of the macro exists and a read at 0.90 would hide 47 ps of
+# hold at the tiles' dly_data pins. The figure holds at the slow corner too, where it is pessimistic,
+# because the layout flow times both corners in one session. The read is the macro's only delay arc and
+# lies on no clock path, so setup does not change.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.684 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # CROSSINGS BETWEEN CLK AND REG_CLK
@@ -60,3 +61,17 @@ set_input_delay {*}$register_clock -min 0 $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata* scan_out[18]}]
 set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
+
+# SCAN ENABLE
+# scan_en is timed as an input in this mode, with the budget of the other ports, so that its tree to
+# every SE pin of the scan flops and clock gates is checked. It reaches the registers of both clocks,
+# so it carries a delay against each, and each register's hold takes it against its own clock.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$register_clock -max 2000 -add_delay $scan_enable
+set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
+
+# A launch of scan_en on one clock would meet the other clock's registers under the crossings' bound of
+# 941 ps, which does not apply to a port that the registers of both clocks take. Its setup is bounded
+# by one shift period to the registers of either clock instead.
+set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks reg_clk]
