@@ -24,18 +24,18 @@ set_timing_derate -late -net_delay 1.05
 # the slow corner, so it gets 380 ps on inputs and 420 ps on outputs and the tile keeps the rest.
 #
 # The minimum delays are the earliest arrivals that the top's layout gives each input group at the
-# fast corner, less the margins derived in the plan (Floorplan, tile port budgets). The top keeps its
+# fast corner, less the margins derived in the plan (Sizes and margins, tile port budgets). The top keeps its
 # side through the tile's timing views, whose hold checks its own sign-off and the flat check time.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set_input_delay {*}$core_clock -max 380 [all_inputs -no_clocks]
-set_input_delay {*}$core_clock -min 25 [get_ports {sym_* ph1_* ph2_* dly_valid}]
-set_input_delay {*}$core_clock -min 145 [get_ports dly_data*]
-set_input_delay {*}$core_clock -min 30 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 85 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 20 [get_ports {sym_* ph1_* ph2_* dly_valid}]
+set_input_delay {*}$core_clock -min 135 [get_ports dly_data*]
+set_input_delay {*}$core_clock -min 25 [get_ports rst_n]
+set_input_delay {*}$core_clock -min 60 [get_ports scan_in*]
 
 # scan_en is held at 0 in this mode, so its delays serve the layout flow, which frees it to build and
 # repair its tree. Its minimum is the shift mode's, derived like the others from the top's layout.
-set_input_delay {*}$core_clock -min -20 [get_ports scan_en]
+set_input_delay {*}$core_clock -min -40 [get_ports scan_en]
 set_output_delay {*}$core_clock -max 420 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]

@@ -20,10 +20,10 @@ set_input_delay {*}$shift_clock -max 2000 [all_inputs -no_clocks]
 
 # The same tree clocks the top's registers and macros in both modes, so the inputs keep their
 # functional minimum delays.
-set_input_delay {*}$shift_clock -min 25 [get_ports {sym_* ph1_* ph2_* dly_valid}]
-set_input_delay {*}$shift_clock -min 145 [get_ports dly_data*]
-set_input_delay {*}$shift_clock -min 30 [get_ports rst_n]
-set_input_delay {*}$shift_clock -min 85 [get_ports scan_in*]
+set_input_delay {*}$shift_clock -min 20 [get_ports {sym_* ph1_* ph2_* dly_valid}]
+set_input_delay {*}$shift_clock -min 135 [get_ports dly_data*]
+set_input_delay {*}$shift_clock -min 25 [get_ports rst_n]
+set_input_delay {*}$shift_clock -min 60 [get_ports scan_in*]
 set_output_delay {*}$shift_clock -max 2000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]
 
@@ -33,4 +33,4 @@ set_output_delay {*}$shift_clock -min 0 [all_outputs]
 # after the top's 2 ns of input delay and a tree whose setup the top's flow leaves untimed
 # (Corbridge-CPR plan, Sizes and margins).
 set_input_delay {*}$shift_clock -max 4000 [get_ports scan_en]
-set_input_delay {*}$shift_clock -min -20 [get_ports scan_en]
+set_input_delay {*}$shift_clock -min -40 [get_ports scan_en]

@@ -445,11 +445,9 @@ early at 0.72 x 0.95 = 0.684 of typical, 149.1 ps of its 218 ps, at every
 corner (design review, B1). The script reads those constraints and prints
 the ratio that the earliest ``dly_data`` path took, so its arrival already
 counts the fast read and the budget is that arrival less 15 ps. The budget
-of 145 ps in the table below was derived before, from an arrival with the
-read at 0.90, less a term of 39 ps that should have been
-(0.90 - 0.684) x 218 = 47.1 ps (design review, B2). It stays in the
-constraints until the budgets are derived again on the next top layout.
-On the release 1.1 top the script gives 149.3 ps, which would give 130 ps.
+of 145 ps used up to release 1.1 came from an arrival with the read at
+0.90, less a term of 39 ps that should have been
+(0.90 - 0.684) x 218 = 47.1 ps (design review, B2).
 
 ``scan_en`` is held at 0 in the functional mode, so its budgets come from
 the shift mode. At the top it takes the 2 ns of every shift-mode port, a
@@ -458,8 +456,8 @@ levels share the rest less the 30 ps of uncertainty. The flows of both
 levels time the functional constraints only, so they cut the tree's setup,
 whose functional budget of 380 ps is no requirement, and repair its hold.
 For the tile, ``make tile-arrivals`` also times the top's shift-mode
-constraints: on the release 1.1 top ``scan_en`` reaches the tile pins
-between -4.1 ps (FF, tile 0) and 3423.2 ps (SS, tile 7) after the tile's
+constraints: on the release 1.2 top ``scan_en`` reaches the tile pins
+between -20.8 ps (FF, tile 0) and 3247.0 ps (SS, tile 7) after the tile's
 mean register clock. Its minimum budget takes the 15 ps margin. Its maximum
 is rounded up to 4000 ps, well over the margin, because the length of a
 tree whose setup no flow times can move by hundreds of ps between layouts,
@@ -468,17 +466,22 @@ and the tile still keeps about 6 ns.
 =========================================  =========  ==========  ==========
 Inputs                                     Earliest   Margin      Budget
 =========================================  =========  ==========  ==========
-``sym_*``, ``ph1_*``, ``ph2_*``,           43.8 ps    15 ps       25 ps
+``sym_*``, ``ph1_*``, ``ph2_*``,           38.2 ps    15 ps       20 ps
 ``dly_valid``
-``dly_data``                               201.2 ps   15 + 39 ps  145 ps
-``rst_n``                                  46.9 ps    15 ps       30 ps
-``scan_in``                                104.6 ps   15 ps       85 ps
-``scan_en``                                -4.1 ps    15 ps       -20 ps
+``dly_data``, read at 0.684                151.6 ps   15 ps       135 ps
+``rst_n``                                  40.5 ps    15 ps       25 ps
+``scan_in``                                78.3 ps    15 ps       60 ps
+``scan_en`` (shift mode)                   -20.8 ps   15 ps       -40 ps
 =========================================  =========  ==========  ==========
 
-The arrivals are those of the release 1.0 layouts (``top_release_1``),
-except that of ``scan_en``, which comes from the release 1.1 layouts
-(``top_signoff_9``). Both modes carry the same minimum delays, because one
+The arrivals are those of the top laid out on the recovered tile with the
+budgets of release 1.1 (``top_route_11``, commit 08bc90f), timed with
+sign-off's parasitics of both levels; the tile was then laid out again
+with these budgets. Against the release 1.0 layouts, from which release
+1.1 took its budgets, the bus arrives 5.6 ps earlier, the reset 6.4 ps and
+the scan inputs 26.3 ps, more than the margin. The top still keeps its
+side there, because its hold repair reads the tile's requirement from the
+tile's fast view, whatever budget the tile was built to. Both modes carry the same minimum delays, because one
 tree clocks the top's registers and macros in both, and for ``scan_en``
 because the tile's flow times the functional constraints with the enable
 freed. The tile's timing views carry the hold requirement that follows at

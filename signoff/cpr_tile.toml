@@ -28,54 +28,54 @@ reason = "scan flip-flops are swapped in and stitched by location after placemen
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.145, 0.380]
+input_ns = [0.135, 0.380]
 output_ns = [0.0, 0.420]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.145, 2.0]
+input_ns = [0.135, 2.0]
 output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["sym_*", "ph1_*", "ph2_*", "dly_valid"]
 modes = ["func"]
-input_ns = [0.025, 0.380]
+input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func"]
-input_ns = [0.030, 0.380]
+input_ns = [0.025, 0.380]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.085, 0.380]
+input_ns = [0.060, 0.380]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
-input_ns = [-0.020, 0.380]
+input_ns = [-0.040, 0.380]
 
 [[timing.port]]
 name = ["sym_*", "ph1_*", "ph2_*", "dly_valid"]
 modes = ["shift"]
-input_ns = [0.025, 2.0]
+input_ns = [0.020, 2.0]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [0.030, 2.0]
+input_ns = [0.025, 2.0]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.085, 2.0]
+input_ns = [0.060, 2.0]
 
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [-0.020, 4.0]
+input_ns = [-0.040, 4.0]
 
 [[timing.port]]
 name = ["*"]
