@@ -185,3 +185,60 @@ derived again on the next top layout.
      - The plan said that the grid and its M9 pins end at the core and also 0.26 um inside the die; the M9 stripes and pins in fact run 9 nm past the core, to 0.261 um inside the die
      - The plan states the pin ends as the layout has them
      - ``make views``: the top's GDS at the abstract's outline; plan corrected
+
+
+Tile area recovery
+------------------
+
+Release 1.2 recovered cell area in the tile's RTL after freeze (plan, RTL
+freeze). The changed plan was reviewed from the requirements and the plan,
+with the RTL of the changed units and the reference model read against it.
+The review settled the arithmetic by machine: the old and new sine and
+cosine tables and rotators ran side by side against the model's functions
+for all 512 table phases and all 16,384 symbols, and the two rotators with
+their register stages flattened were compared over every sign and magnitude
+of both table values and every symbol (2^32 points); neither found a
+mismatch, and each caught a broken copy of the new RTL. A k-induction proof
+showed the detector's two registers equal to the old ones with both clock
+gates free. It found no fault in the arithmetic, one medium fault in what
+had been run, and five low faults in the plan's text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - A1
+     - medium
+     - No layout of the top or whole sign-off had run on the changed tile, yet the records still gave release 1.1's figures: the stage table's cycle 3 and 4 paths end on detector registers that no longer exist, and the clock, power, IR and flat figures count the old netlist
+     - Run ``make signoff`` at both levels on the changed RTL, and take every figure from it
+     - ``make signoff`` in a clean checkout (``runs/release_1_2.rst``): stage table, flat check, clock report, bench on RTL and both netlists, mutants, equivalence. Fixed
+   * - A2
+     - low
+     - The plan called ``s`` and ``c`` 9-bit two's complement, while the registers hold sign and magnitude: at phase 0x8100 the plan gives 0x1FA and the register holds 0x106, and at 0x8000 the register holds 0x100, a negative zero
+     - The plan states the register format, the negative zero and where the sign is applied
+     - Plan, Arithmetic; the benches run every quadrant, including the negative zeros. Fixed
+   * - A3
+     - low
+     - The pipeline table listed the detector products as registers at cycle 3, where only their difference is registered
+     - Row reworded
+     - Plan, Pipeline. Fixed
+   * - A4
+     - low
+     - The plan, the README, the pending list and the integration notes still gave the routed tile at 60.4% and the geometry check's old range, and the plan gave 57.7% and 57.9% for the same netlist
+     - Every figure is taken from the run of record and names it. 57.7% counts the synthesized cells that the layout keeps, 57.9% every synthesized cell
+     - ``make check-geometry`` in the run of record; ``runs/tile_area.rst``. Fixed
+   * - A5
+     - low
+     - The plan asks each RTL change after freeze to name its reason in its commit, and the three area commits give only their gain
+     - History is not rewritten; the plan's RTL freeze section names the reason (the tile's utilization) and the three commits
+     - Plan, RTL freeze. Fixed in the record
+   * - A6
+     - low
+     - The plan called the die 2:1 in one place and 2.0006:1 in another, and gave no reason for the east strip being 0.108 um narrower than the west
+     - The plan states 2:1 within 0.03% and why: the width is rounded to the 0.432 um step of tiles and macros, and the east strip takes the rest
+     - ``make check-geometry`` holds the frozen outline. Fixed

@@ -102,7 +102,10 @@ quarter-wave table has 65 unsigned 8-bit entries
 3      ``-T[64-n]``    ``+T[n]``
 =====  ==============  ===============
 
-``s`` and ``c`` are 9-bit two's complement.
+``s`` and ``c`` are 9-bit two's complement in this arithmetic. The lane's
+registers hold them as sign and magnitude (bit 8 the sign, bits 7 to 0 the
+magnitude, where a zero magnitude may carry a set sign), and the rotator
+applies the sign as the subtract flag of its Booth rows.
 
 Rotator. A symbol ``(xi, xq)`` turned back by phase ``p`` is
 ``yi = R(xi*c + xq*s)`` and ``yq = R(xq*c - xi*s)``, where the products are
@@ -166,9 +169,10 @@ Cycle  Register                                                    Where
 0      tile input register; sine and cosine registers, each held   tile edge; lane
        as sign and magnitude
 1      rotator products, held as the upper byte of each sum in     lane
-       carry-save form with its low byte's carry and all-ones flags
+       carry-save form, with its low byte's carry and all-ones
+       flags
 2      rotator sums, rounding and saturation                       lane
-3      slicer, detector products and their difference              lane
+3      slicer and detector; difference ``yq*di - yi*dq``           lane
 4      lane error ``e``, the difference delayed                    lane
 5      tile error sum ``S``                                        tile
 6      tile error output register                                  tile edge
@@ -320,8 +324,12 @@ is an estimate. Its clock pins hang on the register tree.
 Floorplan
 ---------
 
-The die is 2:1, long east-west. Two rows of four tiles face each other
-across an east-west spine. Tiles 0 to 3 form the north row, tiles 4 to 7 the
+The die is 2:1 within 0.03%, long east-west. Its width is twice its
+height rounded to the 0.432 um step on which tiles and macros stand, which
+keeps them on the site grid and their pins on the routing tracks. The
+column pitch and the west strip are whole steps, so the east strip takes
+the rest and is 0.108 um narrower than the west. Two rows of four tiles face
+each other across an east-west spine. Tiles 0 to 3 form the north row, tiles 4 to 7 the
 south row, each from west to east.
 
 ::
@@ -589,8 +597,9 @@ wiring of it, so the tile is unchanged and the outline did not move.
 
 Area recovery. A second change after freeze recovered cell area in the
 tile's RTL inside the frozen outline, because the routed tile filled 60.4%
-of its core against the specification's 58% (``runs/tile_area.rst``). It
-moves no cycle of the pipeline and no port of the tile:
+of its core against the specification's 58% (``tile_signoff_9``,
+``runs/tile_area.rst``). It came in three commits (65fa576, 430ca68 and
+c521e62), and it moves no cycle of the pipeline and no port of the tile:
 
 - The sine and cosine registers hold sign and magnitude, and the rotator's
   Booth rows take the sign as their subtract flag, so the tables need no
@@ -603,7 +612,7 @@ moves no cycle of the pipeline and no port of the tile:
   and cycle 4 only delays it, 10 flops a lane in place of 18.
 
 Synthesis and the scan swap went from 3,178.7 to 2,991.1 um2 (57.9% to
-54.5% of the core). The results stay bit-exact, so the model and the
+54.5% of the core, ``make area-tile`` at c521e62). The results stay bit-exact, so the model and the
 benches are unchanged.
 
 The routed tile fills 60.4% of its core, which stands open against the

@@ -60,3 +60,4 @@ tile_release_2,2026-12-20,d7de9ae,cpr_tile,signoff release,30.0,0.0,9.5,0,0,2293
 top_release_2,2026-12-20,d7de9ae,cpr,signoff release,46.0,0.0,6.4,0,0,53170,7288.0,"signoff run --release in the clean checkout of v1.1: SIGNOFF PASS, 30 checks, figures as top_signoff_9"
 tile_area_7,2026-12-21,c521e62,cpr_tile,route,30.7,0.0,10.1,0,0,22530,3121.4,"RTL area recovery (sign and magnitude tables, rotator product register 18 flops an output, detector difference at cycle 3), but the floorplan sized the core from the new netlist: die 76.842 x 71.28 um, not the frozen outline; the top on it overflowed at global route (36148 tracks); not kept"
 tile_area_8,2026-12-21,e206d17,cpr_tile,route,25.7,0.0,9.7,0,0,22560,3120.8,"tile_area_7 in the frozen outline (264 rows of 1426 sites): 56.86% of the core; sign-off slack, electrical and sdc pass; SLVT 0.7%"
+top_route_11,2026-12-21,08bc90f,cpr,route,31.8,0.0,5.3,0,0,,,"top on the recovered tile (tile input budgets of release 1.1, scan_en timed in shift mode, macro read at 0.684 early): sign-off slack, electrical and sdc pass at both levels; tile input arrivals measured here for the new budgets (bus 38.2 ps, dly_data 151.6 ps with the read at 149.1 ps, rst_n 40.5 ps, scan_in 78.3 ps, scan_en -20.8 ps)"

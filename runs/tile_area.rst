@@ -236,7 +236,9 @@ Sine and cosine as sign and magnitude, the      about -65 um2 of    -8.8 um2 (ta
 sign taken by the rotator's Booth rows          negation            -65, rotator +57)
 ==============================================  ==================  ==================  =========
 
-Synthesis and the scan swap went from 3178.7 to 2991.1 um2, 57.9% to 54.5% of the core. The sign
+Synthesis and the scan swap went from 3178.7 to 2991.1 um2, 57.9% to 54.5% of the core. These
+count every synthesized cell; the class tables count only the cells that the layout keeps, which is
+why release 1.1's netlist reads 57.7% there. The sign
 fold gained least, because the Booth rows then need the sign in every row's negative flag and the
 constant row, which gave back most of what the tables lost. The locked benches pass unchanged on
 the new RTL, since the results are bit-exact.
