@@ -74,4 +74,9 @@ set_input_delay {*}$register_clock -min 0 -add_delay $scan_enable
 # 941 ps, which does not apply to a port that the registers of both clocks take. Its setup is bounded
 # by one shift period to the registers of either clock instead.
 set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks reg_clk]
+
+# The register block's flops take scan_en only once the layout has swapped in scan flops, so the
+# synthesized netlist has no such path to bound.
+if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" *]] > 0} {
+    set_max_delay -ignore_clock_latency 10000 -from $scan_enable -to [get_clocks reg_clk]
+}
