@@ -80,16 +80,16 @@ The mean arrivals from the clock pin, midway between early and late, are:
 ======  ================  ===================
 Corner  ``clk`` (ps)      ``reg_clk`` (ps)
 ======  ================  ===================
-SS      426.4             80.2
-TT      341.3             61.7
-FF      295.6             51.6
+SS      440.7             80.4
+TT      353.9             61.9
+FF      307.6             51.8
 ======  ================  ===================
 
 These are figures of the views run, over 9961 registers on ``clk`` and 227
 on ``reg_clk``, timed on sign-off's own parasitics of each corner, as the
 interface gives them. The macro's own insertion delay and skew over both
-levels were 497.7 ps and 71.0 ps at SS (``make check-clock`` on
-``top_signoff_9``).
+levels were 515.6 ps and 79.2 ps at SS (``make check-clock`` on
+``top_signoff_10``).
 
 Port budgets
 ------------
@@ -107,12 +107,12 @@ For the functional mode the hand-off SDC thus holds (views run, ps):
 =======================================  ===========  ======  ==============  ==============  ==============
 Ports                                    Clock        Side    SS              TT              FF
 =======================================  ===========  ======  ==============  ==============  ==============
-``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   837.3 / 395.4   746.0 / 316.6   697.4 / 273.8
-``dm_``, ``scan_out[17:0]``              ``clk``      output  -37.3 / -395.4  54.0 / -316.6   102.6 / -273.8
-``reg_`` inputs                          ``reg_clk``  input   2087.2 / 73.1   2066.8 / 56.6   2055.6 / 47.5
-``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.8 / -73.1  1933.2 / -56.6  1944.4 / -47.5
-``scan_in[18]``                          ``reg_clk``  input   467.2 / 73.1    446.8 / 56.6    435.6 / 47.5
-``scan_out[18]``                         ``reg_clk``  output  332.8 / -73.1   353.2 / -56.6   364.4 / -47.5
+``eq_``, ``scan_en``, ``scan_in[17:0]``  ``clk``      input   852.2 / 409.2   758.5 / 329.3   709.2 / 285.9
+``dm_``, ``scan_out[17:0]``              ``clk``      output  -52.2 / -409.2  41.5 / -329.3   90.8 / -285.9
+``reg_`` inputs                          ``reg_clk``  input   2087.5 / 73.3   2067.1 / 56.8   2055.9 / 47.7
+``reg_ack``, ``reg_rdata``               ``reg_clk``  output  1912.5 / -73.3  1932.9 / -56.8  1944.1 / -47.7
+``scan_in[18]``                          ``reg_clk``  input   467.5 / 73.3    447.1 / 56.8    435.9 / 47.7
+``scan_out[18]``                         ``reg_clk``  output  332.5 / -73.3   352.9 / -56.8   364.1 / -47.7
 =======================================  ===========  ======  ==============  ==============  ==============
 
 Each cell gives the max and the min delay. ``rst_n`` and ``reg_rst_n``
@@ -193,14 +193,14 @@ from its bumps down to those pins keeps what the macro leaves:
 ==================  =====  =====  ==================
 Level               VDD    VSS    Run
 ==================  =====  =====  ==================
-Top                 1.55%  1.31%  ``top_signoff_9``
-Tile                0.21%  0.25%  ``tile_signoff_9``
-Macro, both levels  1.76%  1.56%
-Left for the chip   1.24%  1.44%
+Top                 1.59%  1.23%  ``top_signoff_10``
+Tile                0.24%  0.26%  ``tile_signoff_10``
+Macro, both levels  1.83%  1.49%
+Left for the chip   1.17%  1.51%
 ==================  =====  =====  ==================
 
 The tile's run is fed at the landings of the top's mesh. The macro draws
-234.2 mW in ``top_signoff_9`` (each tile 16.62 mW of it), an estimate,
+226.4 mW in ``top_signoff_10`` (each tile 15.55 mW of it), an estimate,
 since the delay-line macros' share is assumed (below).
 
 Scan
@@ -212,15 +212,15 @@ location (plan, section Test):
 =======================  ===========  =====  =====================  =======
 Chains                   Clock        Flops  Registers              Inverts
 =======================  ===========  =====  =====================  =======
-2t and 2t+1, t = 0 to 7  ``clk``      1367   tile ``u_tile<t>``     yes
+2t and 2t+1, t = 0 to 7  ``clk``      1115   tile ``u_tile<t>``     yes
 16                       ``clk``      4973   top, spine and strips  no
 17                       ``clk``      4972   top, spine and strips  yes
 18                       ``reg_clk``  227    top, register block    no
 =======================  ===========  =====  =====================  =======
 
 The lengths are those of the stitching in the layouts of the views run.
-They add up to the 32,044 flops that the shift simulation counted on the
-netlists of ``top_signoff_9``. Each scan flop passes its inverted output
+They add up to the 28,012 flops that the shift simulation counted on the
+netlists of ``top_signoff_10``. Each scan flop passes its inverted output
 to the next, so a chain of odd length returns its input inverted.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
@@ -291,10 +291,6 @@ the sign-off runs of both levels, whose parasitics they read.
 Open items
 ----------
 
-These stand in ``signoff/pending``, each with its figure and cause:
-
-- ``tile_utilization``: the routed tile fills 60.4% of its core against the
-  specification's 58%. It changes nothing at the macro's boundary.
-
-The typical corner is in no sign-off run, so the TT timing views and SDCs
-are checked only as ``make views`` checks them.
+``signoff/pending`` is empty. Sign-off times the typical corner beside the
+slow and fast ones, in both modes, and ``make views`` checks the TT timing
+views and SDCs as it checks the others.

@@ -103,16 +103,16 @@ Timing of both levels together uses these same references, taken from the
 hand-off SDC of the corner, and not a mean over the registers of both
 levels, which lies elsewhere.
 
-The mean arrivals of the signed-off layout (run ``top_signoff_9``, as the
+The mean arrivals of the signed-off layout (run ``top_signoff_10``, as the
 hand-off SDC writes them) are the insertion delays that the chip's clock
 tree must match:
 
 ======  ==================  ======================
 Corner  ``clk`` (ps)        ``reg_clk`` (ps)
 ======  ==================  ======================
-SS      426.4               80.2
-TT      341.3               61.7
-FF      295.6               51.6
+SS      440.7               80.4
+TT      353.9               61.9
+FF      307.6               51.8
 ======  ==================  ======================
 
 Register port

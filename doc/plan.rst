@@ -65,8 +65,8 @@ block valid (16). Each was split in the RTL by the groups that its loads
 form in the floorplan (commit 0a3253c): the capture valid into one flag for
 the error valid and eight byte copies, the step valid into four copies, the
 NCO's step valid into two and its block valid into three. In the release
-layout the worst is 13 sinks at the top and 14 in the tile
-(``runs/top_signoff_9/fanout.rst``).
+layout the worst is 13 sinks at the top and 12 in the tile
+(``runs/top_signoff_10/fanout.rst``).
 
 Loop arithmetic
 ---------------
@@ -425,15 +425,15 @@ With the port driver's 25 ps, ``(25 + top + tile) * 1.05`` must stay at or
 below 575 ps, which leaves 20 ps for the skew between taps. We give the top
 330 ps to the tile pins, its pin buffer included, and the tile 190 ps:
 ``(25 + 330 + 190) * 1.05 = 572 ps``. In the release run the tree
-reached 497.7 ps at SS with 71.0 ps of skew over 31,833 registers of both
-levels (``make check-clock`` on ``top_signoff_9``).
+reached 515.6 ps at SS with 79.2 ps of skew over 27,801 registers of both
+levels (``make check-clock`` on ``top_signoff_10``).
 
 Timing margins. The constraints carry 30 ps of setup and 8 ps of hold
 uncertainty on ``clk`` and the 5% derate both ways. Above that the flow
 aims for 5 ps of setup and 6 ps of hold in the tile, since hold inside a
 tile reads 4 to 6 ps worse in flat timing than alone. The release run kept
-+30.0 ps of setup and +9.5 ps of hold in the tile and +46.0 ps and +6.4 ps
-at the top (``tile_signoff_9``, ``top_signoff_9``).
++31.7 ps of setup and +9.0 ps of hold in the tile and +41.4 ps and +5.8 ps
+at the top (``tile_signoff_10``, ``top_signoff_10``).
 
 Tile port budgets. The requirements leave the tile's port budgets to us.
 The maximum budgets give the top 380 ps on inputs and 420 ps on outputs,
@@ -500,8 +500,8 @@ IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir
 check: the top's run fed at the bumps, and the tile's run fed at the points
 where the top's M8 and M9 mesh lands on its M5 pins, so the mesh is placed
-for the tile. In the release runs ``tile_signoff_9`` and ``top_signoff_9``
-they read 0.25% and 1.55%, 1.80% together against 3%:
+for the tile. In the release runs ``tile_signoff_10`` and ``top_signoff_10``
+they read 0.26% and 1.59%, 1.85% together against 3%:
 
 - The tile's supply pins are its M5 straps, 0.504 um wide at a 5.4 um
   pitch. The M5 run from a landing to the farthest rail is the tile's main
@@ -546,24 +546,24 @@ symbols per cycle (76.5 GBd) and sixteen macros. The top's own count is
 above its estimate because the input and feeder pipeline holds 6 x 1008
 flops and the output pipeline 2 x 1008.
 
-The routed nine-lane tile, sized at 58% from its synthesized area, comes
-to 60.4% of its core once the clock tree and repair are in, against the
-specification's 58% (``tile_signoff_9``). Synthesis and the scan swap take
-57.7% of the core, and the taps, port buffers and clock tree 1.5% more;
-the hold buffers fell from 1.2% to 0.1% of the core once the input
-minimum delays came from the top's layout (``runs/tile_area.rst``). Sized at 55% instead, it routed at 58% as an 81.216
-by 75.6 um tile, but the wider die left the far columns' feeder stages
-80 ps short at the top's global route, because the placer gathers a
-column's feeder stages at its tile. The outline was frozen at 79.164 by
-73.44 um (RTL freeze, below), so the routed 60.4% stands open against the
-specification.
+The routed nine-lane tile, sized at 58% from its synthesized area, came
+to 60.4% of its core once the clock tree and repair were in, against the
+specification's 58% (``tile_signoff_9``), because the core had been sized
+at 58% of the synthesized scan netlist itself. Sized at 55% instead, it
+routed at 58% as an 81.216 by 75.6 um tile, but the wider die left the far
+columns' feeder stages 80 ps short at the top's global route, because the
+placer gathers a column's feeder stages at its tile. The outline was
+frozen at 79.164 by 73.44 um (RTL freeze, below), and the area was
+recovered in the tile's RTL instead: the routed tile of release 1.2 fills
+57.1% of its core (``tile_signoff_10``, ``runs/tile_area.rst``).
 
 The spine was planned at 36 um (a 28 um macro plus halos). The first global
 route of the top left about a tenth of the die short of tracks at that
 width, worst at the west end of the spine, so the spine was widened by a
 4 um band of rows above and below the macros to 44.01 um, as the plan
 allowed. With channels of 11.988 um, a west strip of 14.688 um and an east
-strip of 14.580 um, the die is 381.888 by 190.890 um, a ratio of 2.0006. The outline is fixed at RTL freeze.
+strip of 14.580 um, the die is 381.888 by 190.890 um, a ratio of 2.0006.
+The outline is fixed at RTL freeze.
 
 RTL freeze
 ----------
@@ -612,10 +612,10 @@ c521e62), and it moves no cycle of the pipeline and no port of the tile:
   and cycle 4 only delays it, 10 flops a lane in place of 18.
 
 Synthesis and the scan swap went from 3,178.7 to 2,991.1 um2 (57.9% to
-54.5% of the core, ``make area-tile`` at c521e62). The results stay bit-exact, so the model and the
-benches are unchanged.
+54.5% of the core, ``make area-tile`` at c521e62). The results stay
+bit-exact, so the model and the benches are unchanged.
 
-The routed tile fills 60.4% of its core, which stands open against the
-specification's 58% (see Tile and die size above). ``make check-geometry``
-holds both layouts to these outlines. A later RTL change needs a reason from
+The routed tile now fills 57.1% of its core, within the specification's
+58% (``tile_signoff_10``). ``make check-geometry`` holds both layouts to
+these outlines. A later RTL change needs a reason from
 a report, a review or a failing test, and its commit names that reason.

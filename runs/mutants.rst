@@ -278,3 +278,29 @@ control     95% (survivor 98)     20 of 20 (100%), bar 14         none
 ==========  ====================  ==============================  =================================
 
 The model needed no change. Gate-level runs and coverage were not repeated for the new step.
+
+After the tile's area recovery
+------------------------------
+
+The recovered tile RTL draws new mutants at both levels (``tile_signoff_10``, ``top_signoff_10``,
+commit 5557797). The tile's own bench caught every mutant of both draws: 30 of 30 in the general
+draw (3 proved equivalent, 1 set aside by the command's rule) and 20 of 20 in the control draw
+(4 proved equivalent). At the top the general draw caught 28 of 30 (93.3%, bar 85%) and the
+control draw 20 of 20. The two survivors of the general draw change no port:
+
+=========  ===================================================  ===========================================
+Survivor   Mutant                                               Why no port differs
+=========  ===================================================  ===========================================
+top 22     bit 5 of ``OFFSET + (first_negative << 6)`` stuck 1  As before: bits 0 to 5 of ``OFFSET``
+                                                                (0xAC7F) are ones in every cycle
+top 30     ``u_tile4.out_valid`` stuck at 1                     The same case as survivor 31 of
+                                                                ``top_signoff_6``. The tile clears
+                                                                ``out_data`` while its lanes' valids are
+                                                                low, so the relay of ``cpr_feed_out`` loads
+                                                                zeros in every cycle that it would
+                                                                otherwise hold, and ``dm_data`` carries
+                                                                zeros there either way
+=========  ===================================================  ===========================================
+
+The benches are locked copies now, so no run was added for them. Neither survivor can be caught
+at the top's ports.

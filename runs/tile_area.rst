@@ -160,14 +160,15 @@ the tree stage's repair could add cells. The placement's repair passes had added
 without them the tree stage found 562 failing endpoints and added repair and design buffers of
 its own, and the router's hold padding grew from 65 to 166 buffers: 60.48%, not kept.
 
-Result
-------
+Result of the layout changes
+----------------------------
 
-``tile_area_5`` is the tile's layout of record. Its 60.38% is the best routed figure, against the
-specification's 58%. Synthesis and the scan swap alone take 57.7% of the core, because the core
-was sized at 58% of the synthesized scan netlist, and the taps, the port buffers that sign-off
-requires and the clock tree add 1.5%, so the classes that limit the tile are the synthesized
-logic and those three. A tile at 58% needs about 4% less cell area, and the outline is frozen.
+``tile_area_5`` was the tile's layout of record for release 1.1. Its 60.38% was the best routed
+figure of the layout changes, against the specification's 58%. Synthesis and the scan swap alone
+took 57.7% of the core, because the core was sized at 58% of the synthesized scan netlist, and the
+taps, the port buffers that sign-off requires and the clock tree added 1.5%, so the classes that
+limited the tile were the synthesized logic and those three. A tile at 58% needed about 4% less
+cell area, and the outline is frozen.
 
 Area recovered in the RTL
 -------------------------
@@ -291,3 +292,31 @@ Sign-off's slack and electrical checks pass on it (``signoff run --only slack,el
 setup +25.7 ps at SS and hold +9.7 ps at FF, against +30.0 and +9.5 ps for ``tile_area_5``.
 SLVT is 0.7% of 22,560 cells. The routed tile is 3120.8 um2 of cells, under the 3183 um2 that 58%
 of the core allows.
+
+Layout of record
+~~~~~~~~~~~~~~~~
+
+With scan enable timed in the shift mode and the tile's input budgets derived again on the top laid
+out on this tile (plan, Sizes and margins), the tile was laid out once more. ``make signoff`` in a
+clean checkout of 5557797 rebuilt it byte for byte and passed it (``tile_signoff_10``, SIGNOFF
+PASS, 28 checks); the geometry check reads::
+
+    PASS geometry: cpr_tile utilization 57.1% (3132.6 um2 of cells in 5488.8 um2 of core), within 56 to 58%, outline 79.164 x 73.440 um as frozen
+
+==========================  ===============  ===================
+Class                       ``tile_area_5``  ``tile_signoff_10``
+==========================  ===============  ===================
+Synthesized logic           54.03%           51.42%
+Scan flop swap              3.65%            3.07%
+Resizing                    0.19%            0.21%
+Clock tree                  0.34%            0.23%
+Hold buffers                0.11%            0.25%
+Port buffers                0.63%            0.73%
+Timing repair               0.93%            0.66%
+Taps                        0.49%            0.49%
+Removed by the layout       -0.25%           -0.11%
+**Total**                   **60.38%**       **57.07%**
+==========================  ===============  ===================
+
+The hold buffers grew from 115 to 188 with the lower input budgets (20 ps on the bus in place of
+25 ps, 60 ps on the scan inputs in place of 85 ps). Setup is +31.7 ps at SS and hold +9.0 ps at FF. The row ``tile_utilization`` is closed.
