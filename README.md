@@ -10,58 +10,63 @@ work. The top level (`cpr`) holds the input and output pipelines, a
 reduction, the second-order loop filter, the NCO, the feedforward estimator
 and a register block on its own 250 MHz clock.
 
-![Routed top level](runs/top_signoff_9/cpr.png)
+![Routed top level](runs/top_signoff_10/cpr.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Release 1.1 (tag `v1.1`, commit d7de9ae) is not signed off.** Both
-levels give SIGNOFF PASS in `tile_signoff_9` and `top_signoff_9`, the
-sign-off command's whole runs from `make signoff` in a clean checkout of
-that commit with an empty build folder, and every project check of the same
-run passes but one: the tile's utilization, 60.4% of its core against the
-specification's 58%. It stands in `signoff/pending` with its figure and
-cause (see Open items). `signoff run --release` on the same checkout gave
-SIGNOFF PASS at both levels too (`tile_release_2`, `top_release_2`; see
-Release run below). Every figure below names the run that made it.
-Release 1.0 (tag `v1.0`) stays buildable.
+**Release 1.2 (commit 5557797) is signed off.** `make signoff` in a clean
+checkout of that commit with an empty build folder gave SIGNOFF PASS at
+both levels (`tile_signoff_10`, 28 checks; `top_signoff_10`, 30
+checks), and every project check of the same run passed. `signoff run
+--release` on the same checkout gave SIGNOFF PASS at the tile
+(`tile_release_3`). Every figure below names the run that made it. Each release is a commit on `main`, and a checkout of
+that commit builds it with `make signoff`: release 1.1 is commit d7de9ae
+(`runs/release_1_1.rst`) and release 1.0 is commit d6aa879
+(`runs/release_1.rst`). Release 1.0's top bench differs from the locked
+copy, so its sign-off would fail the lock check against the present lock
+(read from the files, not run).
 
 **RTL freeze.** The RTL was frozen at commit 0a3253c, with the outline: the
 tile is 79.164 x 73.44 um, sized at 58% utilization of its synthesized scan
-netlist, and the die is 381.888 x 190.890 um (2:1), with channels of 11.988
-um. `make check-geometry` holds both layouts to these outlines. One late
-change followed, for review case S2 (resets during a transfer, commit
-c82155f); it touched only the crossing at the top, and the outline did not
-move (`doc/plan.rst`, RTL freeze).
+netlist, and the die is 381.888 x 190.890 um (2:1 within 0.03%), with
+channels of 11.988 um. `make check-geometry` holds both layouts to these
+outlines. Two changes followed: one for review case S2 (resets during a
+transfer, commit c82155f), which touched only the crossing at the top, and
+the tile's area recovery of release 1.2 (commits 65fa576, 430ca68 and
+c521e62), which took the routed tile from 60.4% to 57.1% of its frozen
+core without moving a pipeline cycle or a port (`doc/plan.rst`, RTL freeze;
+`runs/tile_area.rst`).
 
 ## Targets and measured figures
 
-All runs below are on commit d7de9ae unless a commit is named.
+All runs below are on commit 5557797 unless a commit is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_9` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_9` |
-| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +30.0 ps; top +46.0 ps; flat over both levels +29.2 ps | `tile_signoff_9`; `top_signoff_9`; `make check-flat` |
-| Hold at FF and SS, both modes | slack >= 0 | tile +9.5 ps; top +6.4 ps; flat +6.4 ps at FF, +32.2 ps at SS | same |
-| Symbols per cycle | 72 or more | 72 | bench `workload` in `top_signoff_9` |
-| Loop latency | 16 cycles or fewer | 14 on the RTL and on the synthesized and routed netlists | bench `phase_step` in `top_signoff_9` (`runs/top_signoff_9/stages.rst`) |
-| Clock insertion delay over both levels | 595 ps or less | 497.7 ps at SS, 361.1 ps at FF | `make check-clock` |
-| Clock skew over both levels | 100 ps or less | 71.0 ps at SS, 65.7 ps at FF | same |
-| SLVT share | 25% of cells or less | 0.9% of 236,610 cells | `make check-slvt` |
-| Tile utilization | 58% | 60.4% routed (open; `runs/tile_area.rst`) | `make check-geometry` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `tile_signoff_10` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top_signoff_10` |
+| Core clock, setup at SS with 5% OCV and 30 ps | slack >= 0 at 941 ps | tile +31.7 ps; top +41.4 ps; flat over both levels +31.7 ps | `tile_signoff_10`; `top_signoff_10`; `make check-flat` |
+| Hold at FF and SS, both modes | slack >= 0 | tile +9.0 ps; top +5.8 ps; flat +5.7 ps at FF, +28.8 ps at SS | same |
+| Scan enable in the shift mode | timed at both levels | timed as an input in the shift mode at both levels: flat setup +2794.7 ps at SS, hold +19.0 ps at FF; tile alone setup +4829.3 ps, hold within the tile's +9.0 ps | `make check-flat` |
+| Symbols per cycle | 72 or more | 72 | bench `workload` in `top_signoff_10` |
+| Loop latency | 16 cycles or fewer | 14 on the RTL and on the synthesized and routed netlists | bench `phase_step` in `top_signoff_10` (`runs/top_signoff_10/stages.rst`) |
+| Clock insertion delay over both levels | 595 ps or less | 515.6 ps at SS, 361.2 ps at FF | `make check-clock` |
+| Clock skew over both levels | 100 ps or less | 79.2 ps at SS, 56.9 ps at FF | same |
+| SLVT share | 25% of cells or less | 0.9% of 233,705 cells | `make check-slvt` |
+| Tile utilization | 58% | 57.1% routed (3132.6 um2 of cells in the frozen core; `runs/tile_area.rst`) | `make check-geometry` |
 | Channels between tiles | 12 um or less | 11.99 um | same |
-| Static IR drop, tile | 0.5% | 0.21% VDD, 0.25% VSS, fed at the top mesh's 168 + 154 landings | `tile_signoff_9` |
-| Static IR drop, top | 2.5% | 1.55% VDD, 1.31% VSS | `top_signoff_9` |
-| Power | (reported) | 234.2 mW (tile 16.62 mW each, from the tile bench's workload), an estimate: each delay-line macro counts 2.5 mW | `top_signoff_9`, `tile_signoff_9` |
-| Phase broadcast and lane enables | 16 sinks or fewer | tile 14, top 13 | `make check-fanout` (`runs/top_signoff_9/fanout.rst`) |
-| Loop stages at both corners | slack >= 0 | every stage met, worst setup 29.2 ps, worst hold 15.7 ps | `make check-stages` |
-| Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 100% and 100% (own bench), top 97% and 100% | `tile_signoff_9`, `top_signoff_9` |
-| Placed cells | about 223,000 | 236,610 standard cells over both levels (tile 22,930, top 53,170) | `make check-slvt` |
+| Static IR drop, tile | 0.5% | 0.24% VDD, 0.26% VSS, fed at the top mesh's 168 + 154 landings | `tile_signoff_10` |
+| Static IR drop, top | 2.5% | 1.59% VDD, 1.23% VSS | `top_signoff_10` |
+| Power | (reported) | 226.4 mW (tile 15.55 mW each, from the tile bench's workload), an estimate: each delay-line macro counts 2.5 mW | `top_signoff_10`, `tile_signoff_10` |
+| Phase broadcast and lane enables | 16 sinks or fewer | tile 12, top 13 | `make check-fanout` (`runs/top_signoff_10/fanout.rst`) |
+| Loop stages at both corners | slack >= 0 | every stage met, worst setup 31.7 ps, worst hold 13.3 ps | `make check-stages` |
+| Mutants caught, general and control draws | 26 of 30, 14 of 20 | tile 100% and 100% (own bench), top 93% and 100% (two survivors, neither visible at the ports; `runs/mutants.rst`) | `tile_signoff_10`, `top_signoff_10` |
+| Placed cells | about 223,000 | 233,705 standard cells over both levels (tile 22,647, top 52,529) | `make check-slvt` |
 | Die outline | 2:1, fixed at freeze | 381.888 x 190.890 um, tile 79.164 x 73.44 um | `make check-geometry` |
-| Routed top against the RTL | (own check) | equivalent: all 6207 compare points (outputs and the pins of tiles and macros) proved with registers free, so `integral_step` is proved through what it drives | `make lec-top-final` (`runs/release_1_1.rst`) |
+| Routed top against the RTL | (own check) | equivalent: all 6207 compare points (outputs and the pins of tiles and macros) proved with registers free, so `integral_step` is proved through what it drives | `make lec-top-final` (`runs/release_1_2.rst`) |
 
 ## Building
 
@@ -78,7 +83,7 @@ stage when the content of its inputs changes, not their dates.
 | `make sim-bound` | every testbench run with the bound checks of the held sets, the tile ports and the lane clock gates |
 | `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
 | `signoff run signoff/cpr_tile.toml --only bench` | the tile's own bench (`tb/cpr_tile_tb.sv`): nine runs at the tile's ports, every output checked in every cycle |
-| `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps) |
+| `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps), and the synthesized tile's area by unit, function and kind of cell |
 | `make lec-top-final` | the equivalence check of the routed top's netlist against the RTL |
 | `make timing-groups` | flat timing of both levels, worst path of each group, both corners and modes |
 | `make ci` | the test command: see below |
@@ -106,7 +111,7 @@ measure:
 
 | Target | Command |
 |---|---|
-| Flat setup and hold across both levels, both corners | `make check-flat` |
+| Flat setup and hold across both levels, both corners and both modes, scan enable included | `make check-flat` |
 | Clock insertion delay and skew over every register of both levels | `make check-clock` |
 | Fanout of the phase broadcast and the lane enables (16 sinks) | `make check-fanout` |
 | SLVT share (25% of cells) | `make check-slvt` |
@@ -117,26 +122,22 @@ measure:
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure and cause:
+`signoff/pending` is empty: every check of the run of record passed.
 
-- `tile_utilization`: the routed tile fills 60.4% of its core against the
-  specification's 58%. Synthesis and the scan swap alone take 57.7%, and
-  the taps, the port buffers and the clock tree 1.5% more. The input
-  minimum delays now come from the top's layout, which took the hold
-  buffers from 1.2% to 0.1% of the core. The attempts since the freeze
-  are recorded in `runs/tile_area.rst`.
-
-Not signed off by any run: the typical corner (no sign-off run covers TT),
-and everything that rests on the delay-line macro's typical-only model,
-which is an estimate (`doc/integration.rst`, Estimates).
+Not signed off by any run: everything that rests on the delay-line
+macro's typical-only model, which is an estimate (`doc/integration.rst`,
+Estimates). The macro's read is timed early at 0.684 of its typical view,
+the kit's fast ratio with the early derate, so that hold at the tiles'
+`dly_data` pins sees a fast read (design review, B1).
 
 ## Release run
 
-From the clean checkout of `v1.1`, `signoff run --release` gave SIGNOFF
-PASS at both levels (`tile_release_2`, `top_release_2`), with the figures
-of the plain runs. Both runs, the own checks and the equivalence of the
-routed top with the RTL are recorded in `runs/release_1_1.rst`; release 1.0
-is recorded in `runs/release_1.rst`.
+From the clean checkout of commit 5557797, after the run of record,
+`signoff run --release` gave SIGNOFF PASS at the tile (`tile_release_3`,
+28 checks, the figures of the plain run). The run of record, the own
+checks and the equivalence of the routed top with the RTL are recorded in
+`runs/release_1_2.rst`; releases 1.1 and 1.0 are recorded in
+`runs/release_1_1.rst` and `runs/release_1.rst`.
 
 To rebuild the hand-off views, run `make views`: it builds both levels'
 GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone SDC for
