@@ -14,6 +14,8 @@ import re
 import sys
 from collections import defaultdict
 
+from area_breakdown import lef_areas
+
 OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "H", "L"}
 
 # Unit of a register or clock gate, by its name in the netlist
@@ -53,24 +55,6 @@ KINDS = [
     ("inverters and buffers", r"^(INV|BUF)"),
     ("ties", r"^TIE"),
 ]
-
-
-def lef_areas(paths):
-    areas = {}
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif words[0] == "SIZE" and macro:
-                    areas[macro] = float(words[1]) * float(words[3])
-                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return areas
 
 
 def read_netlist(path):
