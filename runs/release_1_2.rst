@@ -86,15 +86,18 @@ Release runs
 ------------
 
 ``signoff run --release`` applies the release bars, in which nothing may be open, on the same
-checkout and layouts, the tile first. At the tile it took 12 minutes with ten threads.
+checkout and layouts, the tile first. It took 12 minutes at the tile with ten threads and 32 at
+the top with fourteen.
 
 ==========  ====================  ===================================================
 Level       Run                   Verdict
 ==========  ====================  ===================================================
 tile        ``tile_release_3``    SIGNOFF PASS, 28 checks
+top         ``top_release_3``     SIGNOFF PASS, 30 checks
 ==========  ====================  ===================================================
 
-It passed the same checks as the plain run, with the same figures (``tile_release_3/signoff.rpt``).
+Each passed the same checks as the plain run, with the same figures, and nothing failed that the
+plain run passed (``tile_release_3/signoff.rpt``, ``top_release_3/signoff.rpt``).
 
 Equivalence of the routed top
 -----------------------------

@@ -64,3 +64,4 @@ top_route_11,2026-12-21,08bc90f,cpr,route,31.8,0.0,5.3,0,0,,,"top on the recover
 tile_signoff_10,2026-12-21,5557797,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647,3105.5,"SIGNOFF PASS, 28 checks; make signoff in a clean checkout with an empty build folder; recovered RTL, scan_en timed in shift mode, budgets from top_route_11; 57.07% of the core (geometry check passes); mutants 100% and 100%; IR 0.24% VDD, 0.26% VSS; 15.55 mW"
 top_signoff_10,2026-12-21,5557797,cpr,signoff whole,41.4,0.0,5.8,0,0,52529,7259.6,"SIGNOFF PASS, 30 checks, record within 2%; same run (make signoff, 93 minutes); own checks all pass: tile 57.1%, flat SS +31.7/+28.8 ps, FF hold +5.7 ps, scan_en shift setup +2794.7 ps, hold +19.0 ps; clock 515.6 ps, skew 79.2 ps; IR 1.59% VDD, 1.23% VSS; 226.4 mW; mutants 93.3% and 100% (survivors 22 and 30, no port differs); make lec-top-final equivalent"
 tile_release_3,2026-12-21,5557797,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release in the clean checkout of 5557797 after make signoff: SIGNOFF PASS, 28 checks, figures as tile_signoff_10 (12 minutes, ten threads)"
+top_release_3,2026-12-21,5557797,cpr,signoff release,41.4,0.0,5.8,0,0,52529,7259.6,"signoff run --release in the clean checkout of 5557797 after tile_release_3: SIGNOFF PASS, 30 checks, figures as top_signoff_10 (32 minutes, fourteen threads)"

@@ -21,8 +21,9 @@ in `runs/runs.csv`.
 checkout of that commit with an empty build folder gave SIGNOFF PASS at
 both levels (`tile_signoff_10`, 28 checks; `top_signoff_10`, 30
 checks), and every project check of the same run passed. `signoff run
---release` on the same checkout gave SIGNOFF PASS at the tile
-(`tile_release_3`). Every figure below names the run that made it. Each release is a commit on `main`, and a checkout of
+--release` on the same checkout gave SIGNOFF PASS at both levels too
+(`tile_release_3`, `top_release_3`). Every figure below names the run that
+made it. Each release is a commit on `main`, and a checkout of
 that commit builds it with `make signoff`: release 1.1 is commit d7de9ae
 (`runs/release_1_1.rst`) and release 1.0 is commit d6aa879
 (`runs/release_1.rst`). Release 1.0's top bench differs from the locked
@@ -133,8 +134,8 @@ the kit's fast ratio with the early derate, so that hold at the tiles'
 ## Release run
 
 From the clean checkout of commit 5557797, after the run of record,
-`signoff run --release` gave SIGNOFF PASS at the tile (`tile_release_3`,
-28 checks, the figures of the plain run). The run of record, the own
+`signoff run --release` gave SIGNOFF PASS at both levels (`tile_release_3`,
+28 checks; `top_release_3`, 30 checks), with the figures of the plain runs. The run of record, the own
 checks and the equivalence of the routed top with the RTL are recorded in
 `runs/release_1_2.rst`; releases 1.1 and 1.0 are recorded in
 `runs/release_1_1.rst` and `runs/release_1.rst`.
