@@ -144,14 +144,16 @@ Address Name             Type Reset          Fields
 0x05    ``KI``           RW   0x004          [11:0] integral gain, unsigned
 0x06    ``KF``           RW   0x000          [11:0] feedforward gain, unsigned; zero turns it off
 0x07    ``FREQ_OFFSET``  RW   0x0000         [15:0] frequency offset, two's complement, 2^-16 turn per symbol
-0x10    ``STATUS``       RO   0x1            [0] ``CORE_DOWN``, [1] ``SYNC``
+0x08    ``CONTROL``      RW   0x0            [0] ``HOLD``, holds the loop (Loop hold); release 1.3 and later
+0x10    ``STATUS``       RO   0x1            [0] ``CORE_DOWN``, [1] ``SYNC``, [2] ``HELD`` (release 1.3 and later)
 0x11    ``FREQ``         RO   0              [23:0] loop frequency ``F``, sign-extended to 32 bits
 0x12    ``BLOCKS``       RO   0              [31:0] valid blocks counted by the core, wrapping
 0x13    ``ERROR``        RO   0              [15:0] last valid block's error sum ``E``, sign-extended
 ======= ================ ==== ============== ================================================================
 
-``KP``, ``KI``, ``KF`` and ``FREQ_OFFSET`` form the settings set. They live
-on ``reg_clk`` and are copied as one set into the core (Settings copy).
+``KP``, ``KI``, ``KF``, ``FREQ_OFFSET`` and ``CONTROL`` form the settings
+set. They live on ``reg_clk`` and are copied as one set into the core
+(Settings copy).
 ``FREQ``, ``BLOCKS``, ``ERROR`` and the core's set-loaded flag form the
 status set, which the core pushes into copies on ``reg_clk`` (Status push).
 
@@ -161,7 +163,13 @@ and the core's reset clears it. ``CORE_DOWN`` is high when no status push
 has landed in the last 16 cycles of ``reg_clk``, which happens when the core
 is in reset or ``clk`` has stopped. ``SYNC`` is high when ``set_pending``,
 ``set_req`` and the synchronized ``set_ack`` are all low and the last pushed
-status says that the core holds a copied set.
+status says that the core holds a copied set. ``HELD`` is the hold that the
+core applies, as the last status push carried it.
+
+Release 1.2 has neither ``CONTROL`` nor ``HELD``: there address 0x08 reads
+as zero and ignores writes, and ``STATUS`` [2] reads as zero. Release 1.3
+adds both by an engineering change on release 1.2's layout. With ``HOLD``
+at 0, release 1.3 behaves at every port exactly as release 1.2 does.
 
 Settings copy
 -------------
@@ -172,15 +180,15 @@ two-flop synchronizer of the core's ``set_ack`` and a two-flop synchronizer
 of the core's reset, which shows the core as running or in reset. Its
 registers on ``clk`` are a two-flop synchronizer of ``set_req``,
 ``set_ack``, the core's set ``set_core`` and the flag ``set_loaded``.
-``set_core`` holds ``FREQ_OFFSET`` as it is and the three gains as radix-4
-digits (plan, Loop arithmetic), all loaded at one edge. At each rising edge of
+``set_core`` holds ``FREQ_OFFSET`` as it is, the three gains as radix-4
+digits (plan, Loop arithmetic) and ``HOLD``, all loaded at one edge. At each rising edge of
 ``reg_clk``, outside reset, these rules apply in order, and a later one wins
 where two set the same register:
 
 - A write to a settings register sets ``set_pending``.
 - Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low,
   ``set_pending`` is set and the core has been seen running at this edge
-  and the one before: ``set_hold`` takes the four settings registers,
+  and the one before: ``set_hold`` takes the five settings registers,
   ``set_req`` rises and ``set_pending`` clears.
 - If ``set_req`` is high and the synchronized ``set_ack`` is high,
   ``set_req`` falls.
@@ -229,7 +237,7 @@ are ``stat_req``, the held status ``stat_hold``, a synchronizer of
 edge of ``clk``, outside reset, if ``stat_req`` is low, the synchronized
 ``stat_ack`` is low and the register block has been seen out of reset for
 12 edges of ``clk``, ``stat_hold`` takes ``F``, the block count, the last
-``E`` and ``set_loaded``, and ``stat_req`` rises; if ``stat_req`` is high
+``E``, ``set_loaded`` and the hold in ``set_core``, and ``stat_req`` rises; if ``stat_req`` is high
 and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
 rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
 is high and ``stat_ack`` is low, the copies take ``stat_hold`` at once,
@@ -244,6 +252,34 @@ otherwise holds, and it falls at once only when the register block is also
 seen in reset.
 
 A push lands about every six cycles of ``reg_clk`` while both clocks run.
+
+Loop hold
+---------
+
+Firmware sets ``HOLD`` while the equalizer retrains, because the slicer's
+decisions and so the detector's errors are then noise, and clears it once
+the equalizer has converged. ``HOLD`` travels with the other settings: a
+write to ``CONTROL`` starts a settings copy like a write to a gain, and the
+core applies the hold at the edge at which ``set_core`` changes, together
+with the gains and ``FREQ_OFFSET`` of the same copy.
+
+While the hold in ``set_core`` is 1, the loop filter takes a zero error for
+its proportional and integral terms (plan, Loop arithmetic):
+
+- ``P`` and ``D`` are zero, so ``acc`` gains no proportional step and ``I``
+  keeps its value.
+- ``F = I + FREQ_OFFSET*256`` keeps its value unless ``FREQ_OFFSET``
+  changes, and ``acc`` goes on gaining ``8*LANES*F`` for each valid block.
+- The feedforward offset ``O = (E*KF + 2048) >>> 12`` still follows ``E``
+  and ``KF``, so the second rotation is unchanged.
+- Symbols keep flowing with the same latency, and ``FREQ``, ``BLOCKS`` and
+  ``ERROR`` keep reporting.
+
+A block's products use ``set_core`` as it stands before the edge at which
+they are formed, as for a gain change, so the hold starts and ends at a
+block boundary. Writing ``HOLD`` to 0 lets the loop go on from the ``I``
+and ``acc`` that it held. ``KP`` and ``KI`` keep their written values
+while the loop is held and read back unchanged.
 
 Resets during a transfer
 ------------------------
@@ -336,6 +372,35 @@ A reset of one domain alone does this to the other:
   edge. No status push starts during the register reset, so ``CORE_DOWN``
   reads high after it until the first push lands.
 
+The hold follows the same rules as the other settings:
+
+- Register reset alone: ``HOLD`` reads 0 from Y3. The core keeps the hold
+  it applies until the copy of the reset values lands, which releases the
+  loop together with the reset gains. ``HELD`` reads 0 at Y3, because the
+  status copies are cleared, and then shows the core's hold as each push
+  lands, so it can read 1 again until the copy of the reset values has
+  reached the core and a push has followed.
+- Core reset alone: ``HOLD`` keeps its written value. The core's hold is 0
+  from E6, and from X6 the loop runs unheld on the reset values of the
+  settings, with ``acc``, ``I`` and ``F`` from zero, until the copy that
+  follows the first push with ``set_loaded`` low brings the written set,
+  ``HOLD`` included. ``HELD`` reads the last value pushed before the reset
+  until the first push after X6 lands, then 0, and then 1 from the first
+  push after that copy.
+- Both resets together: ``HOLD``, the core's hold and ``HELD`` are 0.
+
+At the first access after each reset ends:
+
+============================== ============================================ ==============================================
+Reset                          ``CONTROL`` reads                            ``STATUS`` reads
+============================== ============================================ ==============================================
+Register reset alone (at Y3)   0x0                                          0x1: ``CORE_DOWN`` 1, ``SYNC`` 0, ``HELD`` 0
+Core reset alone (first        the value last written                       the last status pushed before the core's
+``reg_clk`` edge after                                                      reset, with ``CORE_DOWN`` 1 if no push has
+``rst_n`` rises)                                                            landed in the last 16 cycles of ``reg_clk``
+Both resets (at Y3)            0x0                                          0x1
+============================== ============================================ ==============================================
+
 Collisions
 ----------
 
@@ -357,4 +422,13 @@ Gain change while blocks stream                 The new set takes effect at one 
                                                 stage after it uses all four new fields
 Settings copy against a core reset              A copy in flight when the core leaves reset is taken as it arrives;
                                                 a status push with ``set_loaded`` low starts another one
+``HOLD`` write while a copy is in flight        Held in ``set_pending``; the next copy brings the hold, and the core
+                                                applies it at that copy's edge
+``HOLD`` and gain writes before one copy starts One copy carries both, and the core applies them at one edge
+``HOLD`` and gain writes in successive copies   Each copy's fields take effect at its own edge, in the order of the
+                                                copies
+``HOLD`` write at R1 or R2                      Acknowledged; ``HOLD`` returns to 0 at R3, and the copy of the reset
+                                                values after the reset releases the loop
+``HOLD`` set through a core reset               The loop runs unheld from X6 until the copy that follows the first
+                                                push after X6 brings the hold back (Resets)
 =============================================== ====================================================================

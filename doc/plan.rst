@@ -619,3 +619,50 @@ The routed tile now fills 57.1% of its core, within the specification's
 58% (``tile_signoff_10``). ``make check-geometry`` holds both layouts to
 these outlines. A later RTL change needs a reason from
 a report, a review or a failing test, and its commit names that reason.
+
+Loop hold (release 1.3)
+-----------------------
+
+Release 1.3 adds the loop hold (interface, Loop hold) to the signed-off top
+of release 1.2 as an engineering change on its routed database. The RTL,
+model and bench of release 1.2 stay as they are, so that the build still
+makes release 1.2's layout, and the change is a patch in ``eco/`` that the
+build applies to a copy of them. The tile does not change, and the top of
+release 1.3 uses release 1.2's tile views and GDS.
+
+Where it sits. The hold acts where the gains enter the loop filter. When
+the copied set carries ``HOLD`` at 1, the core loads the radix-4 digits of
+``KP`` and ``KI`` in ``set_core`` as zero, at the same edge as the rest of
+the set. A product with zero digits is exactly zero, as with a zero error,
+so ``P`` and ``D`` are zero, ``I`` adds nothing and ``F`` stays. ``KF``'s
+digits are loaded as written, so the feedforward offset still follows
+``E``. A flop ``held`` beside the digits keeps the applied hold for the
+status push. The registers ``KP`` and ``KI`` keep their written values.
+
+Why the loop stays at 14 cycles. The digits are static registers that
+change only at a copy, and the path from ``E`` at cycle 8 through the
+products, the integrator and the NCO has the same cells and stages as
+before. Only the digits' own input cones gain a gate, and those paths
+start at ``set_hold`` on a copy, far from the clock's limit. The phase step
+with ``HOLD`` at 0 still measures 14 cycles.
+
+What it adds:
+
+=====================================  ===========  ===================================================
+Register                               Clock        Role
+=====================================  ===========  ===================================================
+``u_regs.hold``                        ``reg_clk``  ``CONTROL`` [0], reset 0, written like ``KP``
+``u_cdc.set_hold`` bit 52              ``reg_clk``  ``HOLD`` in the held set
+``u_cdc.held``                         ``clk``      the applied hold in ``set_core``
+``u_cdc.stat_hold`` bit 73             ``clk``      ``held`` in the held status
+``u_cdc.stat_copy`` bit 73             ``reg_clk``  ``HELD``
+=====================================  ===========  ===================================================
+
+The new bits cross inside the existing held sets, ``set_hold`` and
+``stat_hold``, which are stable from their request's rise to its
+acknowledge and are taken only behind the synchronized request, so the
+crossings keep their listed scheme and no synchronizer is added. The
+``reg_clk`` flops join chain 18 and the ``clk`` flops one of chains 16 and
+17, each beside a flop of the chain near it. The read multiplexer gains
+``CONTROL`` and ``STATUS`` [2], and the settings-written decode gains
+address 0x08.
