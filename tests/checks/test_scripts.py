@@ -141,6 +141,49 @@ class FlatTiming(unittest.TestCase):
         self.assertEqual(verdict, "FAIL flat slow: CHECK_PORT_SDC names no file")
 
 
+class FlatShift(unittest.TestCase):
+    inputs = {"CHECK_MODE": "shift", "CHECK_CORNER": "slow", "CHECK_DESIGN": "flat_scan",
+              "CHECK_NETLISTS": str(CASES / "flat_scan.v"), "CHECK_SDC": str(CASES / "flat_scan.sdc"),
+              "CHECK_SPEF": str(CASES / "flat_scan.spef"), "CHECK_PORT_SDC": str(CASES / "flat_scan_shift_slow.sdc")}
+
+    def check(self, **changes):
+        with tempfile.TemporaryDirectory() as folder:
+            variables = dict(self.inputs)
+            for name, edits in changes.items():
+                text = Path(variables[name]).read_text()
+                for old, new in edits:
+                    self.assertIn(old, text)
+                    text = text.replace(old, new)
+                variables[name] = edited(text, folder, Path(variables[name]).name)
+            return run(TCL + ["scripts/flat_timing.tcl"], **variables)
+
+    def test_timed_scan_enable_passes(self):
+        status, verdict = self.check()
+        self.assertEqual(status, 0)
+        self.assertRegex(verdict, r"^PASS flat shift slow: .*hold WNS 6\.6 ps, scan_en setup 7879\.0 ps, scan_en hold 11\.3 ps$")
+
+    def test_untimed_scan_enable_fails(self):
+        held = "set_case_analysis 1 [get_ports scan_en]\n"
+        cut = "set_false_path -hold -from [get_ports scan_en]\n"
+        delay_lines = [line for line in Path(self.inputs["CHECK_PORT_SDC"]).read_text().splitlines(True) if "scan_en" in line]
+        cases = {
+            "held at 1": ("setup", {"CHECK_SDC": [("set_load", held + "set_load")]}),
+            "no input delay": ("setup", {"CHECK_SDC": [("{scan_en scan_in}", "scan_in")],
+                                         "CHECK_PORT_SDC": [(line, "") for line in delay_lines]}),
+            "tied in the netlist": ("setup", {
+                "CHECK_NETLISTS": [("BUFx2_ASAP7_75t_R enable_buffer (.A(scan_en), .Y(enable))",
+                                    "TIEHIx1_ASAP7_75t_R enable_tie (.H(enable))")],
+                "CHECK_SPEF": [("*I enable_buffer:A I\n", ""), ("2 enable_buffer:A 0.2\n", ""),
+                               ("1 scan_en enable_buffer:A 20\n", ""), ("enable_buffer:Y", "enable_tie:H")]}),
+            "hold cut": ("hold", {"CHECK_SDC": [("set_load", cut + "set_load")]}),
+        }
+        for case, (check, changes) in cases.items():
+            with self.subTest(case=case):
+                status, verdict = self.check(**changes)
+                self.assertNotEqual(status, 0)
+                self.assertEqual(verdict, f"FAIL flat shift slow: scan_en reaches no timed {check} endpoint")
+
+
 class StageTable(unittest.TestCase):
     header = "cycle\tstage\tregisters\tstartpoint\tendpoint\tsetup\thold\n"
 
