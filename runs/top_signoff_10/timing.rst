@@ -30,8 +30,10 @@ top, hold FF        5.8       ``eq_data[187]`` (input) to ``u_feed_in.g_tile[1].
 Flat timing of both levels (``make check-flat`` in the same run, the top's ports timed by the
 hand-off SDC of each mode and corner): setup +31.7 ps and hold +28.8 ps at SS, hold +5.7 ps at
 FF in the functional mode; in the shift mode ``scan_en`` keeps +2794.7 ps of setup at SS and
-+19.0 ps of hold at FF to the scan flops and clock gates of both levels. ``make timing-groups``
-was not run on these layouts.
++19.0 ps of hold at FF. The setup figure is the path from ``scan_en`` to the port
+``scan_out[14]``. The scan flops and clock gates of both levels keep +4938.7 ps, and the hold
+figure is a scan flop's enable. ``make timing-groups`` ran later on the same layouts
+(``timing_groups.txt`` beside this record, ``runs/timing_groups_1_2.rst``).
 
 Paths that touch the delay-line macros rest on their typical-only timing view and are estimates;
 their read is timed early at 0.684 of that view (design review, B1).
