@@ -442,9 +442,14 @@ between the levels. The minimum budgets come from the top's layout:
 ``make tile-arrivals`` (``scripts/tile_input_arrivals.tcl``) times the top
 at the fast corner with the tile's fast timing view and the top's own
 constraints, and gives each input group's earliest arrival after the
-tile's mean register clock. We take 15 ps off each, the distance by which
-the earliest bus arrival moved between the top's layouts at RTL freeze and
-at release 1.0, and round down to 5 ps.
+tile's mean register clock. We take a margin off each and round down to
+5 ps. The margin must cover the distance by which the arrival moves when
+the top is laid out again, so it is the spread of the group's earliest
+arrival over the top layouts on record, and at least 15 ps, the distance by
+which the earliest bus arrival moved between the top's layouts at RTL
+freeze and at release 1.0. Four top layouts have been timed so: releases
+1.0, 1.1 and 1.2 (``top_release_1``, ``top_signoff_9``,
+``top_signoff_10``) and ``top_route_11`` (``runs/tile_arrivals.rst``).
 
 The delay line's read data needs no term of its own. The macro has a
 typical view only, and the kit's registers take 0.72 of their typical
@@ -464,37 +469,63 @@ levels share the rest less the 30 ps of uncertainty. The flows of both
 levels time the functional constraints only, so they cut the tree's setup,
 whose functional budget of 380 ps is no requirement, and repair its hold.
 For the tile, ``make tile-arrivals`` also times the top's shift-mode
-constraints: on the release 1.2 top ``scan_en`` reaches the tile pins
-between -20.8 ps (FF, tile 0) and 3247.0 ps (SS, tile 7) after the tile's
-mean register clock. Its minimum budget takes the 15 ps margin. Its maximum
-is rounded up to 4000 ps, well over the margin, because the length of a
-tree whose setup no flow times can move by hundreds of ps between layouts,
-and the tile still keeps about 6 ns.
+constraints: on ``top_route_11`` ``scan_en`` reaches the tile pins between
+-20.8 ps (FF, tile 0) and 3247.0 ps (SS, tile 7) after the tile's mean
+register clock, and on the release 1.2 top between 2.9 ps (FF, tile 4) and
+3524.9 ps (SS, tile 7). Its minimum budget takes the margin below. Its
+maximum is rounded up to 4000 ps, well over the margin, because the length
+of a tree whose setup no flow times can move by hundreds of ps between
+layouts, and the tile still keeps about 6 ns.
 
-=========================================  =========  ==========  ==========
-Inputs                                     Earliest   Margin      Budget
-=========================================  =========  ==========  ==========
-``sym_*``, ``ph1_*``, ``ph2_*``,           38.2 ps    15 ps       20 ps
-``dly_valid``
-``dly_data``, read at 0.684                151.6 ps   15 ps       135 ps
-``rst_n``                                  40.5 ps    15 ps       25 ps
-``scan_in``                                78.3 ps    15 ps       60 ps
-``scan_en`` (shift mode)                   -20.8 ps   15 ps       -40 ps
-=========================================  =========  ==========  ==========
+==============================  ================  ===========  =======  ======  ======
+Inputs                          ``top_route_11``  Release 1.2  Spread   Margin  Budget
+==============================  ================  ===========  =======  ======  ======
+``sym_*``, ``ph1_*``,           38.2 ps           43.3 ps      5.6 ps   15 ps   20 ps
+``ph2_*``, ``dly_valid``
+``dly_data``, read at 0.684     151.6 ps          152.7 ps     3.4 ps   15 ps   135 ps
+``rst_n``                       40.5 ps           51.5 ps      14.7 ps  15 ps   25 ps
+``scan_in``                     78.3 ps           73.8 ps      30.8 ps  31 ps   60 ps
+``scan_en`` (shift mode)        -20.8 ps          2.9 ps       23.7 ps  24 ps   -40 ps
+==============================  ================  ===========  =======  ======  ======
 
-The arrivals are those of the top laid out on the recovered tile with the
-budgets of release 1.1 (``top_route_11``, commit 08bc90f), timed with
-sign-off's parasitics of both levels; the tile was then laid out again
-with these budgets. Against the release 1.0 layouts, from which release
-1.1 took its budgets, the bus arrives 5.6 ps earlier, the reset 6.4 ps and
-the scan inputs 26.3 ps, more than the margin. The top still keeps its
-side there, because its hold repair reads the tile's requirement from the
-tile's fast view, whatever budget the tile was built to. Both modes carry the same minimum delays, because one
-tree clocks the top's registers and macros in both, and for ``scan_en``
-because the tile's flow times the functional constraints with the enable
-freed. The tile's timing views carry the hold requirement that follows at
-each input, so the top's hold repair, its sign-off and the flat check at
-the fast corner hold the top to its side.
+The budgets are those that the tile's constraints carry. They were taken
+from ``top_route_11`` (commit 08bc90f) with 15 ps off each, and the tile
+was then laid out again with them. The release 1.2 arrivals are those of
+``top_signoff_10``, timed with sign-off's parasitics of both levels. The
+spread runs over all four layouts, except that release 1.0 timed the
+macro's read at 0.90 and held ``scan_en`` by case analysis, so those two
+groups spread over three.
+
+The scan inputs move most, because each chain's input runs from its port on
+the south edge straight to the tile's pin, through the port buffer and
+repair buffers, with no register of the top in between, and its minimum
+delay counts from the top's mean register clock. Both the buffering and the
+top's tree change with every layout, and no constraint holds them, since
+the top's hold repair pads only up to what the tile's fast view asks. The
+earliest one (``scan_in[9]`` to ``u_tile4/scan_in[1]``) fell in every new
+layout: from 104.6 ps on release 1.0 to 103.5, 78.3 and 73.8 ps. Between
+release 1.1 and ``top_route_11`` its path from the port lost 26.7 ps of
+buffer delay.
+
+The committed ``scan_in`` budget of 60 ps is not safe by this derivation.
+The release 1.2 top keeps 13.8 ps over it, while one new layout has already
+moved the arrival by 25.2 ps, and the 31 ps margin gives 73.8 - 31 = 42.8,
+so 40 ps. A top laid out again could therefore bring the scan inputs under
+the budget to which the tile was built. The budgets of the other groups lie
+at or below what their margins give on release 1.2 (bus 25 ps,
+``dly_data`` 135 ps, ``rst_n`` 35 ps, ``scan_en`` -25 ps). ``rst_n`` spread
+by 14.7 ps, just within its margin.
+
+The top still keeps its side where an arrival falls under a budget,
+because its hold repair reads the tile's requirement from the tile's fast
+view, whatever budget the tile was built to. On release 1.2,
+``u_tile4/scan_in[1]`` meets that requirement with 33.5 ps at FF in the
+top's own constraints. Both modes carry the same minimum delays, because
+one tree clocks the top's registers and macros in both, and for
+``scan_en`` because the tile's flow times the functional constraints with
+the enable freed. The tile's timing views carry the hold requirement that
+follows at each input, so the top's hold repair, its sign-off and the flat
+check at the fast corner hold the top to its side.
 
 IR drop. The 3% static drop is shared as 0.5% inside the tile and 2.5% at
 the top, since the two add. Both shares are measured by sign-off's ir
