@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index b591c52..f5a54c4 100644
+index b591c52..9c026c2 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -17,6 +17,7 @@ module cpr_tb;
@@ -49,16 +49,14 @@ index b591c52..f5a54c4 100644
      // phase step: unturned before the step, then the first block turned on every lane
      if (step_block >= 0) begin
        if (delivered_blocks < step_block && dm_data !== inputs) begin
-@@ -393,6 +412,92 @@ module cpr_tb;
+@@ -393,6 +412,90 @@ module cpr_tb;
      end
    end
  
 +  // MODEL HOLD MONITOR
-+  // The model is held to the loop hold as the interface states it. A valid block whose products were
-+  // formed with the hold in set_core has P and D at zero, so at the edge that takes them the
-+  // integrator stays and acc gains only 8*LANES*F if its own block is valid. O still follows E and KF.
-+  // Every change of the model's set_core is logged, so that a run can tell which copy or reset
-+  // brought each value.
++  // A valid block whose products the model formed with the hold in set_core must carry P and D of
++  // zero, and the edge that takes them must leave the integrator and add only 8*LANES*F to acc.
++  // Each change of the model's set_core is logged for the runs to check.
 +  typedef struct {
 +    longint      clk_edge;
 +    bit          copied;      // loaded by a settings copy, else by the core's reset
@@ -142,7 +140,7 @@ index b591c52..f5a54c4 100644
    // REGISTER MONITOR
    logic        sampled_we;
    logic [7:0]  sampled_addr;
-@@ -1069,6 +1174,528 @@ module cpr_tb;
+@@ -1069,6 +1172,528 @@ module cpr_tb;
      freq_check("negative carrier");
    endtask
  
@@ -175,7 +173,7 @@ index b591c52..f5a54c4 100644
 +  // F must stay while the loop is held and FREQ_OFFSET is unchanged. The first push after the hold
 +  // can still carry the integrator's last step, so the reference is read two pushes later. BLOCKS
 +  // tells how many pushes the reads spanned, and ERROR that the loop had an error to act on.
-+  task automatic freq_still(input bit need_error, input string what, output logic [31:0] held_freq);
++  task automatic freq_still(input string what, output logic [31:0] held_freq);
 +    logic [31:0] value;
 +    logic [31:0] blocks;
 +    int          pushes;
@@ -206,7 +204,7 @@ index b591c52..f5a54c4 100644
 +             $signed(held_freq), STILL_READS, pushes, peak);
 +    if (pushes < STILL_PUSHES)
 +      fail($sformatf("%s: the FREQ reads spanned %0d pushes, fewer than %0d", what, pushes, STILL_PUSHES));
-+    if (need_error && peak < HELD_ERROR)
++    if (peak < HELD_ERROR)
 +      fail($sformatf("%s: ERROR peaked at %0d, too small for a held F to mean anything", what, peak));
 +  endtask
 +
@@ -216,7 +214,7 @@ index b591c52..f5a54c4 100644
 +    logic [31:0] held_freq;
 +    hold_loop(1'b1, what);
 +    carrier_phase += case_words[CASE_STEP];
-+    freq_still(1'b1, what, held_freq);
++    freq_still(what, held_freq);
 +  endtask
 +
 +  // HELD as successive STATUS reads show it, with runs of one value merged
@@ -375,14 +373,14 @@ index b591c52..f5a54c4 100644
 +    read_expect(ADDR_KI, {20'd0, case_words[CASE_KI][11:0]}, "KI while held");
 +    held_step_block = sent_blocks;
 +    carrier_phase += case_words[CASE_STEP];
-+    freq_still(1'b1, "phase step while held", held_freq);
++    freq_still("phase step while held", held_freq);
 +
 +    // feedforward while held: O still follows E, and F stays
 +    feedforward_block = sent_blocks;
 +    reg_write(ADDR_KF, case_words[CASE_KF_LATER]);
 +    wait_sync("KF written while held");
 +    settled_block = sent_blocks;
-+    freq_still(1'b1, "KF written while held", value);
++    freq_still("KF written while held", value);
 +    if (value !== held_freq)
 +      fail($sformatf("FREQ %0d after the KF write, %0d before it, with the loop held", $signed(value), $signed(held_freq)));
 +
@@ -594,7 +592,7 @@ index b591c52..f5a54c4 100644
 +    expected_sets.push_back(case_set(1'b1, 1'b1, case_words[CASE_KP][11:0]));
 +    check_sets(first, "core's set through core reset");
 +    carrier_phase += case_words[CASE_STEP];
-+    freq_still(1'b1, "hold brought back after core reset", held_freq);
++    freq_still("hold brought back after core reset", held_freq);
 +    stream(sent_blocks + 100);
 +
 +    // core reset with no access inside it, STATUS read at the first reg_clk edge after it
@@ -671,7 +669,7 @@ index b591c52..f5a54c4 100644
    // SINE TABLE CHECK
    task automatic check_table();
      real exact;
-@@ -1079,6 +1706,24 @@ module cpr_tb;
+@@ -1079,6 +1704,24 @@ module cpr_tb;
      end
    endtask
  
@@ -696,7 +694,7 @@ index b591c52..f5a54c4 100644
    // MAIN
    initial begin
      string  path;
-@@ -1086,7 +1731,7 @@ module cpr_tb;
+@@ -1086,7 +1729,7 @@ module cpr_tb;
      real    throughput;
  
      void'($value$plusargs("test=%s", test_name));
@@ -705,7 +703,7 @@ index b591c52..f5a54c4 100644
      foreach (case_words[i])
        case_words[i] = '0;
      $readmemh(path, case_words);
-@@ -1101,7 +1746,7 @@ module cpr_tb;
+@@ -1101,7 +1744,7 @@ module cpr_tb;
      noise = real'(case_words[CASE_NOISE]);
      valid_chance = int'(case_words[CASE_VALID]);
      ser_skip = case_words[CASE_EVENT_BLOCK];
@@ -714,7 +712,7 @@ index b591c52..f5a54c4 100644
      check_table();
  
      // both resets held together for 8 reg_clk cycles from time zero, then the core's alone
-@@ -1126,6 +1771,11 @@ module cpr_tb;
+@@ -1126,6 +1769,11 @@ module cpr_tb;
        "collisions":  run_collisions();
        "ranges":      run_ranges();
        "sparse_valid": run_sparse_valid();
