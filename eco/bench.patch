@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index b591c52..9c026c2 100644
+index b591c52..3c38fca 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -17,6 +17,7 @@ module cpr_tb;
@@ -674,7 +674,7 @@ index b591c52..9c026c2 100644
    endtask
  
 +  // CASE FILES
-+  // The build patches a copy of the checkout under build/eco/src and runs the bench from the
++  // The build patches a copy of the checkout under build/cpr_eco/src and runs the bench from the
 +  // checkout's root, so a case is looked for in that copy first. +cases=FOLDER names another.
 +  function automatic string case_path(string name);
 +    string folder;
@@ -682,7 +682,7 @@ index b591c52..9c026c2 100644
 +    int    file;
 +    if ($value$plusargs("cases=%s", folder))
 +      return {folder, "/", name, ".hex"};
-+    path = {"build/eco/src/tests/cases/", name, ".hex"};
++    path = {"build/cpr_eco/src/tests/cases/", name, ".hex"};
 +    file = $fopen(path, "r");
 +    if (file != 0) begin
 +      $fclose(file);
