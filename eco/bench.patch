@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index b591c52..3c38fca 100644
+index b591c52..22c9937 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -17,6 +17,7 @@ module cpr_tb;
@@ -140,7 +140,7 @@ index b591c52..3c38fca 100644
    // REGISTER MONITOR
    logic        sampled_we;
    logic [7:0]  sampled_addr;
-@@ -1069,6 +1172,528 @@ module cpr_tb;
+@@ -1069,6 +1172,579 @@ module cpr_tb;
      freq_check("negative carrier");
    endtask
  
@@ -437,13 +437,64 @@ index b591c52..3c38fca 100644
 +  task automatic run_hold_copies();
 +    logic [11:0] kp;
 +    logic [11:0] kp_later;
++    logic [15:0] offset;
++    logic        core_down;
++    logic        sync;
++    core_set_t   entry;
 +    int          first;
++    int          polls;
 +    kp = case_words[CASE_KP][11:0];
 +    kp_later = case_words[CASE_KP_LATER][11:0];
-+    configure(kp, case_words[CASE_KI][11:0], case_words[CASE_KF][11:0], case_words[CASE_FREQ_OFFSET][15:0]);
++    offset = case_words[CASE_FREQ_OFFSET][15:0];
++    configure(kp, case_words[CASE_KI][11:0], case_words[CASE_KF][11:0], offset);
 +    track_blocks = 1'b1;
 +    traffic_on = 1'b1;
 +    wait (sent_blocks >= case_words[CASE_EVENT_BLOCK]);
++
++    // a CONTROL write that leaves HOLD at 0 starts no copy, so SYNC stays high
++    wait_sync("before CONTROL is written with HOLD unchanged");
++    reg_write(ADDR_CONTROL, 32'h0);
++    repeat (2) begin
++      status_flags(core_down, sync);
++      if (sync !== 1'b1)
++        fail("SYNC fell after a CONTROL write that left HOLD at 0");
++    end
++
++    // The same write at the edge at which a pending copy starts must not hold it off. Each copy
++    // moves FREQ_OFFSET, so an edge's delay moves acc and shows at the dm_ bus.
++    first = core_sets.size();
++    reg_write(ADDR_FREQ_OFFSET, {16'd0, offset + 16'd1});
++    reg_write(ADDR_KP, {20'd0, kp_later});
++    reg_write(ADDR_FREQ_OFFSET, {16'd0, offset});
++    polls = 0;
++    do begin
++      @(negedge reg_clk);
++      polls++;
++    end while (!(copy_starts_next() && reg_ack === 1'b0) && polls < 16);
++    if (!copy_starts_next() || model.set_req !== 1'b0)
++      fail("no copy became ready to start after two writes during a copy");
++    reg_req = 1'b1;
++    reg_we = 1'b1;
++    reg_addr = ADDR_CONTROL;
++    reg_wdata = 32'h0;
++    @(negedge reg_clk);
++    if (reg_ack !== 1'b1)
++      fail("the CONTROL write at the copy start edge was not acknowledged there");
++    if (model.set_req !== 1'b1)
++      fail("a CONTROL write that left HOLD at 0 held off the pending copy");
++    reg_req = 1'b0;
++    reg_we = 1'b0;
++    reg_addr = '0;
++    reg_wdata = '0;
++    wait_sync("pending copy met by a CONTROL write");
++    reg_write(ADDR_KP, {20'd0, kp});
++    wait_sync("KP restored");
++    entry = case_set(1'b1, 1'b0, kp);
++    entry.freq_offset = offset + 16'd1;
++    expected_sets.push_back(entry);
++    expected_sets.push_back(case_set(1'b1, 1'b0, kp_later));
++    expected_sets.push_back(case_set(1'b1, 1'b0, kp));
++    check_sets(first, "pending copy met by a CONTROL write");
 +
 +    // CONTROL holds bit 0 alone
 +    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
@@ -669,7 +720,7 @@ index b591c52..3c38fca 100644
    // SINE TABLE CHECK
    task automatic check_table();
      real exact;
-@@ -1079,6 +1704,24 @@ module cpr_tb;
+@@ -1079,6 +1755,24 @@ module cpr_tb;
      end
    endtask
  
@@ -694,7 +745,7 @@ index b591c52..3c38fca 100644
    // MAIN
    initial begin
      string  path;
-@@ -1086,7 +1729,7 @@ module cpr_tb;
+@@ -1086,7 +1780,7 @@ module cpr_tb;
      real    throughput;
  
      void'($value$plusargs("test=%s", test_name));
@@ -703,7 +754,7 @@ index b591c52..3c38fca 100644
      foreach (case_words[i])
        case_words[i] = '0;
      $readmemh(path, case_words);
-@@ -1101,7 +1744,7 @@ module cpr_tb;
+@@ -1101,7 +1795,7 @@ module cpr_tb;
      noise = real'(case_words[CASE_NOISE]);
      valid_chance = int'(case_words[CASE_VALID]);
      ser_skip = case_words[CASE_EVENT_BLOCK];
@@ -712,7 +763,7 @@ index b591c52..3c38fca 100644
      check_table();
  
      // both resets held together for 8 reg_clk cycles from time zero, then the core's alone
-@@ -1126,6 +1769,11 @@ module cpr_tb;
+@@ -1126,6 +1820,11 @@ module cpr_tb;
        "collisions":  run_collisions();
        "ranges":      run_ranges();
        "sparse_valid": run_sparse_valid();

@@ -1,5 +1,5 @@
 diff --git a/model/cpr_ref.sv b/model/cpr_ref.sv
-index 79b90e3..8496804 100644
+index 79b90e3..3781038 100644
 --- a/model/cpr_ref.sv
 +++ b/model/cpr_ref.sv
 @@ -30,6 +30,7 @@ module cpr_ref
@@ -69,16 +69,17 @@ index 79b90e3..8496804 100644
        ADDR_FREQ:        return {{8{stat_copy.freq[23]}}, stat_copy.freq};
        ADDR_BLOCKS:      return stat_copy.blocks;
        ADDR_ERROR:       return {{16{stat_copy.error[15]}}, stat_copy.error};
-@@ -332,7 +339,7 @@ module cpr_ref
-   endfunction
- 
-   function automatic logic is_setting(logic [7:0] addr);
--    return addr == ADDR_KP || addr == ADDR_KI || addr == ADDR_KF || addr == ADDR_FREQ_OFFSET;
-+    return addr == ADDR_KP || addr == ADDR_KI || addr == ADDR_KF || addr == ADDR_FREQ_OFFSET || addr == ADDR_CONTROL;
-   endfunction
- 
-   // REGISTER BLOCK
-@@ -376,6 +383,7 @@ module cpr_ref
+@@ -361,7 +368,8 @@ module cpr_ref
+       quiet_edges <= 0;
+     end else begin
+       access = reg_req && !reg_ack;
+-      setting_write = access && reg_we && is_setting(reg_addr);
++      // A write to CONTROL starts a settings copy only when it changes HOLD.
++      setting_write = access && reg_we && (is_setting(reg_addr) || reg_addr == ADDR_CONTROL && reg_wdata[0] != settings.hold);
+       reg_ack <= access;
+       reg_rdata <= (access && !reg_we) ? read_value(reg_addr) : 32'd0;
+       if (access) begin
+@@ -376,6 +384,7 @@ module cpr_ref
            ADDR_KI:          settings.ki <= reg_wdata[11:0];
            ADDR_KF:          settings.kf <= reg_wdata[11:0];
            ADDR_FREQ_OFFSET: settings.freq_offset <= reg_wdata[15:0];
