@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index b591c52..22c9937 100644
+index b591c52..29a1e2b 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -17,6 +17,7 @@ module cpr_tb;
@@ -10,7 +10,15 @@ index b591c52..22c9937 100644
    localparam logic [7:0] ADDR_STATUS      = 8'h10;
    localparam logic [7:0] ADDR_FREQ        = 8'h11;
    localparam logic [7:0] ADDR_BLOCKS      = 8'h12;
-@@ -282,6 +283,7 @@ module cpr_tb;
+@@ -274,6 +275,7 @@ module cpr_tb;
+   longint      reset_position = 0;   // edges since E1, which counts as 1
+   logic        first_accepted = 1'b0;
+   longint      x6_reg_edge = -1;     // reg_clk edges before the last X6
++  longint      x6_clk_edge = -1;
+   longint      first_delivery = -1;
+   longint      last_delivery = -1;
+   int          delivered_blocks = 0;
+@@ -282,6 +284,7 @@ module cpr_tb;
    longint      ser_errors = 0;
    longint      identity_faults = 0;
    int          loop_block = -1;
@@ -18,7 +26,15 @@ index b591c52..22c9937 100644
  
    always @(posedge clk) begin
      clk_edges++;
-@@ -327,6 +329,10 @@ module cpr_tb;
+@@ -295,6 +298,7 @@ module cpr_tb;
+       if (high_edges == 6) begin
+         first_accepted = eq_valid;
+         x6_reg_edge = reg_edges;
++        x6_clk_edge = clk_edges;
+       end
+     end
+     reset_position = low_edges + high_edges;
+@@ -327,6 +331,10 @@ module cpr_tb;
      bit             turned;
      int             yi;
      int             yq;
@@ -29,7 +45,7 @@ index b591c52..22c9937 100644
      if (!track_blocks || sent_symbols.size() == 0) begin
        if (track_blocks)
          fail($sformatf("clk edge %0d: a block left that was never sent", clk_edges));
-@@ -350,6 +356,19 @@ module cpr_tb;
+@@ -350,6 +358,19 @@ module cpr_tb;
            ser_errors++;
        end
  
@@ -49,7 +65,7 @@ index b591c52..22c9937 100644
      // phase step: unturned before the step, then the first block turned on every lane
      if (step_block >= 0) begin
        if (delivered_blocks < step_block && dm_data !== inputs) begin
-@@ -393,6 +412,90 @@ module cpr_tb;
+@@ -393,6 +414,90 @@ module cpr_tb;
      end
    end
  
@@ -140,7 +156,7 @@ index b591c52..22c9937 100644
    // REGISTER MONITOR
    logic        sampled_we;
    logic [7:0]  sampled_addr;
-@@ -1069,6 +1172,579 @@ module cpr_tb;
+@@ -1069,6 +1174,616 @@ module cpr_tb;
      freq_check("negative carrier");
    endtask
  
@@ -675,6 +691,43 @@ index b591c52..22c9937 100644
 +    expected_sets.push_back(reset_set(1'b0));
 +    expected_sets.push_back(case_set(1'b1, 1'b0, case_words[CASE_KP][11:0]));
 +    check_sets(first, "core's set through core reset with HOLD cleared");
++    stream(sent_blocks + 100);
++
++    // HOLD written just before rst_n falls, so that its copy is still in flight at E6
++    first = core_sets.size();
++    fork
++      reg_write(ADDR_CONTROL, 32'h1);
++      begin
++        @(negedge reg_clk);
++        #1000;
++        @(negedge clk);
++        rst_n = 1'b0;
++      end
++    join
++    wait (low_edges == 6);
++    @(negedge clk);
++    if (model.set_req !== 1'b1 || model.set_ack !== 1'b0 || model.set_hold.hold !== 1'b1)
++      fail($sformatf("the copy of HOLD was not in flight at E6: set_req %b, set_ack %b, HOLD in set_hold %b",
++                     model.set_req, model.set_ack, model.set_hold.hold));
++    core_cycles(case_words[CASE_EVENT_LENGTH]);
++    read_after_core_reset(ADDR_STATUS, value);
++    if (value !== 32'h1)
++      fail($sformatf("STATUS read 0x%08h at the first reg_clk edge after core reset, expected 0x1", value));
++
++    // the core takes the copy at X6 and holds from there
++    wait (high_edges == 8);
++    core_cycles(2);
++    if (core_sets.size() < first + 2)
++      fail("set_core took no copy by X8");
++    else if (core_sets[first + 1].clk_edge != x6_clk_edge)
++      fail($sformatf("set_core took the copy in flight at clk edge %0d, X6 is edge %0d", core_sets[first + 1].clk_edge,
++                     x6_clk_edge));
++    held_trace('{"01"}, 1'b1, "core reset with the HOLD copy in flight");
++    expected_sets.push_back(reset_set(1'b0));
++    expected_sets.push_back(case_set(1'b1, 1'b1, case_words[CASE_KP][11:0]));
++    check_sets(first, "core's set through core reset with the HOLD copy in flight");
++    carrier_phase += case_words[CASE_STEP];
++    freq_still("HOLD copy taken at X6", held_freq);
 +    stream(case_words[CASE_BLOCKS]);
 +    held_count_check();
 +  endtask
@@ -720,7 +773,7 @@ index b591c52..22c9937 100644
    // SINE TABLE CHECK
    task automatic check_table();
      real exact;
-@@ -1079,6 +1755,24 @@ module cpr_tb;
+@@ -1079,6 +1794,24 @@ module cpr_tb;
      end
    endtask
  
@@ -745,7 +798,7 @@ index b591c52..22c9937 100644
    // MAIN
    initial begin
      string  path;
-@@ -1086,7 +1780,7 @@ module cpr_tb;
+@@ -1086,7 +1819,7 @@ module cpr_tb;
      real    throughput;
  
      void'($value$plusargs("test=%s", test_name));
@@ -754,7 +807,7 @@ index b591c52..22c9937 100644
      foreach (case_words[i])
        case_words[i] = '0;
      $readmemh(path, case_words);
-@@ -1101,7 +1795,7 @@ module cpr_tb;
+@@ -1101,7 +1834,7 @@ module cpr_tb;
      noise = real'(case_words[CASE_NOISE]);
      valid_chance = int'(case_words[CASE_VALID]);
      ser_skip = case_words[CASE_EVENT_BLOCK];
@@ -763,7 +816,7 @@ index b591c52..22c9937 100644
      check_table();
  
      // both resets held together for 8 reg_clk cycles from time zero, then the core's alone
-@@ -1126,6 +1820,11 @@ module cpr_tb;
+@@ -1126,6 +1859,11 @@ module cpr_tb;
        "collisions":  run_collisions();
        "ranges":      run_ranges();
        "sparse_valid": run_sparse_valid();
