@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_tb.sv b/tb/cpr_tb.sv
-index b591c52..29a1e2b 100644
+index b591c52..08a33b1 100644
 --- a/tb/cpr_tb.sv
 +++ b/tb/cpr_tb.sv
 @@ -17,6 +17,7 @@ module cpr_tb;
@@ -156,7 +156,7 @@ index b591c52..29a1e2b 100644
    // REGISTER MONITOR
    logic        sampled_we;
    logic [7:0]  sampled_addr;
-@@ -1069,6 +1174,616 @@ module cpr_tb;
+@@ -1069,6 +1174,673 @@ module cpr_tb;
      freq_check("negative carrier");
    endtask
  
@@ -557,6 +557,8 @@ index b591c52..29a1e2b 100644
 +
 +  task automatic run_hold_reg_reset();
 +    logic [31:0] value;
++    longint      held_before;
++    longint      release_edge;
 +    int          first;
 +    int          edges;
 +    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
@@ -578,11 +580,13 @@ index b591c52..29a1e2b 100644
 +    check_sets(first, "core's set through register reset");
 +    stream(sent_blocks + 100);
 +
-+    // the hold again, HOLD written at R2, and a read of STATUS held through the reset
++    // HOLD written at R2 on a running loop is never applied, and a read of STATUS is held through the
++    // reset
 +    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
 +              case_words[CASE_FREQ_OFFSET][15:0]);
-+    hold_with_step("hold before the second register reset");
 +    first = core_sets.size();
++    held_before = held_blocks;
++    carrier_phase += case_words[CASE_STEP];
 +    @(negedge reg_clk);
 +    reg_rst_n = 1'b0;
 +    @(negedge reg_clk);
@@ -616,9 +620,62 @@ index b591c52..29a1e2b 100644
 +    if (value !== 32'h1)
 +      fail($sformatf("STATUS read 0x%08h at Y3 after register reset, expected 0x1", value));
 +    read_expect(ADDR_CONTROL, 32'h0, "HOLD written at R2");
-+    held_trace('{"0", "010"}, 1'b0, "register reset with HOLD written at R2");
++    held_trace('{"0"}, 1'b0, "register reset with HOLD written at R2");
++    if (held_blocks != held_before)
++      fail($sformatf("%0d blocks were formed held after HOLD was written at R2", held_blocks - held_before));
 +    expected_sets.push_back(reset_set(1'b1));
 +    check_sets(first, "core's set through register reset with HOLD written at R2");
++    stream(sent_blocks + 100);
++
++    // HOLD written at R1 is copied at R2, before the register block enters reset, so the core holds
++    // until the copy of the reset values after the reset
++    configure(case_words[CASE_KP][11:0], case_words[CASE_KI][11:0], case_words[CASE_KF][11:0],
++              case_words[CASE_FREQ_OFFSET][15:0]);
++    first = core_sets.size();
++    held_before = held_blocks;
++    carrier_phase += case_words[CASE_STEP];
++    @(negedge reg_clk);
++    reg_rst_n = 1'b0;
++    reg_req = 1'b1;
++    reg_we = 1'b1;
++    reg_addr = ADDR_CONTROL;
++    reg_wdata = 32'h1;
++    @(negedge reg_clk);
++    if (reg_ack !== 1'b1)
++      fail("a write of CONTROL sampled at R1 was not acknowledged");
++    reg_we = 1'b0;
++    reg_wdata = 32'hA5A5_5A5A;
++    repeat (case_words[CASE_EVENT_LENGTH]) begin
++      @(negedge reg_clk);
++      if (reg_ack !== 1'b0)
++        fail("a request was acknowledged after the write at R1 or during register reset");
++    end
++    reg_rst_n = 1'b1;
++    release_edge = clk_edges;
++    edges = 0;
++    do begin
++      @(negedge reg_clk);
++      edges++;
++    end while (reg_ack !== 1'b1 && edges < 8);
++    value = reg_rdata;
++    if (reg_ack !== 1'b1 || edges != 3)
++      fail($sformatf("a read of CONTROL held through register reset was acknowledged at Y%0d, not Y3", edges));
++    reg_req = 1'b0;
++    reg_addr = '0;
++    reg_wdata = '0;
++    if (value !== 32'h0)
++      fail($sformatf("CONTROL read 0x%08h at Y3 after HOLD was written at R1, expected 0x0", value));
++    held_trace('{"0", "010"}, 1'b0, "register reset with HOLD written at R1");
++    if (core_sets.size() >= first + 2
++        && (core_sets[first].clk_edge >= release_edge || core_sets[first + 1].clk_edge <= release_edge))
++      fail($sformatf("the hold written at R1 reached set_core at clk edge %0d and left at %0d, with reg_rst_n released at %0d",
++                     core_sets[first].clk_edge, core_sets[first + 1].clk_edge, release_edge));
++    $display("check hold written at R1: %0d valid blocks formed held through the register reset", held_blocks - held_before);
++    if (held_blocks == held_before)
++      fail("no block was formed held after HOLD was written at R1");
++    expected_sets.push_back(case_set(1'b1, 1'b1, case_words[CASE_KP][11:0]));
++    expected_sets.push_back(reset_set(1'b1));
++    check_sets(first, "core's set through register reset with HOLD written at R1");
 +    stream(case_words[CASE_BLOCKS]);
 +    held_count_check();
 +  endtask
@@ -773,7 +830,7 @@ index b591c52..29a1e2b 100644
    // SINE TABLE CHECK
    task automatic check_table();
      real exact;
-@@ -1079,6 +1794,24 @@ module cpr_tb;
+@@ -1079,6 +1851,24 @@ module cpr_tb;
      end
    endtask
  
@@ -798,7 +855,7 @@ index b591c52..29a1e2b 100644
    // MAIN
    initial begin
      string  path;
-@@ -1086,7 +1819,7 @@ module cpr_tb;
+@@ -1086,7 +1876,7 @@ module cpr_tb;
      real    throughput;
  
      void'($value$plusargs("test=%s", test_name));
@@ -807,7 +864,7 @@ index b591c52..29a1e2b 100644
      foreach (case_words[i])
        case_words[i] = '0;
      $readmemh(path, case_words);
-@@ -1101,7 +1834,7 @@ module cpr_tb;
+@@ -1101,7 +1891,7 @@ module cpr_tb;
      noise = real'(case_words[CASE_NOISE]);
      valid_chance = int'(case_words[CASE_VALID]);
      ser_skip = case_words[CASE_EVENT_BLOCK];
@@ -816,7 +873,7 @@ index b591c52..29a1e2b 100644
      check_table();
  
      // both resets held together for 8 reg_clk cycles from time zero, then the core's alone
-@@ -1126,6 +1859,11 @@ module cpr_tb;
+@@ -1126,6 +1916,11 @@ module cpr_tb;
        "collisions":  run_collisions();
        "ranges":      run_ranges();
        "sparse_valid": run_sparse_valid();
