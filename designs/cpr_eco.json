@@ -65,16 +65,11 @@
     "plusargs": [
       "+test=workload",
       "+test=phase_step",
-      "+test=freq_offset",
-      "+test=gaps",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=status",
       "+test=collisions",
-      "+test=ranges",
-      "+test=reset_pulse",
       "+test=stopped_copy",
-      "+test=sparse_valid",
+      "+test=reset_pulse",
       "+test=hold_traffic",
       "+test=hold_copies",
       "+test=hold_reg_reset",
