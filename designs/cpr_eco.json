@@ -1,30 +1,30 @@
 {
   "top": "cpr",
   "files": [
-    "build/cpr_eco/src/rtl/cpr_pkg.sv",
-    "build/cpr_eco/src/rtl/cpr_sync.sv",
-    "build/cpr_eco/src/rtl/cpr_clock_gate.sv",
-    "build/cpr_eco/src/rtl/cpr_sincos.sv",
-    "build/cpr_eco/src/rtl/cpr_rotator.sv",
-    "build/cpr_eco/src/rtl/cpr_slicer.sv",
-    "build/cpr_eco/src/rtl/cpr_phase_detector.sv",
-    "build/cpr_eco/src/rtl/cpr_lane_phase.sv",
-    "build/cpr_eco/src/rtl/cpr_lane.sv",
-    "build/cpr_eco/src/rtl/cpr_tile_sum.sv",
-    "build/cpr_eco/src/rtl/cpr_tile.sv",
-    "build/cpr_eco/src/rtl/cpr_sram_64x64.sv",
-    "build/cpr_eco/src/rtl/cpr_feed_in.sv",
-    "build/cpr_eco/src/rtl/cpr_delay_line.sv",
-    "build/cpr_eco/src/rtl/cpr_reduce.sv",
-    "build/cpr_eco/src/rtl/cpr_loop_filter.sv",
-    "build/cpr_eco/src/rtl/cpr_nco.sv",
-    "build/cpr_eco/src/rtl/cpr_ffe.sv",
-    "build/cpr_eco/src/rtl/cpr_feed_phase.sv",
-    "build/cpr_eco/src/rtl/cpr_feed_out.sv",
-    "build/cpr_eco/src/rtl/cpr_regs.sv",
-    "build/cpr_eco/src/rtl/cpr_cdc.sv",
-    "build/cpr_eco/src/rtl/cpr_reset_sync.sv",
-    "build/cpr_eco/src/rtl/cpr.sv"
+    "build/eco/src/rtl/cpr_pkg.sv",
+    "build/eco/src/rtl/cpr_sync.sv",
+    "build/eco/src/rtl/cpr_clock_gate.sv",
+    "build/eco/src/rtl/cpr_sincos.sv",
+    "build/eco/src/rtl/cpr_rotator.sv",
+    "build/eco/src/rtl/cpr_slicer.sv",
+    "build/eco/src/rtl/cpr_phase_detector.sv",
+    "build/eco/src/rtl/cpr_lane_phase.sv",
+    "build/eco/src/rtl/cpr_lane.sv",
+    "build/eco/src/rtl/cpr_tile_sum.sv",
+    "build/eco/src/rtl/cpr_tile.sv",
+    "build/eco/src/rtl/cpr_sram_64x64.sv",
+    "build/eco/src/rtl/cpr_feed_in.sv",
+    "build/eco/src/rtl/cpr_delay_line.sv",
+    "build/eco/src/rtl/cpr_reduce.sv",
+    "build/eco/src/rtl/cpr_loop_filter.sv",
+    "build/eco/src/rtl/cpr_nco.sv",
+    "build/eco/src/rtl/cpr_ffe.sv",
+    "build/eco/src/rtl/cpr_feed_phase.sv",
+    "build/eco/src/rtl/cpr_feed_out.sv",
+    "build/eco/src/rtl/cpr_regs.sv",
+    "build/eco/src/rtl/cpr_cdc.sv",
+    "build/eco/src/rtl/cpr_reset_sync.sv",
+    "build/eco/src/rtl/cpr.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,12 +54,12 @@
   "bench": {
     "top": "cpr_tb",
     "files": [
-      "build/cpr_eco/src/model/cpr_ref.sv",
-      "build/cpr_eco/src/tb/cpr_tb.sv"
+      "build/eco/src/model/cpr_ref.sv",
+      "build/eco/src/tb/cpr_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/cpr_eco/src/tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -78,7 +78,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/cpr_eco/src/model/cpr_ref.sv",
+  "model": "build/eco/src/model/cpr_ref.sv",
   "macros": [
     "fakeregfile_64x64",
     "cpr_tile"
