@@ -242,3 +242,57 @@ had been run, and five low faults in the plan's text.
      - The plan called the die 2:1 in one place and 2.0006:1 in another, and gave no reason for the east strip being 0.108 um narrower than the west
      - The plan states 2:1 within 0.03% and why: the width is rounded to the 0.432 um step of tiles and macros, and the east strip takes the rest
      - ``make check-geometry`` holds the frozen outline. Fixed
+
+Loop hold
+---------
+
+Release 1.3 adds the loop hold as an engineering change (plan, Loop hold).
+The specification, the plan's section on the change and its RTL patch were
+reviewed from the requirements, hunting faults at mode changes, resets and
+crossings. The review swept all 65,536 values of ``E`` through the patched
+copy logic and loop filter for seven gain and hold settings and found the
+held products exactly zero, as with a zero error, with ``O`` unchanged. It
+compared a held run with a run whose products were forced to a zero error
+from the same edge, cycle by cycle over 919 cycles, and found them equal. It
+found no fault in the arithmetic, and six faults in what the specification
+promised and what the tests could see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - H1
+     - medium
+     - With ``HOLD`` at 0, a write of 0 to ``CONTROL`` started a settings copy, so ``SYNC`` fell where release 1.2 ignored the write, and a pending gain copy could start one edge later
+     - A ``CONTROL`` write starts a copy only when it changes ``HOLD``; the specification says so
+     - Bench run ``hold_copies`` (a write of 0 keeps ``SYNC`` high and delays no pending copy; seen to fail on the first patch). Fixed
+   * - H2
+     - medium
+     - A ``HOLD`` write whose copy was in flight at the core's reset was taken at X6, so the core held the loop from X6, where the specification said it ran unheld until a later copy
+     - The specification states the case of a copy in flight at E6
+     - Bench run ``hold_core_reset`` (copy in flight at E6, taken at X6; seen to fail on a copy that drops the request). Fixed
+   * - H3
+     - high
+     - Nothing tested the hold: a patch with the hold removed passed every bench run, and the bound held-set check and the crossing bench cut ``set_hold`` and ``stat_hold`` at release 1.2's widths, so a crossing fault on the new bits passed too
+     - The model and bench patches add the hold and five bench runs; the crossing bench and the bound check take the new widths with ``HOLD`` varied, in the change's copy
+     - Bench runs ``hold_traffic``, ``hold_copies``, ``hold_reg_reset``, ``hold_core_reset``, ``hold_both_reset``; crossing bench 6,480 cases (each seen to fail on a broken copy of the patch). Fixed
+   * - H4
+     - low
+     - ``SYNC`` at 1 did not mean that ``HELD`` was current: in 17 of 48 writes the first read with ``SYNC`` high showed the old hold
+     - The specification tells firmware to read ``STATUS`` until ``HELD`` equals ``HOLD``
+     - Specification text (interface, Loop hold). Fixed in the text; no RTL change
+   * - H5
+     - low
+     - The scan chains gain the new flops, so "every port behaves as release 1.2" was false in the shift mode, and the chain table of the integration notes no longer held
+     - The claim is narrowed to the functional ports, and the chain table comes from the change's layout
+     - Scan shift through every chain on the change's layout. Fixed
+   * - H6
+     - low
+     - A ``HOLD`` write at R1 is applied and lasts through the register reset; one at R2 is never applied; the specification gave both one outcome
+     - The specification gives each edge its outcome
+     - Bench run ``hold_reg_reset`` (writes at R1 and at R2). Fixed

@@ -169,7 +169,9 @@ core applies, as the last status push carried it.
 Release 1.2 has neither ``CONTROL`` nor ``HELD``: there address 0x08 reads
 as zero and ignores writes, and ``STATUS`` [2] reads as zero. Release 1.3
 adds both by an engineering change on release 1.2's layout. With ``HOLD``
-at 0, release 1.3 behaves at every port exactly as release 1.2 does.
+at 0, release 1.3 behaves at every functional port exactly as release 1.2
+does, writes of 0 to ``CONTROL`` included. The scan chains hold the new
+flops (Test), so shift patterns of release 1.2 do not apply to it.
 
 Settings copy
 -------------
@@ -259,9 +261,11 @@ Loop hold
 Firmware sets ``HOLD`` while the equalizer retrains, because the slicer's
 decisions and so the detector's errors are then noise, and clears it once
 the equalizer has converged. ``HOLD`` travels with the other settings: a
-write to ``CONTROL`` starts a settings copy like a write to a gain, and the
-core applies the hold at the edge at which ``set_core`` changes, together
-with the gains and ``FREQ_OFFSET`` of the same copy.
+write to ``CONTROL`` that changes ``HOLD`` starts a settings copy like a
+write to a gain, and the core applies the hold at the edge at which
+``set_core`` changes, together with the gains and ``FREQ_OFFSET`` of the
+same copy. A write to ``CONTROL`` that leaves ``HOLD`` as it is starts no
+copy.
 
 While the hold in ``set_core`` is 1, the loop filter takes a zero error for
 its proportional and integral terms (plan, Loop arithmetic):
@@ -280,6 +284,11 @@ they are formed, as for a gain change, so the hold starts and ends at a
 block boundary. Writing ``HOLD`` to 0 lets the loop go on from the ``I``
 and ``acc`` that it held. ``KP`` and ``KI`` keep their written values
 while the loop is held and read back unchanged.
+
+``SYNC`` can read 1 before the status push that carries a new hold has
+landed, because that push may have started before the core took the copy.
+Firmware therefore confirms a hold or a release by reading ``STATUS`` until
+``HELD`` equals ``HOLD``.
 
 Resets during a transfer
 ------------------------
@@ -376,17 +385,25 @@ The hold follows the same rules as the other settings:
 
 - Register reset alone: ``HOLD`` reads 0 from Y3. The core keeps the hold
   it applies until the copy of the reset values lands, which releases the
-  loop together with the reset gains. ``HELD`` reads 0 at Y3, because the
+  loop together with the reset gains. A write of ``HOLD`` to 1 sampled at
+  R1 starts its copy at R2 if no copy is in flight, so the core holds the
+  loop through the register reset until that later copy. One sampled at
+  R2 holds off the copy at that edge, and the register block is in reset
+  at R3, so the core never applies it. ``HELD`` reads 0 at Y3, because the
   status copies are cleared, and then shows the core's hold as each push
   lands, so it can read 1 again until the copy of the reset values has
   reached the core and a push has followed.
 - Core reset alone: ``HOLD`` keeps its written value. The core's hold is 0
-  from E6, and from X6 the loop runs unheld on the reset values of the
-  settings, with ``acc``, ``I`` and ``F`` from zero, until the copy that
-  follows the first push with ``set_loaded`` low brings the written set,
-  ``HOLD`` included. ``HELD`` reads the last value pushed before the reset
-  until the first push after X6 lands, then 0, and then 1 from the first
-  push after that copy.
+  from E6, with ``acc``, ``I`` and ``F`` from zero at X6. If a copy is in
+  flight at E6, the core takes it at X6, ``HOLD`` included, so it holds the
+  loop from X6 when that copy carries 1. Otherwise the loop runs unheld on
+  the reset values of the settings from X6 until the copy that follows the
+  first push with ``set_loaded`` low brings the written set, ``HOLD``
+  included. ``HELD`` reads the last value pushed before the reset until the
+  first push after X6 lands, and then the core's hold as each push lands.
+  The two synchronizers of a copy and a push can resolve one edge apart, so
+  a second copy of the same set may follow the first after X6. It changes
+  nothing in the core.
 - Both resets together: ``HOLD``, the core's hold and ``HELD`` are 0.
 
 At the first access after each reset ends:
@@ -427,8 +444,11 @@ Settings copy against a core reset              A copy in flight when the core l
 ``HOLD`` and gain writes before one copy starts One copy carries both, and the core applies them at one edge
 ``HOLD`` and gain writes in successive copies   Each copy's fields take effect at its own edge, in the order of the
                                                 copies
-``HOLD`` write at R1 or R2                      Acknowledged; ``HOLD`` returns to 0 at R3, and the copy of the reset
-                                                values after the reset releases the loop
+``HOLD`` write at R1                            Acknowledged; its copy starts at R2 if none is in flight, and the core
+                                                holds the loop until the copy of the reset values after the reset
+``HOLD`` write at R2                            Acknowledged; its copy never starts, and ``HOLD`` reads 0 from Y3
+``CONTROL`` write that leaves ``HOLD`` as it is Acknowledged; no copy starts
 ``HOLD`` set through a core reset               The loop runs unheld from X6 until the copy that follows the first
-                                                push after X6 brings the hold back (Resets)
+                                                push after X6 brings the hold back, unless a copy carrying the hold
+                                                was in flight at E6, which holds it from X6 (Resets)
 =============================================== ====================================================================

@@ -694,6 +694,42 @@ The new bits cross inside the existing held sets, ``set_hold`` and
 acknowledge and are taken only behind the synchronized request, so the
 crossings keep their listed scheme and no synchronizer is added. The
 ``reg_clk`` flops join chain 18 and the ``clk`` flops one of chains 16 and
-17, each beside a flop of the chain near it. The read multiplexer gains
-``CONTROL`` and ``STATUS`` [2], and the settings-written decode gains
-address 0x08.
+17, each just ahead of the nearest flop of its clock, whose clock leaf,
+scan enable and place it shares. The read multiplexer gains ``CONTROL``
+and ``STATUS`` [2], and the settings-written decode gains address 0x08
+when the write changes ``HOLD``.
+
+How the change is made. The build applies the patches to a copy of the
+sources and synthesizes the changed top with release 1.2's script and
+constraints. The equivalence checker then pairs the registers of both
+synthesized tops by name and lists those whose next state differs. A
+register also counts as changed when its next state reads a new register.
+The patch is the changed top's cones of those registers and of the new
+ones, down to registers, ports and macro pins. The layout stage reads
+release 1.2's final database, removes the fill, and adds the cones under
+new names. Each changed register takes its new cone, and the gates of the
+old cone that then drive nothing are removed. New cells are placed at the
+mean of the cells they connect to and legalized with every cell of the
+start locked. Repair may buffer and size only the new cells and the nets
+that the change touched. The touched nets are routed again, globally and
+then in detail, and fill, supply connection, extraction and the abstract
+follow. No floorplan, grid, clock tree or full route is rebuilt.
+
+Size of the change, and the goals set from it before its layout:
+
+===========================  ==========================================  ==========
+Figure                       Estimate                                    Goal
+===========================  ==========================================  ==========
+Registers changed            54 by the diff and 78 that read a new one,
+                             52 bits of ``set_hold``, ``set_pending``,
+                             ``set_req``, 76 digit flops of ``KP`` and
+                             ``KI``, ``reg_rdata`` bits 0 and 2          --
+Registers added              5                                           --
+Cells added                  435 of the patch and up to half as many     650 at most
+                             repair buffers
+Cells removed                414 gates of the old cones                  450 at most
+Cells of the start resized  none, since repair may not touch them       0
+Cells of the start moved     none, since they stay locked                0
+Nets routed again            the patch's 900 nets and the router's       4,000 at most
+                             neighbours
+===========================  ==========================================  ==========
