@@ -728,7 +728,7 @@ Registers added              5                                           --
 Cells added                  435 of the patch and up to half as many     650 at most
                              repair buffers
 Cells removed                414 gates of the old cones                  450 at most
-Cells of the start resized  none, since repair may not touch them       0
+Cells of the start resized   none, since repair may not touch them        0
 Cells of the start moved     none, since they stay locked                0
 Nets routed again            the patch's 900 nets and the router's       4,000 at most
                              neighbours
