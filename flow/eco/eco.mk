@@ -73,4 +73,10 @@ $(ECO)/final/cpr.gds: $(ECO)/gds/inputs.sha256
 	  --allow-empty $(call top_setting,regfile_master) --top cpr --out $@ > $(ECO)/gds/gds.log 2>&1
 gds-eco: $(ECO)/final/cpr.gds
 
-eco: gds-eco
+# PICTURE
+# The routed top with each cell of the change marked.
+$(ECO)/final/cpr.png: $(ECO)/final/cpr.gds $(ECO)/patch/cpr.patch flow/eco/picture.py
+	$(PYTHON_EXE) flow/eco/picture.py --gds $(ECO)/final/cpr.gds --def $(ECO)/final/cpr.def --patch $(ECO)/patch/cpr.patch \
+	  --out $@ > $(ECO)/gds/picture.log 2>&1
+
+eco: gds-eco $(ECO)/final/cpr.png
