@@ -182,11 +182,10 @@ include flow/checks.mk
 include flow/macros.mk
 -include scripts/dft.mk
 -include scripts/checks.mk
--include tools/lec.mk
--include tools/eco_diff.mk
-
 # ENGINEERING CHANGE OF RELEASE 1.3
 include flow/eco/eco.mk
+-include tools/eco_diff.mk
+-include tools/lec.mk
 
 .PHONY: ci
 ci:

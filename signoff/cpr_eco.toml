@@ -1,6 +1,11 @@
 include = "signoff/cpr.limits.toml"
-design = "designs/cpr_eco.json"
+design = "designs/$bench.json"
 patience = 4
+
+# The bench of the change by default; -D bench=cpr_eco_locked runs release 1.2's locked bench
+# unchanged on the same RTL and netlists.
+[vars]
+bench = "cpr_eco"
 
 # The synthesized netlist is the changed top's, so equiv compares the routed change with it.
 [files]

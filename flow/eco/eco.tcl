@@ -123,7 +123,7 @@ foreach line $patch_lines {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $twin] [layout_name $name]]
     dict set registers $base $inst
     dict set new_cells [$inst getName] $inst
-    dict set added_clock $base [lindex [split $clock ":"] 1]
+    dict set added_clock $base $clock
 }
 
 # LEAVES
@@ -346,7 +346,34 @@ dict for {name inst} $new_cells {
 
 # SCAN
 # Each new flop joins the chain of its clock just ahead of the nearest flop of that clock, and
-# takes that flop's clock leaf, scan enable and scan input.
+# takes that flop's clock leaf, scan enable and scan input. The clock is the synthesized one: a
+# port, or a clock gate's output, reached through the tree's buffers and inverters alone, so that
+# a flop behind a clock gate never lends its leaf to an ungated one.
+proc clock_source {iterm} {
+    while {1} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return "port:[$bterm getName]"
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+            return "pin:[string map {\\ {}} [$inst getName]]:[[$driver getMTerm] getName]"
+        }
+        set iterm [$inst findITerm A]
+    }
+}
 foreach line $patch_lines {
     if {[lindex $line 0] ne "added"} {
         continue
@@ -362,7 +389,7 @@ foreach line $patch_lines {
             continue
         }
         set si_net [[$other findITerm SI] getNet]
-        if {$si_net eq "NULL" || [clock_root [$other findITerm CLK]] ne $clock} {
+        if {$si_net eq "NULL" || [clock_source [$other findITerm CLK]] ne $clock} {
             continue
         }
         lassign [inst_center $other] ox oy
