@@ -7,7 +7,7 @@ REGFILE_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 # The routed netlist also holds the layout's SLVT cells.
 LEC_FINAL_LIBRARIES = $(LEC_LIBRARIES) $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 
-.PHONY: lec-tile lec-top lec-top-final
+.PHONY: lec-tile lec-top lec-top-final lec-eco-final
 
 # REFERENCES
 # The RTL ties scan_out low and the layout drives it from the chains, so it is left out of both sides.
@@ -74,3 +74,25 @@ lec-top-final: $(LEC_BUILD)/cpr_final/in/ref.v $(LEC_BUILD)/cpr_final/in/netlist
 
 lec-top: $(LEC_BUILD)/cpr/in/ref.v $(LEC_BUILD)/cpr/in/netlist.v tools/lec_cpr.yaml
 	@$(call equivalence,cpr,$(LEC_LIBRARIES) $(REGFILE_LIBRARY))
+
+# CHANGED TOP OF RELEASE 1.3
+# The routed change is checked against the patched RTL, with the hints of the changed top's
+# synthesis, in the same way as the routed top of release 1.2.
+$(LEC_BUILD)/cpr_eco/in/ref.v: $(ECO_SRC)/patched tools/lec.mk
+	@mkdir -p $(@D)
+	$(SYNTH) ref --top cpr $(addprefix --lib ,$(LEC_LIBRARIES) $(REGFILE_LIBRARY)) --blackbox cpr_tile \
+	  --remove-port scan_out --findings $(@D)/ref.findings -o $@ $(ECO_RTL) > $(LEC_BUILD)/cpr_eco/ref.log 2>&1
+
+$(LEC_BUILD)/cpr_eco/netlist/cpr_functional.v: $(ECO)/final/cpr.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(LEC_BUILD)/cpr_eco/in/netlist.v: $(LEC_BUILD)/cpr_eco/netlist/cpr_functional.v $(ECO)/synth/cpr.v $(LEC_BUILD)/cpr_eco/in/ref.v
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	cp -r $(ECO)/synth/stages $(@D)/stages
+	for stage in $(@D)/stages/*.v; do cat $(@D)/ref.v.boxes >> $$stage; done
+	cp $< $@
+
+lec-eco-final: $(LEC_BUILD)/cpr_eco/in/ref.v $(LEC_BUILD)/cpr_eco/in/netlist.v tools/lec_cpr.yaml
+	@$(call equivalence,cpr_eco,$(LEC_FINAL_LIBRARIES) $(REGFILE_LIBRARY),lec_cpr)
