@@ -11,8 +11,15 @@ TILE_LEF = $(BUILD)/cpr_tile/views/cpr_tile.lef
 
 # INPUTS BY LEVEL
 # Layout checks read the final DEF, or the placed one until the level is routed. Timing checks read
-# the netlist and parasitics that sign-off writes for each level.
-check_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/place/$(1).def)
+# the netlist and parasitics that sign-off writes for each level. The top's build folder, sign-off
+# run and hand-off folder can name another layout of the same top, such as an engineering change.
+CHECK_TOP_BUILD ?= $(BUILD)/cpr
+CHECK_TOP_SIGNOFF ?= cpr
+CHECK_TOP_HANDOFF ?= $(HANDOFF)/cpr
+level_build = $(if $(filter cpr,$(1)),$(CHECK_TOP_BUILD),$(BUILD)/$(1))
+level_signoff = $(if $(filter cpr,$(1)),$(CHECK_TOP_SIGNOFF),$(1))
+level_handoff = $(if $(filter cpr,$(1)),$(CHECK_TOP_HANDOFF),$(HANDOFF)/$(1))
+check_def = $(firstword $(wildcard $(call level_build,$(1))/final/$(1).def) $(call level_build,$(1))/place/$(1).def)
 check_lefs = $(if $(filter cpr,$(1)),$(TILE_LEF))
 
 # OUTLINES FIXED AT RTL FREEZE
@@ -20,8 +27,8 @@ check_lefs = $(if $(filter cpr,$(1)),$(TILE_LEF))
 frozen_outline = $(if $(filter cpr,$(1)),381.888 190.890,79.164 73.440)
 # A sign-off run written elsewhere with --out is named by SIGNOFF_FOLDER, which holds one folder per level.
 SIGNOFF_FOLDER ?= $(BUILD)/signoff
-check_netlist = $(SIGNOFF_FOLDER)/$(1)/layout/final.v
-check_spef = $(SIGNOFF_FOLDER)/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+check_netlist = $(SIGNOFF_FOLDER)/$(call level_signoff,$(1))/layout/final.v
+check_spef = $(SIGNOFF_FOLDER)/$(call level_signoff,$(1))/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_inputs = CHECK_CORNER=$(1) CHECK_DESIGN=$(FLAT_DESIGN) \
     CHECK_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))" \
     CHECK_SDC=constraints/$(FLAT_DESIGN)_func.sdc \
@@ -54,7 +61,7 @@ check-clock:
 
 # The flat check times the top's ports by the hand-off SDC of each mode and corner, as the chip will.
 # The shift mode is where scan_en is timed.
-flat_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_$(1)_$(2).sdc
+flat_port_sdc = $(call level_handoff,$(FLAT_DESIGN))/$(FLAT_DESIGN)_$(1)_$(2).sdc
 
 check-flat: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call flat_port_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_FOLDER); status=0; \
@@ -90,7 +97,7 @@ area-tile:
 # the mode and corner, as in the flat check.
 .PHONY: timing-groups
 
-group_port_sdc = $(HANDOFF)/$(FLAT_DESIGN)/$(FLAT_DESIGN)_$(1)_$(2).sdc
+group_port_sdc = $(call level_handoff,$(FLAT_DESIGN))/$(FLAT_DESIGN)_$(1)_$(2).sdc
 
 timing-groups: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,func shift,$(call group_port_sdc,$(mode),$(corner))))
 	@mkdir -p $(CHECK_FOLDER); status=0; \

@@ -1,5 +1,11 @@
 # SCAN AND RESET CHECKS ON NETLISTS
+# The top's netlist comes from its placed database, where the chains are stitched. Another layout of
+# the same top, with its own benches, can take its place under another folder name.
 DFT_BUILD ?= $(BUILD)/dft
+DFT_TOP_NAME ?= cpr
+DFT_TOP_DATABASE ?= $(TOP)/place/cpr.odb
+DFT_BENCHES ?= tests/dft
+DFT_TOP := $(DFT_BUILD)/$(DFT_TOP_NAME)
 
 # The kit models its RVT cells alone. dff.v repeats flop models of the sequential file.
 NETLIST_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
@@ -12,7 +18,7 @@ $(DFT_BUILD)/cpr_tile/cpr_tile.v $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v &: 
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr_tile.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
-$(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr/cpr_functional.v &: $(TOP)/place/cpr.odb scripts/write_netlist.tcl
+$(DFT_TOP)/cpr.v $(DFT_TOP)/cpr_functional.v &: $(DFT_TOP_DATABASE) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
@@ -32,7 +38,7 @@ $(DFT_BUILD)/cpr_tile/scan_chains.svh: $(DFT_BUILD)/cpr_tile/cpr_tile.v scripts/
 	  || { grep -E '^(scan chains|FAIL)' $(@D)/scan_chains.log; exit 1; }
 	@grep -E '^scan chains' $(@D)/scan_chains.log
 
-$(DFT_BUILD)/cpr/scan_chains.svh: $(DFT_BUILD)/cpr/cpr.v $(DFT_BUILD)/cpr_tile/cpr_tile.v scripts/scan_chains.tcl
+$(DFT_TOP)/scan_chains.svh: $(DFT_TOP)/cpr.v $(DFT_BUILD)/cpr_tile/cpr_tile.v scripts/scan_chains.tcl
 	SCAN_NETLISTS="$(filter %.v,$^)" SCAN_TOP=cpr SCAN_TABLE=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(@D)/scan_chains.log 2>&1 \
 	  || { grep -E '^(scan chains|FAIL)' $(@D)/scan_chains.log; exit 1; }
 	@grep -E '^scan chains' $(@D)/scan_chains.log
@@ -47,14 +53,14 @@ endef
 
 # SCAN SHIFT
 scan-shift-tile: $(DFT_BUILD)/cpr_tile/scan_chains.svh $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr_tile/scan_shift.log,+incdir+$(DFT_BUILD)/cpr_tile,tests/dft/scan_shift_tb.sv $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v)
+	$(call simulate,$(DFT_BUILD)/cpr_tile/scan_shift.log,+incdir+$(DFT_BUILD)/cpr_tile,$(DFT_BENCHES)/scan_shift_tb.sv $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v)
 
-scan-shift-top: $(DFT_BUILD)/cpr/scan_chains.svh $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr/scan_shift.log,+incdir+$(DFT_BUILD)/cpr +define+TOP_LEVEL,tests/dft/scan_shift_tb.sv $(filter %_sim.v,$^) $(MACRO_MODELS))
+scan-shift-top: $(DFT_TOP)/scan_chains.svh $(DFT_TOP)/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_TOP)/scan_shift.log,+incdir+$(DFT_TOP) +define+TOP_LEVEL,$(DFT_BENCHES)/scan_shift_tb.sv $(filter %_sim.v,$^) $(MACRO_MODELS))
 
 # RESET FROM UNKNOWN
 xcheck-tile: $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr_tile/reset_x.log,,tests/dft/reset_x_tb.sv $<)
+	$(call simulate,$(DFT_BUILD)/cpr_tile/reset_x.log,,$(DFT_BENCHES)/reset_x_tb.sv $<)
 
-xcheck-top: $(DFT_BUILD)/cpr/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
-	$(call simulate,$(DFT_BUILD)/cpr/reset_x.log,+define+TOP_LEVEL,tests/dft/reset_x_tb.sv $^ $(MACRO_MODELS))
+xcheck-top: $(DFT_TOP)/cpr_sim.v $(DFT_BUILD)/cpr_tile/cpr_tile_sim.v
+	$(call simulate,$(DFT_TOP)/reset_x.log,+define+TOP_LEVEL,$(DFT_BENCHES)/reset_x_tb.sv $^ $(MACRO_MODELS))
