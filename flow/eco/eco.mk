@@ -5,7 +5,7 @@
 ECO := $(BUILD)/cpr_eco
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := rtl model tb tests/cases tests/bind tests/cdc
+ECO_COPIED := rtl model tb tests/cases tests/bind tests/cdc tests/dft
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_SLOW_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
 
