@@ -187,6 +187,7 @@ include flow/macros.mk
 
 # ENGINEERING CHANGE OF RELEASE 1.3
 include flow/eco/eco.mk
+include flow/eco/checks.mk
 
 .PHONY: ci
 ci:
