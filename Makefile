@@ -193,18 +193,20 @@ include flow/eco/checks.mk
 ci:
 	bash scripts/ci.sh
 
-# SIGN-OFF OF BOTH LEVELS
-# Builds both levels to GDS, runs the sign-off command at the tile and then at the top (whose
-# levels check reads the tile's run), and then the project's own checks. Every step runs, and the
-# target fails if any of them failed. The hand-off views are built and checked before the flat
-# check, which times the top's ports by their SDC.
+# SIGN-OFF OF BOTH LEVELS AND THE CHANGE
+# Builds both levels of release 1.2 and the change of release 1.3 to GDS, runs the sign-off command
+# at the tile, the top and the changed top, one after the other (the levels check of each top reads
+# the tile's run), and then the project's own checks of release 1.2 and of the change. Every step
+# runs, and the target fails if any of them failed. The hand-off views are built and checked before
+# the flat check, which times the top's ports by their SDC. make tile top builds release 1.2 alone.
 OWN_CHECKS := check-fanout check-slvt check-geometry check-clock views check-flat check-stages \
-    scan-shift-tile scan-shift-top xcheck-tile xcheck-top
+    scan-shift-tile scan-shift-top xcheck-tile xcheck-top eco-checks
 
 .PHONY: signoff
-signoff: tile top macro-views
+signoff: tile top eco macro-views
 	@status=0; \
 	signoff run signoff/cpr_tile.toml -j 8 || status=1; \
 	signoff run signoff/cpr.toml -j 8 || status=1; \
+	signoff run signoff/cpr_eco.toml -j 8 || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
