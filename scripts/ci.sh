@@ -37,6 +37,8 @@ tile_lane() {
     step tile_equivalence make lec-tile
     step tile_floorplan make check-place-tile
     step tile_early signoff run signoff/cpr_tile.toml --early build/cpr_tile/place/cpr_tile.def --out "$LOGS/tile_early" -j 4
+    step eco_sources make eco-sources
+    step eco_function signoff run signoff/cpr_eco.toml --only design,bench --out "$LOGS/eco_function" -j 4
 }
 
 other_lane() {
@@ -83,4 +85,4 @@ done
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]

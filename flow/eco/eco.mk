@@ -5,7 +5,7 @@
 ECO := $(BUILD)/cpr_eco
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_COPIED := rtl model tb tests/cases tests/bind tests/cdc
+ECO_COPIED := rtl model tb tests/cases tests/bind tests/cdc tests/dft
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 ECO_SLOW_LIBRARIES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2*.lib*))
 
@@ -55,6 +55,8 @@ patch-eco: $(ECO)/patch/cpr.patch
 # LAYOUT OF THE CHANGE
 # One session on release 1.2's final database: the patch, placement of the new cells with the rest
 # locked, scan stitching, incremental routing, fill and the final files.
+# The start database is written by the top's final stage with its DEF.
+$(TOP)/final/cpr.odb: $(TOP)/final/cpr.def ;
 ECO_LAYOUT_INPUTS := $(TOP)/final/cpr.odb $(ECO)/patch/cpr.patch $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc \
     flow/top/config.tcl flow/tile/reports.tcl flow/tile/scan.tcl flow/eco/eco.tcl $(call stage_hooks,eco_route)
 $(eval $(call content_stamp,$(ECO)/final,$(ECO_LAYOUT_INPUTS)))
@@ -62,6 +64,7 @@ $(ECO)/final/cpr.def $(ECO)/final/cpr.spef $(ECO)/views/cpr.lef &: $(ECO)/final/
 	@mkdir -p $(ECO)/views
 	$(TOP_ENV) ECO_BUILD=$(ECO) ECO_START=$(TOP)/final/cpr.odb $(PNR_RUN) flow/eco/eco.tcl > $(ECO)/final/eco.log 2>&1
 layout-eco: $(ECO)/final/cpr.def
+$(ECO)/final/cpr.odb: $(ECO)/final/cpr.def ;
 
 # GDS
 ECO_GDS_INPUTS := $(ECO)/final/cpr.def $(TILE_VIEWS)/cpr_tile.lef $(TILE)/final/cpr_tile.gds flow/top/config.tcl flow/top/gds.py
