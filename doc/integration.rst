@@ -163,6 +163,23 @@ We bring the macro up in this order:
 Register writes
 ---------------
 
+From release 1.3, ``CONTROL`` (0x08) joins the set with its one bit
+``HOLD`` (interface, Loop hold). A write to ``CONTROL`` that changes
+``HOLD`` starts a copy like a gain write, and one that leaves it as it is
+starts none. To hold the loop while the equalizer retrains, write
+``CONTROL`` to 1, then read ``STATUS`` until ``HELD`` is 1; to release it,
+write 0 and read until ``HELD`` is 0. ``SYNC`` alone does not confirm a
+hold, since the push that carries it may start before the core takes the
+copy. Both resets together clear ``HOLD``. A register reset alone clears
+it and releases a held loop with the copy of the reset values. A core
+reset alone keeps ``HOLD`` in the register block. The core then runs the
+loop unheld on the reset values, unless a copy was in flight at the reset,
+and holds it again once the written set is copied in after the reset
+(interface, Resets). With ``HOLD`` at 0 the macro
+behaves at every functional port as release 1.2 does. Release 1.2 has no
+``CONTROL``: there 0x08 reads as zero and ignores writes, and ``STATUS``
+[2] reads 0.
+
 ``KP``, ``KI``, ``KF`` and ``FREQ_OFFSET`` form one set, which is copied
 whole into the core after each write (interface, section Settings copy).
 The order of the four writes is free, and the core always ends with the
