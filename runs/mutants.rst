@@ -304,3 +304,17 @@ top 30     ``u_tile4.out_valid`` stuck at 1                     The same case as
 
 The benches are locked copies now, so no run was added for them. Neither survivor can be caught
 at the top's ports.
+
+The loop hold of release 1.3
+----------------------------
+
+The changed top's sign-off (``eco_signoff_1``, make signoff in a clean checkout of b99264c) draws
+its mutants from the patched RTL (``build/eco/src``) and runs them against the patched bench. The
+general draw caught 28 of 30 (93.3%, bar 85%; 2 proved equivalent) and the control draw 20 of 20
+(6 proved equivalent). The draw reached the change: among the caught mutants are ``u_regs.hold``
+stuck at 1 (control 115, caught by ``phase_step``), the case match of ``CONTROL`` stuck at 1
+(control 92, caught by ``core_reset``), the register block's write enable and the crossing's
+request and acknowledge logic. The two survivors are survivors 22 and 30 of release 1.2's top, in
+the tile's unchanged RTL, and change no port for the reasons given in the table above. A run of the
+same draw in the working build before the run of record gave the same survivors. No bench run was
+added for them.

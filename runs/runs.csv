@@ -65,3 +65,8 @@ tile_signoff_10,2026-12-21,5557797,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647
 top_signoff_10,2026-12-21,5557797,cpr,signoff whole,41.4,0.0,5.8,0,0,52529,7259.6,"SIGNOFF PASS, 30 checks, record within 2%; same run (make signoff, 93 minutes); own checks all pass: tile 57.1%, flat SS +31.7/+28.8 ps, FF hold +5.7 ps, scan_en shift setup +2794.7 ps, hold +19.0 ps; clock 515.6 ps, skew 79.2 ps; IR 1.59% VDD, 1.23% VSS; 226.4 mW; mutants 93.3% and 100% (survivors 22 and 30, no port differs); make lec-top-final equivalent"
 tile_release_3,2026-12-21,5557797,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release in the clean checkout of 5557797 after make signoff: SIGNOFF PASS, 28 checks, figures as tile_signoff_10 (12 minutes, ten threads)"
 top_release_3,2026-12-21,5557797,cpr,signoff release,41.4,0.0,5.8,0,0,52529,7259.6,"signoff run --release in the clean checkout of 5557797 after tile_release_3: SIGNOFF PASS, 30 checks, figures as top_signoff_10 (32 minutes, fourteen threads)"
+rebuild_1_2,2026-12-21,5557797,cpr,route,,,,0,0,52529,,"make tile top in a clean checkout of 5557797 (release 1.2) with an empty build folder, on this machine, to compare DEFs: tile and top final DEFs identical byte for byte to those of tile_signoff_11 and top_signoff_11 (runs/release_1_3.rst)"
+tile_signoff_11,2026-12-21,b99264c,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647,3105.5,"SIGNOFF PASS, 28 checks; make signoff in a clean checkout with an empty build folder (release 1.3's run of record); the tile of release 1.2, figures as tile_signoff_10"
+top_signoff_11,2026-12-21,b99264c,cpr,signoff whole,41.4,0.0,5.8,0,0,52529,7259.6,"SIGNOFF PASS, 30 checks, record within 2%; same run; the top of release 1.2, figures as top_signoff_10; own checks all pass"
+eco_signoff_1,2026-12-21,b99264c,cpr,signoff whole,38.9,0.0,6.0,0,0,52711,7269.8,"changed top of release 1.3 (loop hold), same run: 30 checks pass, record fails (no figures of the change recorded yet); frozen no change; cells added 596, removed 414, resized 0, moved 0, nets rerouted 3534; 226.5 mW; IR 1.59% VDD, 1.23% VSS; mutants 93.3% and 100%; make eco-checks all pass (flat +31.7/+5.9 ps, 28017 scan flops, HELD known after reset); make lec-eco-final equivalent"
+eco_locked_1,2026-12-21,b99264c,cpr,signoff bench,,,,,,,,"release 1.2's locked top bench unchanged on the changed top (-D bench=cpr_eco_locked --only bench,gatesim): bench 16 of 16, gatesim 24 of 24 on the RTL, synthesized and routed netlists"
