@@ -733,3 +733,8 @@ Cells of the start moved     none, since they stay locked                0
 Nets routed again            the patch's 900 nets and the router's       4,000 at most
                              neighbours
 ===========================  ==========================================  ==========
+
+The run of record of release 1.3 (``eco_signoff_1``) measured 596 cells
+added, 414 removed, none resized or moved and 3,534 nets routed again,
+with every frozen item of release 1.2's routed top unchanged
+(``runs/release_1_3.rst``).
