@@ -276,7 +276,10 @@ Views
 
 ``make views`` writes each level's views into ``build/handoff/cpr/`` and
 ``build/handoff/cpr_tile/``. The chip needs the ``cpr`` set. The tile's
-set describes the tile alone.
+set describes the tile alone. For release 1.3, ``make views-eco`` writes
+the changed top's set, with the same files and the same checks, into
+``build/handoff/cpr_eco/``; its tile set is release 1.2's. In the run of
+record of release 1.3 (``eco_signoff_1``) every check of that set passed.
 
 ==================================  ================================================
 File                                Content
