@@ -70,3 +70,5 @@ tile_signoff_11,2026-12-21,b99264c,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647
 top_signoff_11,2026-12-21,b99264c,cpr,signoff whole,41.4,0.0,5.8,0,0,52529,7259.6,"SIGNOFF PASS, 30 checks, record within 2%; same run; the top of release 1.2, figures as top_signoff_10; own checks all pass"
 eco_signoff_1,2026-12-21,b99264c,cpr,signoff whole,38.9,0.0,6.0,0,0,52711,7269.8,"changed top of release 1.3 (loop hold), same run: 30 checks pass, record fails (no figures of the change recorded yet); frozen no change; cells added 596, removed 414, resized 0, moved 0, nets rerouted 3534; 226.5 mW; IR 1.59% VDD, 1.23% VSS; mutants 93.3% and 100%; make eco-checks all pass (flat +31.7/+5.9 ps, 28017 scan flops, HELD known after reset); make lec-eco-final equivalent"
 eco_locked_1,2026-12-21,b99264c,cpr,signoff bench,,,,,,,,"release 1.2's locked top bench unchanged on the changed top (-D bench=cpr_eco_locked --only bench,gatesim): bench 16 of 16, gatesim 24 of 24 on the RTL, synthesized and routed netlists"
+tile_release_4,2026-12-21,13f90c0,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release on a checkout of 13f90c0 in the build folder of the run of record of release 1.3: SIGNOFF PASS, 28 checks, figures as tile_signoff_11 (14 minutes, eight threads, while the CI trial shared the machine)"
+top_release_4,2026-12-21,13f90c0,cpr,signoff release,41.4,0.0,5.8,0,0,52529,7259.6,"signoff run --release after tile_release_4: SIGNOFF PASS, 30 checks, record within 2%, figures as top_signoff_11 (50 minutes, eight threads)"
