@@ -72,3 +72,5 @@ eco_signoff_1,2026-12-21,b99264c,cpr,signoff whole,38.9,0.0,6.0,0,0,52711,7269.8
 eco_locked_1,2026-12-21,b99264c,cpr,signoff bench,,,,,,,,"release 1.2's locked top bench unchanged on the changed top (-D bench=cpr_eco_locked --only bench,gatesim): bench 16 of 16, gatesim 24 of 24 on the RTL, synthesized and routed netlists"
 tile_release_4,2026-12-21,13f90c0,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release on a checkout of 13f90c0 in the build folder of the run of record of release 1.3: SIGNOFF PASS, 28 checks, figures as tile_signoff_11 (14 minutes, eight threads, while the CI trial shared the machine)"
 top_release_4,2026-12-21,13f90c0,cpr,signoff release,41.4,0.0,5.8,0,0,52529,7259.6,"signoff run --release after tile_release_4: SIGNOFF PASS, 30 checks, record within 2%, figures as top_signoff_11 (50 minutes, eight threads)"
+eco_release_1,2026-12-21,13f90c0,cpr,signoff release,38.9,0.0,6.0,0,0,52711,7269.8,"signoff run signoff/cpr_eco.toml --release after top_release_4: SIGNOFF PASS, 31 checks, record within 2%, frozen no change, goals met (596 added, 414 removed, 0 resized, 0 moved, 3534 nets rerouted); figures as eco_signoff_1 (48 minutes, eight threads)"
+ci_trial_1_3,2026-12-21,13f90c0,,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 15 of 15 steps passed in 1280 s, with tile_release_4 sharing the machine"

@@ -8,14 +8,37 @@ copies of one hardened tile (`cpr_tile`, nine lanes each) do the per-lane
 work. The top level (`cpr`) holds the input and output pipelines, a
 1008-bit delay line of sixteen `fakeregfile_64x64` macros, the cross-tile
 reduction, the second-order loop filter, the NCO, the feedforward estimator
-and a register block on its own 250 MHz clock.
+and a register block on its own 250 MHz clock. From release 1.3 the loop
+can be held by a register while the equalizer retrains (`CONTROL` at 0x08,
+`STATUS` [2] `HELD`; interface, Loop hold).
 
 ![Routed top level](runs/top_signoff_10/cpr.png)
+
+![Changed top of release 1.3, with each cell of the change in red](runs/eco_signoff_1/cpr_eco.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
+
+**Release 1.3 (commit 13f90c0) adds the loop hold as an engineering change
+on release 1.2's routed top.** The RTL, model, benches and scripts of
+release 1.2 are unchanged; the change is a set of patches in `eco/` that
+the build applies to a copy, and a layout stage that lays the changed
+registers' logic into release 1.2's routed database with every cell of it
+locked. `make signoff` in a clean checkout with an empty build folder
+(commit b99264c, whose build inputs 13f90c0 keeps) built release 1.2's
+tile and top, with final DEFs identical byte for byte to a clean build of
+5557797, then the change, and gave SIGNOFF PASS at the tile and the top
+(`tile_signoff_11`, `top_signoff_11`). On the change (`eco_signoff_1`) 30
+checks passed and only `record` failed, because its figures had not been
+recorded yet; they were recorded from the same layouts in 13f90c0.
+`signoff run --release` on 13f90c0 gave SIGNOFF PASS at all three
+(`tile_release_4`, 28 checks; `top_release_4`, 30; `eco_release_1`, 31),
+so **release 1.3 is signed off**. Every project check of the run of
+record passed on both tops, and release 1.2's locked bench passed unchanged on the change's RTL and
+netlists (`eco_locked_1`). `make tile top` builds release 1.2 alone. The
+record is `runs/release_1_3.rst`.
 
 **Release 1.2 (commit 5557797) is signed off.** `make signoff` in a clean
 checkout of that commit with an empty build folder gave SIGNOFF PASS at
@@ -42,6 +65,30 @@ core without moving a pipeline cycle or a port (`doc/plan.rst`, RTL freeze;
 `runs/tile_area.rst`).
 
 ## Targets and measured figures
+
+### Release 1.3: the loop hold
+
+On the run of record of release 1.3 (`eco_signoff_1`, `runs/release_1_3.rst`):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Changed top's sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (`--release`); the plain run passed 30 and failed `record` only, before the figures were recorded | `eco_signoff_1`, `eco_release_1` |
+| Release 1.2's locked bench on the changed top | passes unchanged | bench 16 of 16, gatesim 24 of 24 (RTL, synthesized and routed netlists) | `eco_locked_1` |
+| Frozen items of release 1.2's routed top | ports, pins, pin order, outline, placement, clock tree, V7 to M9 unchanged | no change; 414 removed gates and 5 new clock sinks listed | `eco_signoff_1` |
+| Cells added, removed | 650, 450 at most (goals) | 596, 414 | `eco_signoff_1` |
+| Cells resized, moved | 0 (goals) | 0, 0 | `eco_signoff_1` |
+| Nets routed again | 4,000 at most (goal) | 3,534 | `eco_signoff_1` |
+| Setup at SS, hold at FF, both modes | slack >= 0 | +38.9 ps, +6.0 ps; flat +31.7 ps, +5.9 ps | `eco_signoff_1`; `make eco-checks` |
+| Loop latency with `HOLD` at 0 | 16 cycles or fewer | 14 on the RTL and both netlists | bench `phase_step` |
+| Loop stages at both corners | slack >= 0 | worst setup 31.7 ps, worst hold 13.7 ps | `make eco-checks` |
+| Clock insertion and skew over both levels | 595 ps, 100 ps | 518.6 ps, 82.0 ps at SS | `make eco-checks` |
+| Fanout, SLVT | 16 sinks, 25% | 13 sinks, 0.9% of 233,887 cells | `make eco-checks` |
+| Static IR drop, top | 2.5% | 1.59% VDD, 1.23% VSS | `eco_signoff_1` |
+| Scan shift, reset | every chain; control outputs and `HELD` known | 19 chains, 28,017 flops; 24 outputs known, `HELD` known in 6 reads | `make eco-checks` |
+| Mutants of the patched RTL | 85% and 70% | 93.3% and 100% (survivors those of release 1.2) | `eco_signoff_1` |
+| Routed change against the patched RTL | (own check) | equivalent, 6207 compare points | `make lec-eco-final` |
+
+### Release 1.2
 
 All runs below are on commit 5557797 unless a commit is named.
 
@@ -79,7 +126,11 @@ stage when the content of its inputs changes, not their dates.
 | `make tile` | the tile from RTL to GDS and its slow, typical and fast timing views |
 | `make top` | the top from RTL to GDS, on the tile's views and GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/`, checked (see `doc/integration.rst`) |
-| `make signoff` | both levels from a clean checkout, then the sign-off command at both levels and the project's own checks |
+| `make signoff` | both levels of release 1.2 and the change of release 1.3 from a clean checkout, then the sign-off command at the tile, the top and the changed top, release 1.2's locked bench on the changed top, and the project's own checks of both tops |
+| `make eco-sources` | applies the patches in `eco/` to a copy of the RTL, model, benches and cases in `build/eco/src` (fails if one does not apply) |
+| `make eco` | the change of release 1.3: the changed top's synthesis, the register diff, the patch, its layout on release 1.2's routed top, GDS and picture |
+| `make eco-checks` | the project's own checks on the changed top (`make views-eco` builds its hand-off views) |
+| `make lec-eco-final` | the equivalence check of the changed top's routed netlist against the patched RTL |
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make sim-bound` | every testbench run with the bound checks of the held sets, the tile ports and the lane clock gates |
 | `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
@@ -95,8 +146,10 @@ levels, the tile flow through placement with its flow checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, open supply
 pins), the equivalence check of the placed tile against the RTL, the
 floorplan and scan check of the placed tile, the tests of the project's own
-checks, the crossing's unit bench, the bench with its bound checks, and the
-early sign-off of both levels: 13 steps in three lanes side by side. It ends
+checks, the crossing's unit bench, the bench with its bound checks, the
+early sign-off of both levels, and the patches of release 1.3 with the
+design and bench checks of the changed top's configuration: 15 steps in
+three lanes side by side. It ends
 with a line of passed and failed steps.
 
 The flow's tools, their versions and the step each one runs are listed in
@@ -106,8 +159,10 @@ The flow's tools, their versions and the step each one runs are listed in
 
 Sign-off is the installed `signoff` command, which the project needs and
 does not contain: `signoff run signoff/cpr_tile.toml`, then
-`signoff run signoff/cpr.toml`. Only SIGNOFF PASS at both levels signs the
-design off. The project's own scripts cover what the command does not
+`signoff run signoff/cpr.toml`, and for release 1.3 `signoff run
+signoff/cpr_eco.toml` (the changed top, with the same limits, a `[frozen]`
+table on release 1.2's routed top and goals on the change's size). Only
+SIGNOFF PASS at every level signs the design off. The project's own scripts cover what the command does not
 measure:
 
 | Target | Command |
@@ -120,6 +175,7 @@ measure:
 | Worst routed path of each loop stage, both corners | `make check-stages` |
 | Scan shift through every chain; no unknown control output after reset | `make scan-shift-tile scan-shift-top xcheck-tile xcheck-top` |
 | Hand-off views of both levels load, match the netlist and stay within the outline | `make views` |
+| All of the above on the changed top of release 1.3, with `HELD` in the reset check | `make eco-checks` |
 
 ## Open items
 
@@ -133,7 +189,13 @@ the kit's fast ratio with the early derate, so that hold at the tiles'
 
 ## Release run
 
-From the clean checkout of commit 5557797, after the run of record,
+Release 1.3: from a checkout of commit 13f90c0 in the build folder of its
+run of record, `signoff run --release` gave SIGNOFF PASS at the tile
+(`tile_release_4`, 28 checks), release 1.2's top (`top_release_4`, 30
+checks) and the changed top (`eco_release_1`, 31 checks), each with the
+figures of its plain run. The record is `runs/release_1_3.rst`.
+
+Release 1.2: from the clean checkout of commit 5557797, after the run of record,
 `signoff run --release` gave SIGNOFF PASS at both levels (`tile_release_3`,
 28 checks; `top_release_3`, 30 checks), with the figures of the plain runs. The run of record, the own
 checks and the equivalence of the routed top with the RTL are recorded in
@@ -143,4 +205,6 @@ checks and the equivalence of the routed top with the RTL are recorded in
 To rebuild the hand-off views, run `make views`: it builds both levels'
 GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and standalone SDC for
 each mode into `build/handoff/` and checks them; `doc/integration.rst`
-says what the chip team receives.
+says what the chip team receives. `make views-eco` builds and checks the changed top's set of release 1.3
+in `build/handoff/cpr_eco/`; its tile is release 1.2's, whose set stays in
+`build/handoff/cpr_tile/`.
