@@ -200,7 +200,7 @@ ci:
 # unchanged, on the change's RTL and netlists (its bench and gate-level checks, in a folder of its
 # own). The hand-off views are built and checked before the flat check, which times the top's ports
 # by their SDC. make tile top builds release 1.2 alone.
-OWN_CHECKS := check-fanout check-slvt check-geometry check-clock views check-flat check-stages \
+OWN_CHECKS := check-cell-classes check-fanout check-slvt check-geometry check-clock views check-flat check-stages \
     scan-shift-tile scan-shift-top xcheck-tile xcheck-top eco-checks
 
 .PHONY: signoff

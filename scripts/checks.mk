@@ -78,6 +78,27 @@ check-stages:
 test-checks:
 	CHECK_TCL="$(CHECK_TCL)" python3 -m unittest discover -s tests/checks -p "test_*.py"
 
+# CELLS BY CLASS
+# The top's routed cells by class, with area and sign-off's power of each (scripts/cell_classes.py),
+# and the plan's goals on its hold buffers and own cells (plan, Sizes and margins, Cell goals). The
+# placed layout of the same run tells placement buffering from setup repair; sign-off's power table
+# is read where the top's run has written one. An engineering change names its start's netlist too.
+TOP_HOLD_GOAL := 1500
+TOP_CELL_GOAL := 45000
+CLASS_NETLISTS ?= $(BUILD)/cpr/synth/cpr.v
+CLASS_PLACED ?= $(BUILD)/cpr/place/cpr.def
+class_power = $(wildcard $(SIGNOFF_FOLDER)/$(CHECK_TOP_SIGNOFF)/power/instances.tsv)
+
+.PHONY: check-cell-classes
+
+check-cell-classes:
+	@mkdir -p $(CHECK_FOLDER)
+	@python3 scripts/cell_classes.py --def $(call check_def,cpr) $(addprefix --netlist ,$(CLASS_NETLISTS)) \
+	    $(addprefix --lef ,$(PLATFORM_LEFS) $(TILE_LEF)) --placed $(CLASS_PLACED) $(addprefix --power ,$(class_power)) \
+	    --max-hold $(TOP_HOLD_GOAL) --max-own $(TOP_CELL_GOAL) --out $(CHECK_FOLDER)/cell_classes.txt > $(CHECK_FOLDER)/cell_classes.log 2>&1 \
+	    || { tail -n 1 $(CHECK_FOLDER)/cell_classes.log; exit 1; }
+	@tail -n 1 $(CHECK_FOLDER)/cell_classes.log
+
 # CELL AREA BY CLASS
 # Not a check: the tile's cell area split into what synthesis made and what each layout step added,
 # and the synthesized area by unit, function and kind of cell, as percent of the frozen core

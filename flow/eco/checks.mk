@@ -26,8 +26,8 @@ views-eco: $(ECO_HANDOFF)/check.rpt
 # patched copy, which also reads HELD. Every check runs, and the target fails if any failed.
 ECO_CHECK_SETTINGS := CHECK_TOP_BUILD=$(ECO) CHECK_TOP_SIGNOFF=$(ECO_SIGNOFF) CHECK_TOP_HANDOFF=$(ECO_HANDOFF) \
     CHECK_FOLDER=$(ECO_CHECK_FOLDER) DFT_TOP_NAME=cpr_eco DFT_TOP_DATABASE=$(ECO)/final/cpr.odb \
-    DFT_BENCHES=$(ECO_SRC)/tests/dft
-ECO_OWN_CHECKS := check-fanout check-slvt check-geometry check-clock views-eco check-flat check-stages \
+    DFT_BENCHES=$(ECO_SRC)/tests/dft CLASS_NETLISTS="$(BUILD)/cpr/synth/cpr.v $(ECO)/synth/cpr.v"
+ECO_OWN_CHECKS := check-cell-classes check-fanout check-slvt check-geometry check-clock views-eco check-flat check-stages \
     scan-shift-top xcheck-top
 
 eco-checks: eco-sources

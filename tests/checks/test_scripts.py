@@ -209,5 +209,29 @@ class StageTable(unittest.TestCase):
         self.assertEqual(verdict, "PASS stages: 1 stages, worst setup 12.0 ps, worst hold 1.0 ps")
 
 
+class CellClasses(unittest.TestCase):
+    def classes(self, layout, *limits):
+        return run([sys.executable, "scripts/cell_classes.py", "--def", layout, "--netlist", str(CASES / "cell_classes.v"),
+                    "--lef", LEFS[1], *limits])
+
+    def test_counts_pass_within_goals(self):
+        status, verdict = self.classes(str(CASES / "cell_classes.def"), "--max-hold", "1", "--max-own", "3")
+        self.assertEqual(status, 0)
+        self.assertEqual(verdict, "PASS cell classes: 1 hold buffers, 3 own cells")
+
+    def test_unclassed_cell_fails(self):
+        text = (CASES / "cell_classes.def").read_text()
+        text = text.replace("COMPONENTS 4 ;", "COMPONENTS 5 ;\n    - mystery3 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 5000 1080 ) N ;")
+        with tempfile.TemporaryDirectory() as folder:
+            status, verdict = self.classes(edited(text, folder, "unclassed.def"))
+        self.assertNotEqual(status, 0)
+        self.assertEqual(verdict, "FAIL cell classes: 1 cells in no class, such as mystery3 (BUFx2_ASAP7_75t_R)")
+
+    def test_hold_buffers_over_goal_fail(self):
+        status, verdict = self.classes(str(CASES / "cell_classes.def"), "--max-hold", "0", "--max-own", "3")
+        self.assertNotEqual(status, 0)
+        self.assertEqual(verdict, "FAIL cell classes: 1 hold buffers over 0")
+
+
 if __name__ == "__main__":
     unittest.main()
