@@ -7,3 +7,8 @@ set_signoff_parts -noise_cures 0
 # UPPER LAYERS
 # The clock trunk and the long scan inputs keep to the layers that the routing stage names.
 set_net_routing -layers $upper_layers $upper_nets
+
+# HOLD REPAIR AT GLOBAL ROUTE
+# The router's hold repair also pads ends that already meet the margin: at the top's global route
+# it took 2,854 buffers for 194 ends that missed it. Only the ends that miss are padded, up to it.
+lappend hold_repair_options -hold_missed_only
