@@ -44,6 +44,9 @@ set tile_master cpr_tile
 set regfile_master fakeregfile_64x64
 set tile_columns 4
 set scan_enable scan_en
+# After the clock tree each chain passes between leaves only to one clocked at most this many ps
+# later at the fast corner (plan, Test).
+set scan_hop_allowance 10
 set scan_chains {
     {clk scan_in[16] scan_out[16]}
     {clk scan_in[17] scan_out[17]}
@@ -98,6 +101,7 @@ set supply_top_layer M9
 # SLVT is barred until the clock tree, whose stage frees its two buffers. The later repairs may use
 # them too.
 set placement_density 0.55
+set placement_keeps_repair 0       ;# overflow under which the placer's repair passes are kept; 0 keeps none
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL}
 
 # CLOCK TREE
@@ -122,9 +126,26 @@ set clock_skew_limit 30
 set clock_slew_limit 70
 set regfile_clock_pins {rclk wclk}
 
+# PLANNED SKEW
+# Early arrivals at the fast corner, in ps ahead of the register mean (input registers) or of the
+# earliest register that writes a macro (macros), derived in the plan (Clocks and resets, Planned
+# skew). A sink moves only to a net whose driver lies within skew_reach um.
+set input_lead 5
+set feeder_lead 0
+set macro_lead 20
+set skew_reach 80
+set skew_tolerance 3
+set skew_passes 6
+
+# PORT BUFFERS
+# The eq_ inputs' port buffers are delay cells, which give the hold delay of the input registers
+# (plan, Clocks and resets, Planned skew).
+set eq_input_buffer HB4xp67_ASAP7_75t_R
+
 # TIMING REPAIR
 set setup_margin 5
 set hold_margin 5
+set hold_repair_options {}         ;# the router's hook adds its own; OpenROAD's repair takes none
 
 # TOOL HOOKS
 # The make include may name a folder of files, one per stage, that give the router what it takes

@@ -275,8 +275,187 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable]
 set_false_path -setup -from [get_ports $scan_enable]
 
-# TIMING REPAIR
 estimate_parasitics -placement
+
+# PLANNED SKEW
+# The tree builder balances every sink to the mean. Three groups are clocked ahead of it on purpose
+# (plan, Clocks and resets, Planned skew), each by moving its clock gates or clock buffers to an
+# earlier net of the built tree. Targets are early arrivals at the fast corner, where hold binds.
+source flow/top/skew.tcl
+set candidates [tree_nets]
+set register_pins {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+        lappend register_pins [get_full_name $pin]
+    }
+}
+set register_mean [mean_of [lmap pin $register_pins {pin_arrival $pin early}]]
+puts [format "skew: register mean %.1f ps early at the fast corner" $register_mean]
+
+# Input registers: those that the eq_ ports reach. Each is moved through the clock gate that clocks
+# it, if the gate clocks input registers alone, else by its own clock pin.
+proc clock_source_iterm {register_iterm} {
+    set net [$register_iterm getNet]
+    while 1 {
+        set driver [net_driver_iterm $net]
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![string match clkbuf_* [$inst getName]]} {
+            return $register_iterm
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc plan_sinks {register_names} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach name $register_names {
+        set iterm [[$block findInst $name] findITerm CLK]
+        set source [clock_source_iterm $iterm]
+        dict set sinks [iterm_name $source] $source
+    }
+    # A gate that also clocks registers outside the group stays where it is, and its group's
+    # registers are moved one by one.
+    set chosen {}
+    dict for {name source} $sinks {
+        set registers [sink_registers $source]
+        set outside 0
+        foreach register $registers {
+            if {[string map {\\ {}} [[$register getInst] getName]] ni $register_names} {
+                incr outside
+            }
+        }
+        if {$outside} {
+            foreach register $registers {
+                if {[string map {\\ {}} [[$register getInst] getName]] in $register_names} {
+                    dict set chosen [iterm_name $register] $register
+                }
+            }
+        } else {
+            dict set chosen $name $source
+        }
+    }
+    return $chosen
+}
+
+# Moves each sink so that the mean early arrival of its registers reaches its target (a dict of
+# sink name to {iterm target}). The wire to the new net and the new slews move the arrival too, so
+# each sink is measured again and moved by what it missed, for up to skew_passes passes.
+proc plan_group {label sinks reach} {
+    for {set pass 1} {$pass <= $::skew_passes} {incr pass} {
+        set misses {}
+        set moved 0
+        dict for {name entry} $sinks {
+            lassign $entry sink target
+            set registers [lmap register [sink_registers $sink] {iterm_name $register}]
+            set miss [expr {[mean_of [lmap register $registers {pin_arrival $register early}]] - $target}]
+            lappend misses [expr {abs($miss)}]
+            if {abs($miss) <= $::skew_tolerance} {
+                continue
+            }
+            set net_arrival [pin_arrival [iterm_name [net_driver_iterm [$sink getNet]]] early]
+            if {[hang_sink $sink [expr {$net_arrival - $miss}] $reach $::candidates] ne ""} {
+                incr moved
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "skew: %s, pass %d: %d of %d sinks moved, worst miss before the pass %.1f ps" \
+            $label $pass $moved [dict size $sinks] [tcl::mathfunc::max {*}$misses]]
+        if {!$moved} {
+            break
+        }
+    }
+    set misses {}
+    dict for {name entry} $sinks {
+        lassign $entry sink target
+        set registers [lmap register [sink_registers $sink] {iterm_name $register}]
+        set miss [expr {[mean_of [lmap register $registers {pin_arrival $register early}]] - $target}]
+        lappend misses $miss
+        puts [format "skew:   %s: %d registers, aim %.1f ps, miss %+.1f ps" $name [llength $registers] $target $miss]
+    }
+    puts [format "skew: %s reached the aim within %+.1f to %+.1f ps" $label [tcl::mathfunc::min {*}$misses] [tcl::mathfunc::max {*}$misses]]
+}
+
+proc with_target {sinks target} {
+    set entries {}
+    dict for {name sink} $sinks {
+        dict set entries $name [list $sink $target]
+    }
+    return $entries
+}
+
+# Registers that a set of start points reaches in one step, found by their data pins.
+proc registers_reached {from} {
+    set registers {}
+    foreach pin [get_fanout -from $from -endpoints_only] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_macro] && [get_property $pin lib_pin_name] eq "D"} {
+            lappend registers [get_full_name $cell]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+set input_registers [registers_reached [get_ports eq_*]]
+plan_group "input registers" [with_target [plan_sinks $input_registers] [expr {$register_mean - $input_lead}]] $skew_reach
+
+# The feeder stage after the input registers is clocked half as far ahead, so that the short paths
+# from the input registers into it keep their hold.
+set feeder_registers {}
+set input_outputs [lmap name $input_registers {get_pins "[[[ord::get_db_block] findInst $name] getName]/QN"}]
+foreach register [registers_reached $input_outputs] {
+    if {$register ni $input_registers} {
+        lappend feeder_registers $register
+    }
+}
+if {$feeder_lead > 0} {
+    plan_group "first feeders" [with_target [plan_sinks $feeder_registers] [expr {$register_mean - $feeder_lead}]] $skew_reach
+}
+
+# Macros: each macro's clock buffer is moved so that the macro is clocked ahead of the earliest
+# register that writes it.
+set block [ord::get_db_block]
+set macro_sinks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $regfile_master} {
+        continue
+    }
+    set writers {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $regfile_clock_pins && [$iterm getNet] ne "NULL"} {
+            foreach start [get_fanin -to [get_pins [iterm_name $iterm]] -startpoints_only] {
+                if {[get_property $start is_register_clock]} {
+                    lappend writers [pin_arrival [get_full_name $start] early]
+                }
+            }
+        }
+    }
+    set buffer [net_driver_iterm [[$inst findITerm [lindex $regfile_clock_pins 0]] getNet]]
+    dict set macro_sinks [iterm_name [[$buffer getInst] findITerm A]] \
+        [list [[$buffer getInst] findITerm A] [expr {[tcl::mathfunc::min {*}$writers] - $macro_lead}]]
+}
+plan_group "macros" $macro_sinks $skew_reach
+
+# SCAN ORDER BY LEAF
+# The chains are stitched again now that each flop's clock leaf and its arrival are known (plan, Test).
+source flow/top/scan.tcl
+restitch_by_leaf $scan_chains $scan_hop_allowance
+estimate_parasitics -placement
+
+# The port delays count from the register nearest the mean, which may have moved: read them again.
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable]
+set_false_path -setup -from [get_ports $scan_enable]
+set moved_pins [lmap pin [get_fanout -from [get_ports eq_*] -endpoints_only] {expr {[get_property $pin lib_pin_name] eq "D" ? [get_full_name [get_pins -of_objects [get_cells -of_objects $pin] -filter "name == CLK"]] : [continue]}}]
+puts [format "skew: input registers now %.1f ps early on average, register mean %.1f ps" \
+    [mean_of [lmap pin $moved_pins {pin_arrival $pin early}]] [mean_of [lmap pin $register_pins {pin_arrival $pin early}]]]
+
+# TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

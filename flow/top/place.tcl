@@ -73,8 +73,34 @@ proc settle_port_buffers {} {
 buffer_ports
 settle_port_buffers
 
+# EQUALIZER INPUT BUFFERS
+# The eq_ ports' minimum delay of 0 counts from the register mean, early-derated, while their input
+# registers are clocked late-derated with no common path to share, so each input needs about 30 ps
+# of delay at the fast corner ahead of its register (plan, Clocks and resets, Planned skew). The
+# port buffer that every input has gives it: a delay cell instead of the smallest buffer. Repair
+# keeps it.
+set delayed_ports 0
+foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match eq_* [$port getName]] || [$port getIoType] ne "INPUT"} {
+        continue
+    }
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} {
+        error "place: [$port getName] has [llength $loads] loads, not its port buffer alone"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    $buffer swapMaster [[ord::get_db] findMaster $eq_input_buffer]
+    set_dont_touch [$buffer getName]
+    incr delayed_ports
+}
+puts "place: $delayed_ports eq_ port buffers are $eq_input_buffer"
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $placement_density
+# Timing-driven, but the placer's own repair passes keep nothing: kept, they planned buffers on every
+# net for timing and left 13,305 of them in release 1.2's top (25% of its own power), where repair
+# after placement and after the tree needed about 7,700 for the limits and setup (plan, Sizes and
+# margins, Repair buffers).
+global_placement -timing_driven -keep_resize_below_overflow $placement_keeps_repair -density $placement_density
 settle_port_buffers
 
 # REPAIR

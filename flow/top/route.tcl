@@ -52,6 +52,28 @@ foreach pin [get_pins u_tile*/scan_in*] {
     }
 }
 
+# The clock tree's inner nets, from one tree buffer or gate to the next, keep to M6 and M7 as well.
+# The tree was balanced on M5 estimates, and left to the router a 94 um branch inside one gate's tree
+# took lower layers and 70 ps at the fast corner, 55 ps more than its estimate, which undid the
+# planned skew around it and cost hold buffers (plan, Clocks and resets, Planned skew). The nets on
+# the registers' clock pins stay free, so as not to stack vias down to every pin.
+foreach net [get_nets -quiet clknet_*] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set inner 1
+    foreach load $loads {
+        if {[get_property $load is_register_clock] || ![string match {BUF*} [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]]} {
+            if {![string match ICG* [get_property [get_lib_cells -of_objects [get_cells -of_objects $load]] name]]} {
+                set inner 0
+                break
+            }
+        }
+    }
+    if {$inner && [llength $loads]} {
+        lappend upper_nets $net
+    }
+}
+puts "route: [llength $upper_nets] nets kept to $upper_layers"
+
 # GLOBAL ROUTE
 # The route stops here with an error if any gcell overflows.
 set block [ord::get_db_block]
@@ -65,27 +87,38 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# The incremental route moves the wires of the nets that hold repair touched, by up to 13 ps at the
+# fast corner, so hold is repaired again on the new routes while it misses.
+for {set pass 1} {$pass <= 2 && ([corner_slack fast min] < 0 || [corner_slack slow min] < 0)} {incr pass} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
 report_stage $report_folder/global {slow fast}
 
 # ROUTING GATE
-# Detailed routing starts only with setup within 5% of the period and hold met at both corners.
-# Routed wires and the repair on them have gained 20 to 45 ps over global routes in this kit.
+# Detailed routing starts only with setup within 5% of the period and hold within the hold margin
+# of met at both corners, since the repair on extracted wires mends hold too. Routed wires and the
+# repair on them have gained 20 to 45 ps of setup over global routes in this kit.
 set least_setup [expr {-0.05 * [get_property [get_clocks clk] period]}]
 foreach corner {slow fast} {
     set setup [corner_slack $corner max]
     set hold [corner_slack $corner min]
-    if {$setup < $least_setup || $hold < 0} {
+    if {$setup < $least_setup || $hold < -$hold_margin} {
         error "route: $corner corner at global route has setup $setup ps and hold $hold ps"
     }
 }
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
-stage_hook route
+stage_hook top_route
 
 # MARKERS AT TILE PINS
 # A wire that ends in a tile's obstruction beside one of its pins stays a marker, because the

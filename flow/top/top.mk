@@ -26,7 +26,7 @@ $(TOP)/place/cpr.odb: $(TOP)/place/inputs.sha256
 place-top: $(TOP)/place/cpr.odb
 
 # TOP CLOCK TREE
-TOP_CTS_INPUTS := $(TOP)/place/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/cts.tcl $(call stage_hooks,cts)
+TOP_CTS_INPUTS := $(TOP)/place/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/cts.tcl flow/top/skew.tcl flow/top/scan.tcl flow/tile/scan.tcl $(call stage_hooks,cts)
 $(eval $(call content_stamp,$(TOP)/cts,$(TOP_CTS_INPUTS)))
 $(TOP)/cts/cpr.odb: $(TOP)/cts/inputs.sha256
 	$(TOP_ENV) $(PNR_RUN) flow/top/cts.tcl > $(@D)/cts.log 2>&1
@@ -36,7 +36,7 @@ cts-top: $(TOP)/cts/cpr.odb
 # KLayout draws the congestion map from the router's own report over the floorplan, because
 # OpenROAD's global route of the top, which the tile's map uses, had not ended after 50 minutes.
 # The picture comes from OpenROAD, which reads the router's DEF.
-TOP_ROUTE_INPUTS := $(TOP)/cts/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/route.tcl flow/top/congestion.py flow/top/picture.tcl $(call stage_hooks,global_route route route_rings route_checks)
+TOP_ROUTE_INPUTS := $(TOP)/cts/cpr.odb $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc flow/top/config.tcl flow/top/reports.tcl flow/tile/reports.tcl flow/top/route.tcl flow/top/congestion.py flow/top/picture.tcl $(call stage_hooks,global_route top_route route_rings route_checks)
 $(eval $(call content_stamp,$(TOP)/route,$(TOP_ROUTE_INPUTS)))
 $(TOP)/route/cpr.odb: $(TOP)/route/inputs.sha256
 	$(TOP_ENV) $(PNR_RUN) flow/top/route.tcl > $(@D)/route.log 2>&1
