@@ -296,3 +296,66 @@ promised and what the tests could see.
      - A ``HOLD`` write at R1 is applied and lasts through the register reset; one at R2 is never applied; the specification gave both one outcome
      - The specification gives each edge its outcome
      - Bench run ``hold_reg_reset`` (writes at R1 and at R2). Fixed
+
+Top area recovery
+-----------------
+
+Release 1.4 lays the top out again from its unchanged RTL with the hold
+buffers removed at their causes (plan, Clocks and resets, Planned skew;
+Test, Chain order; Sizes and margins, Cell goals). The clock and scan plan
+and its flow were reviewed from the requirements and the plan before the
+layout of record, hunting faults across corners, modes, the port-register
+window and the skew budget. The review timed two trial layouts in one
+session a corner on its own extraction, and ran the project's clock and
+tile-arrival scripts on them and on release 1.2's top, whose recorded
+figures they reproduced within 0.5 ps. It found no fault in the
+port-register window (the ``eq_`` registers 21.7 ps ahead of the mean at
+SS at worst, against 47.05 ps), in the reference register of the port
+budgets, in the macros' write timing, in the delay-cell port buffers (setup
+from ``eq_`` +88.3 ps at SS) or in the shift mode's hold, and seven faults
+in the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Item
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by (status)
+   * - T1
+     - high
+     - The skew mover offered every net of the tree, gated ones too, so ``u_feed_in.valid[0]`` and ``valid[1]``, which run free, were hung under stage gates of tiles 0 and 4, whose enables follow them. Once both are low, columns 0 and 1 never take a valid block again. The routed top was not equivalent to the RTL, and scan shift hid it
+     - A sink moves only to a net with the same clock root and the same gates above it, and the stage compares every clock sink's root and gates before and after the moves and stops on any difference
+     - The clock-tree stage's comparison, seen to stop a run whose mover ignored the gates (9 sinks, the macros' write clocks among them, ``top_cts_10``); sign-off's equivalence on the layout of record. Fixed
+   * - T2
+     - high
+     - Skew over both levels reached 99.2 ps at SS against 100 ps: the macros, moved whole, lay 22 to 62 ps ahead of the mean, and four moved gates loaded a leaf net and made its register 10 ps later. The check's comments said macros were left out, but the register file's view is no macro to the timer, so they counted
+     - Only the write clock, which the write's hold needs, is moved; each macro's read clock keeps a buffer of its own on its leaf. The stage stops if the top's clock pins spread over more than 100 ps after the moves. The macros count toward the budget, as the specification's every register reads, and the check says so
+     - ``make check-clock`` on the layout of record; the stage's spread (42.7 ps on placement estimates, ``top_cts_9``). Fixed
+   * - T3
+     - medium
+     - With the read clock moved too, the earliest ``dly_data`` arrived 119 to 120 ps after the tile's mean clock, under the tile's 135 ps minimum budget, although hold into the tiles kept +104 ps
+     - The read clock stays on its leaf (T2)
+     - ``make tile-arrivals`` on the layout of record. Fixed
+   * - T4
+     - medium
+     - With hold repair padding only the ends under the margin, the routing gate had been eased to -5 ps, which let ends that setup binds through, and nothing checked hold after the repair on extracted wires
+     - The gate is back at 0; global route's hold repair repeats after each incremental route while either corner is under the margin; the stage stops if hold is missed after the repair on extracted wires
+     - The route stage of the layout of record. Fixed
+   * - T5
+     - low
+     - Hops chosen on placement estimates moved after routing: 13 to 14 hops step more than 12 ps to a later leaf (worst 27.1 ps) and rely on hold buffers. The hops that keep a synchronizer's stages together skip the allowance, and chains 16 and 17 end 214 and 386 um from their output gates
+     - None in this release. The late hops take hold buffers, which are counted (scan paths, ``runs/top_cells.rst``), and shift-mode hold is met; the chain ends are timed in the shift mode's 10 ns
+     - Sign-off's shift-mode hold; scan shift through every chain. Open
+   * - T6
+     - low
+     - Moved gates broke the flow's own 70 ps clock slew aim: a stage-0 gate hung 68 um from its new driver read 84.9 ps at SS. Sign-off judges register clock pins only, so it passed
+     - The reach is cut from 80 to 40 um
+     - The clock-tree stage's slew report. Fixed in the reach; the slews of moved gates are not checked by a stop
+   * - T7
+     - low
+     - The interface's mean clock arrivals for the chip's tree are release 1.2's, about 20 ps later than the new top's, and the tools notes did not name the new hooks
+     - Both are updated from the layout of record
+     - ``make views`` on the layout of record. Open until release 1.4 is recorded

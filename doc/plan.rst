@@ -392,6 +392,61 @@ edge, so every register enters and leaves reset at one edge. The core uses
 synchronous resets, because ASAP7's scan flip-flops have no asynchronous
 reset.
 
+Planned skew. The tree builder balances every sink to the mean. Release
+1.2's top then needed 10,165 hold buffers (``runs/top_cells.rst``), and a
+census of its tree before hold repair (``top_cts_5``) found the cause at
+three groups of endpoints, at the fast corner where hold binds:
+
+- Input registers (855 endpoints under the 5 ps margin, worst -43.1 ps).
+  An ``eq_`` input's minimum delay of 0 counts from the register nearest
+  the mean, timed early (0.95 x 268 ps nominal at FF), while its input
+  register is clocked late (1.05) with no common path credited between
+  them. The derates alone cost 0.10 x 268 = 27 ps; the 8 ps uncertainty and
+  the register's 2.6 to 5 ps hold come on top, and a ``BUFx2`` port buffer
+  and its wire give 13 ps back. The input registers of the far tiles were
+  also clocked 19 ps (nominal) after the mean, behind their stage gates.
+  Taking all of it from the clock would put the input registers about 43 ps
+  ahead of the mean at FF and about 60 ps at SS, past sign-off's window for
+  registers on port paths (5% of the period, 47.05 ps, at every corner).
+  So each ``eq_`` port buffer is the delay cell ``HB4xp67`` (36 ps at FF
+  into a flop, 23 ps more than ``BUFx2``), a port buffer that the port has
+  anyway, and the input registers' gates are moved to nets of their tap's
+  tree that clock the registers 5 ps ahead of the mean at FF (aim within
+  3 ps a gate, measured spread -11 to +11 ps), which keeps them within
+  about 35 ps of the mean at SS, inside the window and inside the 100 ps
+  over both levels. The feeder stages behind them are not moved: their
+  short hops from the input registers had no slack for a larger lead
+  (``top_cts_5`` to ``top_cts_6``).
+- Macros (618 endpoints, worst -46.1 ps). Each macro's own clock buffer hung
+  on the nearest leaf's parent net, and reached the macro 68 ps after the
+  stage-5 feeder registers that write it (322 ps late against 254 ps early
+  at FF). The write data has about 59 ps of clock-to-output and wire
+  against the macro's 50 ps hold and the 8 ps uncertainty, so with the
+  derates on the paths that the two trees do not share the macro must be
+  clocked about 20 ps before its earliest writer at FF. Each macro's write
+  clock (``wclk``) gets a buffer of its own, moved to a net of the register
+  tree that gives that (``macro_lead`` 20 ps). The read clock keeps its own
+  buffer on the leaf, so the read data, at 0.684 of typical, reaches the
+  tiles as before and the tile's ``dly_data`` budget holds. The write paths'
+  setup gives up the same 20 to 30 ps, which they have (+316.6 ps at SS on
+  a trial layout).
+- Scan paths (275 endpoints, worst -39.7 ps): shift hops between flops of
+  different leaves, stitched before the tree existed (Test, Chain order).
+
+``flow/top/skew.tcl`` moves a sink (a gate's clock pin, a register's clock
+pin or a macro's write buffer) to the tree net whose early arrival, plus the
+sink's own delay, comes nearest its aim, among nets driven within 40 um,
+ahead of the sink, and with the same clock root and the same gates above
+them, then measures again and corrects for up to six passes. The stage
+stops if any clock sink's root or gates differ from before the moves, or if
+the top's clock pins, macros included, spread over more than the 100 ps
+budget at SS. After the moves the port constraints are read again, since
+the register nearest the mean may have moved. With all three fixes the
+census on the same placement left 63 endpoints under the margin
+(``top_cts_6``). The macros count toward the 100 ps over both levels, as
+registers of the budget. On the layout's placement the top's clock pins
+spread over 42.7 ps at SS after the moves (``top_cts_9``).
+
 Test
 ----
 
@@ -401,6 +456,24 @@ two chains and the top three (two on ``clk``, one on ``reg_clk``), 19 at the
 ports. ``scan_en`` is buffered as a tree, and the shift mode times it as an
 input at both levels. Every pipeline group of every lane has a clock gate,
 enabled by that stage's valid flag, with its test enable on ``scan_en``.
+
+Chain order. The top's chains are stitched by location after the first
+placement, and stitched again through the same flops after the clock tree,
+one clock leaf at a time (a leaf is the net on the flops' clock pins, behind
+a gate's tree or not). From each leaf a chain goes on to the nearest leaf
+that is clocked at most 10 ps later at FF: a shift hop has about 40 ps of
+clock-to-output against the scan input's 5 ps hold, the 8 ps uncertainty and
+the derates on the paths that the two leaves do not share, so a step to a
+later leaf of up to 12 ps keeps hold without a buffer. A step to a leaf
+later still would need a lock-up latch on the launching leaf's clock, as is
+usual; where no allowed leaf is left the chain takes the earliest leaf that
+is left instead and counts a late hop. On the layout's placement the two
+``clk`` chains had 0 and 1 late hops over 307 and 368 leaves, and the
+``reg_clk`` chain none over 9, so no lock-up latch was placed and the late
+hop takes hold buffers (``top_cts_9``). Leaf arrivals move after routing,
+and 13 or 14 hops of a trial layout then stepped more than 12 ps later
+(design review, T5); they take hold buffers too. Chain membership and
+lengths stay as the first stitch made them.
 
 Settling bound. In the bench run ``sparse_valid`` (``KP`` 0x100, ``KI`` 4),
 ``E`` at 1.125 times the phase error gives a proportional gain of
@@ -596,6 +669,60 @@ allowed. With channels of 11.988 um, a west strip of 14.688 um and an east
 strip of 14.580 um, the die is 381.888 by 190.890 um, a ratio of 2.0006.
 The outline is fixed at RTL freeze.
 
+Cell goals. Release 1.2's routed top holds 52,529 cells of its own
+(``runs/top_cells.rst``): 23,851 synthesized, 10,165 hold buffers (847.5 um2,
+4.18 mW of sign-off's 60.53 mW for the top's own cells), 13,305 buffers of
+the timing-driven placement's repair (15.4 mW), 856 clock tree cells and the
+rest port buffers, tie copies and the repairs after the tree. The goals of
+the new layout are set from it before that layout:
+
+=====================  ===========================================  ============
+Figure                 Estimate                                     Goal
+=====================  ===========================================  ============
+Hold buffers           63 endpoints under the margin before repair   1,500 at most
+                       at the tree on release 1.2's placement
+                       (from 1,748), a few buffers each, and the
+                       route stage's repair on top
+Own routed cells       52,529 less about 9,700 hold buffers, with    45,000 at most
+                       up to 2,000 for the new placement's draw
+Power (sign-off)       226.4 mW less the hold buffers' 4.2 mW, with  224.0 mW at most
+                       about 0.5 mW for the delay cells
+=====================  ===========================================  ============
+
+The own-cell and power goals stand as ``[[goal]]`` entries in the top's
+sign-off configuration (figures ``placed_cells`` and ``power_mw``); the
+hold buffers, which sign-off does not count, stand in ``make
+check-cell-classes``, which also fails on a cell it cannot class.
+
+Repair buffers. The timing-driven placement's own repair passes were the
+largest class after synthesis. Kept, they plan buffers on every net for
+timing, and they left 13,305 buffers in release 1.2's top, 4,336 of them on
+the equalizer bus and 4,068 on the demapper bus. With the placer's repair
+kept out (``placement_keeps_repair`` 0), repair after placement buffers
+only the nets that break Liberty's slew and capacitance limits or the
+length at which a wire breaks them, and setup repair after the tree
+buffers for timing: on the same netlist that took 5,481 slew and
+capacitance buffers, 491 wire-length buffers and 1,776 setup buffers, and
+the tree still met setup by 32.3 ps at SS (``top_cts_7``). Those classes
+answer a limit or setup, and are kept and counted.
+
+Hold repair after the tree. The router's hold repair also pads ends that
+already meet the margin, by its own choice of how much to keep in hand. At
+global route it took 2,854 buffers for 194 ends that missed the margin
+(``top_route_14``). The top's repairs at global route and on extracted
+wires pad only the ends that miss, up to the margin, and global route is
+repaired again after its incremental route, which moved the new buffers'
+wires by up to 13 ps at FF (``top_route_15``). The routing gate lets hold
+stand within the margin of met at global route, since the repair on
+extracted wires mends hold too. The tree itself keeps the builder's repair.
+
+Clock wires. The tree is balanced on estimates for M5. Left to the router,
+a 94 um branch inside one gate's tree took lower layers and 70 ps at FF,
+55 ps more than estimated, which undid the planned skew around it
+(``top_route_12``). Every net of the tree between two of its buffers or
+gates is routed on M6 and M7, as the trunk is; the nets on the registers'
+clock pins stay free.
+
 RTL freeze
 ----------
 
@@ -738,3 +865,8 @@ The run of record of release 1.3 (``eco_signoff_1``) measured 596 cells
 added, 414 removed, none resized or moved and 3,534 nets routed again,
 with every frozen item of release 1.2's routed top unchanged
 (``runs/release_1_3.rst``).
+
+Release 1.4 lays the same change onto its new top. The patch is unchanged,
+since both synthesized tops are, so it adds the same 435 cells, and the old
+cones hold the same synthesized gates. Only the repair buffers on those
+cones differ with the new top's repair. The goals above stand for it.

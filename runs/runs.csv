@@ -74,3 +74,15 @@ tile_release_4,2026-12-21,13f90c0,cpr_tile,signoff release,31.7,0.0,9.0,0,0,2264
 top_release_4,2026-12-21,13f90c0,cpr,signoff release,41.4,0.0,5.8,0,0,52529,7259.6,"signoff run --release after tile_release_4: SIGNOFF PASS, 30 checks, record within 2%, figures as top_signoff_11 (50 minutes, eight threads)"
 eco_release_1,2026-12-21,13f90c0,cpr,signoff release,38.9,0.0,6.0,0,0,52711,7269.8,"signoff run signoff/cpr_eco.toml --release after top_release_4: SIGNOFF PASS, 31 checks, record within 2%, frozen no change, goals met (596 added, 414 removed, 0 resized, 0 moved, 3534 nets rerouted); figures as eco_signoff_1 (48 minutes, eight threads)"
 ci_trial_1_3,2026-12-21,13f90c0,,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME: 15 of 15 steps passed in 1280 s, with tile_release_4 sharing the machine"
+top_cts_5,2026-12-21,3fdbe47,cpr,cts,,,,,,49163,,"census of release 1.2's tree before hold repair (its placement, the tree of top_cts_4's flow): 1,748 endpoints under the 5 ps hold margin at FF, 855 input registers (worst -43.1 ps), 618 macro pins (-46.1 ps), 275 scan inputs (-39.7 ps); the tree's hold repair then took 6,445 buffers (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_cts_6,2026-12-21,3fdbe47,cpr,cts,42.2,0.0,7.0,,,43471,,"planned skew (input gates 5 ps ahead of the mean, macros 20 ps ahead of their writers), chains stitched again by leaf, HB4xp67 eq_ port buffers, placer's repair still kept: 63 endpoints under the margin before repair, 473 hold buffers; top registers and macros 380.2 to 470.8 ps at SS (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_route_12,2026-12-21,3fdbe47,cpr,route,25.8,0.0,7.5,0,0,46148,,"top_cts_6 routed: global route's hold repair put 2,881 buffers on 192 ends; a 94 um branch inside tile 7's stage-1 gate tree took 70 ps at FF on lower layers (55 ps over its estimate); 3,384 hold buffers (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_route_13,2026-12-21,3fdbe47,cpr,route,29.1,0.0,6.0,0,0,45075,,"top_route_12 with the tree's inner nets on M6-M7: 4 ends under the margin at global route before repair, but its hold repair padded 1,839 buffers for 25 ends; 2,319 hold buffers (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_cts_7,2026-12-21,3fdbe47,cpr,cts,32.3,0.0,6.5,,,36377,,"as top_cts_6 with the placer's repair not kept: repair after placement 6,574 buffers for limits, 1,685 setup buffers; 595 hold buffers; 0 late scan hops over 308, 368 and 9 leaves (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_route_14,2026-12-21,3fdbe47,cpr,route,30.3,0.0,9.0,0,0,39450,,"top_cts_7 routed: global route's hold repair padded 2,854 buffers for 194 ends; 3,602 hold buffers (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_cts_8,2026-12-21,3fdbe47,cpr,global route,12.6,0.0,-2.0,0,,,,"top_cts_7's placement with hold repair padding only missed ends at the tree too (251 buffers): 354 ends at global route, and two setup-bound ends left at -2.0 ps; stopped at the routing gate, not kept (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_route_15,2026-12-21,3fdbe47,cpr,global route,13.9,0.0,-7.9,0,,,,"top_cts_7 with global route's hold repair padding only missed ends: 229 buffers met +5.4 ps, and the incremental route left -7.9 ps at FF; stopped at the routing gate (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_route_16,2026-12-21,3fdbe47,cpr,route,34.8,0.0,5.1,0,0,36933,,"top_route_15 with hold repaired again after the incremental route (108 more buffers): 1,085 hold buffers, 36,933 own cells; top registers and macros 388.5 to 487.7 ps at SS (trial of the flow changes of 5bac37e before their commit, on 3fdbe47)"
+top_cts_9,2026-12-21,5bac37e,cpr,cts,45.4,0.0,6.5,,,36495,,"design review T1 to T4 and T6 fixed (sinks move only under the same root and gates, write clock alone moved, reach 40 um): 592 hold buffers; top clock pins with macros spread 42.7 ps at SS after the moves; 0, 1 and 0 late scan hops (trial of the next commit's flow on 5bac37e's placement)"
+top_cts_10,2026-12-21,5bac37e,cpr,cts,,,,,,,,"top_cts_9 with the mover's gate rule taken out on purpose: the stage stopped, 9 clock sinks changed their gates (the macros' write clocks hung under feeder, capture and broadcast gates), as design review T1 found on the trial layouts"
+top_route_17,2026-12-21,5bac37e,cpr,route,26.8,0.0,5.2,0,0,37047,6198,"top_cts_9 routed: 1,137 hold buffers (input registers 465, other 446, scan 178, macros 48), 37,047 own cells; top registers and macros 441.0 to 495.0 ps at SS"

@@ -32,7 +32,7 @@ BLOCK_MASTERS = {"cpr_tile", "fakeregfile_64x64"}
 # Cells that the layout steps insert, by the names that the steps give them. The order matters:
 # the first match classes the cell.
 INSERTED = [
-    ("clock tree", re.compile(r"^(clkbuf_|clk_root$|clk_corner|clk_centre|clk_branch|clk_tap|reg_clk_root$|regfile_clock_\d+$)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clk_root$|clk_corner|clk_centre|clk_branch|clk_tap|reg_clk_root$|regfile_(write_)?clock_\d+$)")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan", re.compile(r"^(scan_out_\d+_gate|scan_lockup_\d+)$")),

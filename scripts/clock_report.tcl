@@ -5,14 +5,12 @@ set max_insertion 595.0                 ;# ps, late arrival at a register clock 
 set max_skew 100.0                      ;# ps, spread of those arrivals
 
 # REGISTER ARRIVALS
-# Clock gates are latches and macros are no registers, so both are left out. Each arrival is the late
-# one of the rising edge, so it carries the SDC's late derate.
+# Clock gates are latches, so they are left out. The delay line's macros are registers of the
+# specification's budget and count, both clock pins. Each arrival is the late one of the rising
+# edge, so it carries the SDC's late derate.
 set arrivals {}
 set unclocked {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-        continue
-    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
         lappend unclocked [get_full_name $pin]

@@ -21,7 +21,7 @@ def main():
         raise SystemExit("FAIL eco frozen: no removed cell or no added register")
     names = ", ".join(f'"{name}"' for name in added + removed)
     table = f'''{BEGIN}
-# The start is release 1.2's routed top as the build makes it. The power mesh's own layers hold no
+# The start is the top's routed layout as the build makes it. The power mesh's own layers hold no
 # signal wire, so they must be unchanged. The exceptions are the {len(added)} added flops, which join
 # the clock tree as new sinks, and the {len(removed)} gates of the old cones that the change left dead
 # and removed.

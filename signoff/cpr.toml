@@ -73,3 +73,15 @@ reason = "scan_en is held low in this mode, so the tiles' scan flops ignore thei
 what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register is wider than 16 bits, and the register map ignores the upper half of every write (Corbridge-CPR interface, Registers)"
+
+# LAYOUT GOALS
+# Set before the layout of release 1.4 from release 1.2's routed top (plan, Sizes and margins, Cell
+# goals): its own cells less the hold buffers that the planned skew and the chain order spare, and
+# its power less theirs. The hold buffers themselves are counted by make check-cell-classes.
+[[goal]]
+figure = "placed_cells"
+max = 45000
+
+[[goal]]
+figure = "power_mw"
+max = 224.0

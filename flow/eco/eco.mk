@@ -1,6 +1,6 @@
 # ENGINEERING CHANGE ON THE SIGNED-OFF TOP
-# Release 1.3 adds the loop hold to release 1.2's routed top. The checkout's RTL, model and bench
-# stay as release 1.2 has them, and the change is the patches in eco/, applied to a copy here. The
+# The loop hold of release 1.3 is added to the top's routed layout (release 1.4's top since that
+# release). The checkout's RTL, model and bench stay as release 1.2 has them, and the change is the patches in eco/, applied to a copy here. The
 # tile is not touched: the changed top uses the tile's views and GDS as they stand.
 ECO := $(BUILD)/cpr_eco
 ECO_SRC := $(BUILD)/eco/src
@@ -53,7 +53,7 @@ $(ECO)/patch/cpr.patch: $(ECO)/patch/inputs.sha256
 patch-eco: $(ECO)/patch/cpr.patch
 
 # LAYOUT OF THE CHANGE
-# One session on release 1.2's final database: the patch, placement of the new cells with the rest
+# One session on the top's final database: the patch, placement of the new cells with the rest
 # locked, scan stitching, incremental routing, fill and the final files.
 # The start database is written by the top's final stage with its DEF.
 $(TOP)/final/cpr.odb: $(TOP)/final/cpr.def ;

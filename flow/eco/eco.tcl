@@ -3,7 +3,7 @@ source flow/tile/reports.tcl
 source flow/tile/scan.tcl
 
 # DESIGN
-# Release 1.2's final database, timed as its routing stage timed it.
+# The top's final database, timed as its routing stage timed it.
 set eco_folder $::env(ECO_BUILD)
 set report_folder $eco_folder/final
 define_corners slow fast

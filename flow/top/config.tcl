@@ -125,15 +125,17 @@ set clock_skew_limit 30
 # corner reads only 6% below the slow one.
 set clock_slew_limit 70
 set regfile_clock_pins {rclk wclk}
+set regfile_write_clock_pin wclk
 
 # PLANNED SKEW
 # Early arrivals at the fast corner, in ps ahead of the register mean (input registers) or of the
 # earliest register that writes a macro (macros), derived in the plan (Clocks and resets, Planned
-# skew). A sink moves only to a net whose driver lies within skew_reach um.
+# skew). A sink moves only to a net whose driver lies within skew_reach um, with the same clock
+# root and the same gates above it.
 set input_lead 5
 set feeder_lead 0
 set macro_lead 20
-set skew_reach 80
+set skew_reach 40
 set skew_tolerance 3
 set skew_passes 6
 

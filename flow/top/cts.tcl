@@ -204,8 +204,8 @@ clock_tree_synthesis -clk_nets $tap_nets {*}$cts_arguments
 # MACROS ON THE REGISTER TREE
 # Each macro is clocked from the leaf level of the register tree nearest its clock pins, outside
 # any clock gate, since the delay line is written and read every cycle. Its two clock pins load
-# a leaf with 50 fF, which would make that leaf 80 ps late, so the macro gets a buffer of its own
-# beside the leaf's buffer, driven by the same net.
+# a leaf with 50 fF, which would make that leaf 80 ps late, so each clock pin of the macro gets a
+# buffer of its own beside the leaf's buffer, driven by the same net.
 proc register_leaves {roots} {
     set leaves {}
     set nets $roots
@@ -251,16 +251,19 @@ foreach inst [lsort -unique [lmap iterm $regfile_pins {$iterm getInst}]] {
     }
     regexp {\[(\d+)\\?\]} [$inst getName] -> number
     set parent [[[net_driver $nearest] findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] regfile_clock_$number]
-    set net [odb::dbNet_create $block regfile_clock_${number}_out]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
+    # The write clock gets a buffer of its own, so that it can be clocked ahead of the write data
+    # (Planned skew) while the read clock stays with the leaf.
     foreach pin $regfile_clock_pins {
+        set name [expr {$pin eq $regfile_write_clock_pin ? "regfile_write_clock_$number" : "regfile_clock_$number"}]
+        set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] $name]
+        set net [odb::dbNet_create $block ${name}_out]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
         [$inst findITerm $pin] connect $net
+        $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+        $buffer setPlacementStatus PLACED
     }
-    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
-    $buffer setPlacementStatus PLACED
     puts [format "cts: macro %s beside %s, %.1f um away" $number [$nearest getName] [expr {$least / $microns}]]
 }
 detailed_placement
@@ -282,6 +285,7 @@ estimate_parasitics -placement
 # (plan, Clocks and resets, Planned skew), each by moving its clock gates or clock buffers to an
 # earlier net of the built tree. Targets are early arrivals at the fast corner, where hold binds.
 source flow/top/skew.tcl
+set ancestries_before [sink_ancestries]
 set candidates [tree_nets]
 set register_pins {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -416,8 +420,9 @@ if {$feeder_lead > 0} {
     plan_group "first feeders" [with_target [plan_sinks $feeder_registers] [expr {$register_mean - $feeder_lead}]] $skew_reach
 }
 
-# Macros: each macro's clock buffer is moved so that the macro is clocked ahead of the earliest
-# register that writes it.
+# Macros: each macro's write clock buffer is moved so that the write is clocked ahead of the
+# earliest register that writes it. The read clock stays on its leaf, so the read data keeps the
+# timing that the tile's input budgets were derived from.
 set block [ord::get_db_block]
 set macro_sinks {}
 foreach inst [$block getInsts] {
@@ -434,11 +439,38 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    set buffer [net_driver_iterm [[$inst findITerm [lindex $regfile_clock_pins 0]] getNet]]
+    set buffer [net_driver_iterm [[$inst findITerm $regfile_write_clock_pin] getNet]]
     dict set macro_sinks [iterm_name [[$buffer getInst] findITerm A]] \
         [list [[$buffer getInst] findITerm A] [expr {[tcl::mathfunc::min {*}$writers] - $macro_lead}]]
 }
 plan_group "macros" $macro_sinks $skew_reach
+
+# The moves may change which buffers clock a sink, never its clock or the gates above it.
+set changed 0
+dict for {pin ancestry} [sink_ancestries] {
+    if {![dict exists $ancestries_before $pin] || [dict get $ancestries_before $pin] ne $ancestry} {
+        puts "skew: $pin is gated or clocked otherwise than before: $ancestry"
+        incr changed
+    }
+}
+if {$changed} {
+    error "skew: $changed clock sinks changed their clock or their gates"
+}
+
+# The top's registers and macro pins, late at the slow corner, must still lie within the skew
+# budget over both levels; the tile's registers lie inside the top's range.
+set late {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name] ne $tile_master} {
+        lappend late [get_property $pin arrival_max_rise]
+    }
+}
+set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+puts [format "skew: top registers and macros %.1f to %.1f ps late at the slow corner, spread %.1f ps" \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $spread]
+if {$spread > $skew_limit} {
+    error "skew: the planned skew spreads the top's clock pins over $spread ps, beyond $skew_limit ps"
+}
 
 # SCAN ORDER BY LEAF
 # The chains are stitched again now that each flop's clock leaf and its arrival are known (plan, Test).

@@ -93,8 +93,8 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # The incremental route moves the wires of the nets that hold repair touched, by up to 13 ps at the
-# fast corner, so hold is repaired again on the new routes while it misses.
-for {set pass 1} {$pass <= 2 && ([corner_slack fast min] < 0 || [corner_slack slow min] < 0)} {incr pass} {
+# fast corner, so hold is repaired again on the new routes while it is under the margin.
+for {set pass 1} {$pass <= 3 && ([corner_slack fast min] < $hold_margin || [corner_slack slow min] < $hold_margin)} {incr pass} {
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
     detailed_placement
@@ -104,14 +104,13 @@ for {set pass 1} {$pass <= 2 && ([corner_slack fast min] < 0 || [corner_slack sl
 report_stage $report_folder/global {slow fast}
 
 # ROUTING GATE
-# Detailed routing starts only with setup within 5% of the period and hold within the hold margin
-# of met at both corners, since the repair on extracted wires mends hold too. Routed wires and the
-# repair on them have gained 20 to 45 ps of setup over global routes in this kit.
+# Detailed routing starts only with setup within 5% of the period and hold met at both corners.
+# Routed wires and the repair on them have gained 20 to 45 ps over global routes in this kit.
 set least_setup [expr {-0.05 * [get_property [get_clocks clk] period]}]
 foreach corner {slow fast} {
     set setup [corner_slack $corner max]
     set hold [corner_slack $corner min]
-    if {$setup < $least_setup || $hold < -$hold_margin} {
+    if {$setup < $least_setup || $hold < 0} {
         error "route: $corner corner at global route has setup $setup ps and hold $hold ps"
     }
 }
@@ -119,6 +118,15 @@ foreach corner {slow fast} {
 # DETAILED ROUTE
 detailed_route -output_drc $report_folder/drc.rpt -top_routing_layer $top_routing_layer -verbose 1
 stage_hook top_route
+
+# The repair on extracted wires pads hold only up to the margin, and a setup-bound end may stay under
+# it, so the stage stops if hold is missed at either corner.
+foreach corner {slow fast} {
+    set hold [corner_slack $corner min]
+    if {![string is double -strict $hold] || $hold < 0} {
+        error "route: $corner corner has hold $hold ps after the repair on extracted wires"
+    }
+}
 
 # MARKERS AT TILE PINS
 # A wire that ends in a tile's obstruction beside one of its pins stays a marker, because the

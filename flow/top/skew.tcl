@@ -22,6 +22,35 @@ proc net_driver_iterm {net} {
     return ""
 }
 
+# The clock gates above a net, nearest first, and the port at its root. A sink may only move to a
+# net with the same, or its registers would be gated by another enable or clocked by another clock.
+proc clock_ancestry {net} {
+    set gates {}
+    set seen {}
+    while {$net ne "NULL" && $net ni $seen} {
+        lappend seen $net
+        foreach bterm [$net getBTerms] {
+            return [list $gates [$bterm getName]]
+        }
+        set driver [net_driver_iterm $net]
+        if {$driver eq ""} {
+            return [list $gates ""]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates [$inst getName]
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                return [list $gates ""]
+            }
+            set net [$input getNet]
+        }
+    }
+    return [list $gates ""]
+}
+
 # Nets of the register tree that a sink may be moved to: those driven by the tree builder's buffers
 # and the taps. The trunk above the taps and the macros' own buffers are left out.
 proc tree_nets {} {
@@ -37,7 +66,7 @@ proc tree_nets {} {
         set name [[$driver getInst] getName]
         if {[string match clkbuf_* $name] || [string match clk_tap* $name]} {
             set box [[$driver getInst] getBBox]
-            lappend nets [list $net [iterm_name $driver] [$box xCenter] [$box yCenter]]
+            lappend nets [list $net [iterm_name $driver] [$box xCenter] [$box yCenter] [clock_ancestry $net]]
         }
     }
     return $nets
@@ -53,10 +82,14 @@ proc hang_sink {iterm target reach candidates} {
     set box [$iterm getBBox]
     set present [$iterm getNet]
     set present_arrival [pin_arrival [iterm_name $iterm] early]
+    set ancestry [clock_ancestry $present]
     set best ""
     set error ""
     foreach candidate $candidates {
-        lassign $candidate net driver x y
+        lassign $candidate net driver x y candidate_ancestry
+        if {$candidate_ancestry ne $ancestry} {
+            continue
+        }
         set distance [expr {(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / double($microns)}]
         if {$distance > $reach} {
             continue
@@ -103,4 +136,22 @@ proc sink_registers {iterm} {
 
 proc mean_of {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Every sink's clock root and gates, by sink, to compare before and after the moves.
+proc sink_ancestries {} {
+    set ancestries {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] || [string match DFF* $master] || [$inst isBlock] || [string match ICG* $master]} {
+                dict set ancestries [iterm_name $iterm] [clock_ancestry $net]
+            }
+        }
+    }
+    return $ancestries
 }
