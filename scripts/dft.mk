@@ -1,9 +1,10 @@
 # SCAN AND RESET CHECKS ON NETLISTS
-# The top's netlist comes from its placed database, where the chains are stitched. Another layout of
+# The top's chains are stitched again by clock leaf after the tree, so its netlist comes from its
+# final database; the tile's from its placed one, where its chains are stitched. Another layout of
 # the same top, with its own benches, can take its place under another folder name.
 DFT_BUILD ?= $(BUILD)/dft
 DFT_TOP_NAME ?= cpr
-DFT_TOP_DATABASE ?= $(TOP)/place/cpr.odb
+DFT_TOP_DATABASE ?= $(TOP)/final/cpr.odb
 DFT_BENCHES ?= tests/dft
 DFT_TOP := $(DFT_BUILD)/$(DFT_TOP_NAME)
 
@@ -12,7 +13,7 @@ NETLIST_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/as
 
 .PHONY: scan-shift-tile scan-shift-top xcheck-tile xcheck-top
 
-# NETLISTS FROM THE PLACED DATABASES
+# NETLISTS FROM THE DATABASES
 # Each database gives its netlist and a copy without scan_out for the equivalence check.
 $(DFT_BUILD)/cpr_tile/cpr_tile.v $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v &: $(TILE)/place/cpr_tile.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)

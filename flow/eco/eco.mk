@@ -58,7 +58,7 @@ patch-eco: $(ECO)/patch/cpr.patch
 # The start database is written by the top's final stage with its DEF.
 $(TOP)/final/cpr.odb: $(TOP)/final/cpr.def ;
 ECO_LAYOUT_INPUTS := $(TOP)/final/cpr.odb $(ECO)/patch/cpr.patch $(TILE_VIEW_FILES) $(TILE_FAST_VIEW) constraints/cpr_func.sdc \
-    flow/top/config.tcl flow/tile/reports.tcl flow/tile/scan.tcl flow/eco/eco.tcl $(call stage_hooks,eco_route)
+    flow/top/config.tcl flow/tile/reports.tcl flow/tile/scan.tcl flow/eco/eco.tcl $(call stage_hooks,global_route eco_route route_checks)
 $(eval $(call content_stamp,$(ECO)/final,$(ECO_LAYOUT_INPUTS)))
 $(ECO)/final/cpr.def $(ECO)/final/cpr.spef $(ECO)/views/cpr.lef &: $(ECO)/final/inputs.sha256
 	@mkdir -p $(ECO)/views
