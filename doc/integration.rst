@@ -223,27 +223,34 @@ since the delay-line macros' share is assumed (below).
 Scan
 ----
 
-The macro has 19 chains, each within one clock domain and stitched by
-location (plan, section Test):
+The macro has 19 chains, each within one clock domain. The tile's chains
+are stitched by location; the top's are stitched by location after
+placement and again, through the same flops, clock leaf by clock leaf after
+the clock tree (plan, section Test):
 
-=======================  ===========  ===========  ===========  =====================  =======
-Chains                   Clock        Flops, 1.2   Flops, 1.3   Registers              Inverts
-=======================  ===========  ===========  ===========  =====================  =======
-2t and 2t+1, t = 0 to 7  ``clk``      1115         1115         tile ``u_tile<t>``     yes
-16                       ``clk``      4973         4973         top, spine and strips  yes
-17                       ``clk``      4972         4974         top, spine and strips  no
-18                       ``reg_clk``  227          230          top, register block    1.2: yes,
-                                                                                       1.3: no
-=======================  ===========  ===========  ===========  =====================  =======
+=======================  ===========  ================  ================  =====================  =======
+Chains                   Clock        Flops, 1.2, 1.4   Flops, 1.3 and    Registers              Inverts
+                                                        1.4's change
+=======================  ===========  ================  ================  =====================  =======
+2t and 2t+1, t = 0 to 7  ``clk``      1115              1115              tile ``u_tile<t>``     yes
+16                       ``clk``      4973              4973              top, spine and strips  yes
+17                       ``clk``      4972              4974              top, spine and strips  no
+18                       ``reg_clk``  227               230               top, register block    1.2, 1.4:
+                                                                                                 yes;
+                                                                                                 change: no
+=======================  ===========  ================  ================  =====================  =======
 
 The lengths are those that the shift simulation counted on the scan
 netlists of the runs of record, ``top_signoff_11`` for release 1.2 and
-``eco_signoff_1`` for release 1.3, 28,012 and 28,017 flops in all. Release
-1.3 adds ``u_cdc.held`` and ``u_cdc.stat_hold[73]`` to chain 17 and
-``u_regs.hold``, ``u_cdc.set_hold[52]`` and ``u_cdc.stat_copy[73]`` to
-chain 18. Each scan flop passes its inverted output to the next, so a
-chain of odd length returns its input inverted; the Inverts column follows
-from the lengths and is what the shift simulation expects and saw.
+``eco_signoff_1`` for release 1.3, 28,012 and 28,017 flops in all, and on
+the final databases of release 1.4's top and changed top, which have the
+same lengths; release 1.4 changes the order of the top's chains, not their
+members. The change adds ``u_cdc.held`` and ``u_cdc.stat_hold[73]`` to
+chain 17 and ``u_regs.hold``, ``u_cdc.set_hold[52]`` and
+``u_cdc.stat_copy[73]`` to chain 18. Each scan flop passes its inverted
+output to the next, so a chain of odd length returns its input inverted;
+the Inverts column follows from the lengths and is what the shift
+simulation expects and saw.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
 Every port then has 2000 ps each way (interface, section Port timing), and

@@ -103,17 +103,18 @@ Timing of both levels together uses these same references, taken from the
 hand-off SDC of the corner, and not a mean over the registers of both
 levels, which lies elsewhere.
 
-The mean arrivals of the signed-off layout (run ``top_signoff_10``, as the
-hand-off SDC writes them) are the insertion delays that the chip's clock
-tree must match:
+The mean arrivals of the signed-off layouts, as the hand-off SDC writes
+them, are the insertion delays that the chip's clock tree must match
+(release 1.2's top from run ``top_signoff_10``, release 1.4's from
+``top_signoff_12``):
 
-======  ==================  ======================
-Corner  ``clk`` (ps)        ``reg_clk`` (ps)
-======  ==================  ======================
-SS      440.7               80.4
-TT      353.9               61.9
-FF      307.6               51.8
-======  ==================  ======================
+======  =================  =================  =====================  =====================
+Corner  ``clk``, 1.2 (ps)  ``clk``, 1.4 (ps)  ``reg_clk``, 1.2 (ps)  ``reg_clk``, 1.4 (ps)
+======  =================  =================  =====================  =====================
+SS      440.7              435.1              80.4                   80.9
+TT      353.9              350.1              61.9                   62.4
+FF      307.6              304.5              51.8                   52.2
+======  =================  =================  =====================  =====================
 
 Register port
 -------------

@@ -86,3 +86,5 @@ top_route_16,2026-12-21,3fdbe47,cpr,route,34.8,0.0,5.1,0,0,36933,,"top_route_15 
 top_cts_9,2026-12-21,5bac37e,cpr,cts,45.4,0.0,6.5,,,36495,,"design review T1 to T4 and T6 fixed (sinks move only under the same root and gates, write clock alone moved, reach 40 um): 592 hold buffers; top clock pins with macros spread 42.7 ps at SS after the moves; 0, 1 and 0 late scan hops (trial of the next commit's flow on 5bac37e's placement)"
 top_cts_10,2026-12-21,5bac37e,cpr,cts,,,,,,,,"top_cts_9 with the mover's gate rule taken out on purpose: the stage stopped, 9 clock sinks changed their gates (the macros' write clocks hung under feeder, capture and broadcast gates), as design review T1 found on the trial layouts"
 top_route_17,2026-12-21,5bac37e,cpr,route,26.8,0.0,5.2,0,0,37047,6198,"top_cts_9 routed: 1,137 hold buffers (input registers 465, other 446, scan 178, macros 48), 37,047 own cells; top registers and macros 441.0 to 495.0 ps at SS"
+tile_signoff_12,2026-12-21,d39f238,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647,3105.5,"SIGNOFF PASS, 28 checks, record within 2%; the unchanged tile (final DEF e870fc17) signed off again in the working build, so that the top's power counts the tiles by a run on this build's tile GDS"
+top_signoff_12,2026-12-21,d39f238,cpr,signoff whole,37.2,0.0,0.4,0,0,37047,6198.0,"SIGNOFF PASS, 29 checks, figures recorded (--record); release 1.4's top in the working build, final DEF 3d1a31eb as top_route_17; 1,137 hold buffers; 221.0 mW with the tiles by tile_signoff_12; IR 1.36%/1.23%; own checks all pass: clock 500.6 ps, skew 65.5 ps at SS; flat +31.7/+0.6 ps; stages worst 31.7/11.3 ps; scan shift 28,012 flops on the final netlist; make lec-top-final equivalent. An earlier whole run on the same layout was stopped: its power counted the tiles as zero, since the tile's run then in the build was of another build's GDS"

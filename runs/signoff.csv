@@ -1,19 +1,19 @@
 name,figure,value
 cpr,bench_loop_cycles,14
 cpr,bench_symbols_per_cycle,72
-cpr,cell_area_um2,7259.62
+cpr,cell_area_um2,6198
 cpr,core_area_um2,72692.4
 cpr,die_area_um2,72898.6
 cpr,excepted_endpoints,31740
 cpr,exceptions,19
-cpr,hold_slack_ns,0.005845
+cpr,hold_slack_ns,0.000442
 cpr,max_delays_ns,14.941
 cpr,period_ns,0.941
-cpr,power_mw,226.415
-cpr,setup_slack_ns,0.041407
+cpr,power_mw,220.96
+cpr,setup_slack_ns,0.037154
 cpr,synth_cells,24075
 cpr,timed_endpoints,60816
-cpr,wire_length_um,1.06113e+06
+cpr,wire_length_um,998568
 cpr_eco,bench_loop_cycles,14
 cpr_eco,bench_symbols_per_cycle,72
 cpr_eco,cell_area_um2,7269.81

@@ -111,6 +111,17 @@ max = 0
 figure = "nets_rerouted"
 max = 4000
 
+# LAYOUT GOALS
+# The goals of the top that the change starts from (plan, Sizes and margins, Cell goals) hold for the
+# changed top too; its own power must stay under release 1.3's 226.5 mW.
+[[goal]]
+figure = "placed_cells"
+max = 45000
+
+[[goal]]
+figure = "power_mw"
+max = 224.0
+
 # FROZEN LAYOUT (written by scripts/eco_frozen.py; edit the script, not this table)
 # The start is the top's routed layout as the build makes it. The power mesh's own layers hold no
 # signal wire, so they must be unchanged. The exceptions are the 5 added flops, which join

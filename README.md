@@ -12,7 +12,7 @@ and a register block on its own 250 MHz clock. From release 1.3 the loop
 can be held by a register while the equalizer retrains (`CONTROL` at 0x08,
 `STATUS` [2] `HELD`; interface, Loop hold).
 
-![Routed top level](runs/top_signoff_10/cpr.png)
+![Routed top level of release 1.4](runs/top_signoff_12/cpr.png)
 
 ![Changed top of release 1.3, with each cell of the change in red](runs/eco_signoff_1/cpr_eco.png)
 
@@ -20,6 +20,20 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
+
+**Release 1.4 (in progress) lays the top out again from the same RTL with
+its hold buffers and the placer's own buffering removed at their causes,
+and lays the loop hold onto the new top with the same change.** The tile,
+RTL, model, benches, outline, pins and limits are release 1.3's. In the
+working build the new top gave SIGNOFF PASS (`top_signoff_12`) with 37,047
+cells of its own (from 52,529), 1,137 hold buffers (from 10,165) and
+221.0 mW (from 226.4 mW), and every project check of it passed; the
+changed top's figures are in `runs/release_1_4.rst`. The run of record from
+a clean checkout, the release runs and the CI trial have not been made yet,
+so **release 1.4 is not signed off**. `make tile top` at the head of `main`
+builds release 1.4's top; releases 1.2 and 1.3 are built by their own
+commits (5557797 and 13f90c0), whose `make signoff` makes the tops of
+record below.
 
 **Release 1.3 (commit 13f90c0) adds the loop hold as an engineering change
 on release 1.2's routed top.** The RTL, model, benches and scripts of
@@ -37,8 +51,8 @@ recorded yet; they were recorded from the same layouts in 13f90c0.
 (`tile_release_4`, 28 checks; `top_release_4`, 30; `eco_release_1`, 31),
 so **release 1.3 is signed off**. Every project check of the run of
 record passed on both tops, and release 1.2's locked bench passed unchanged on the change's RTL and
-netlists (`eco_locked_1`). `make tile top` builds release 1.2 alone. The
-record is `runs/release_1_3.rst`.
+netlists (`eco_locked_1`). At commit 13f90c0, `make tile top` builds
+release 1.2 alone. The record is `runs/release_1_3.rst`.
 
 **Release 1.2 (commit 5557797) is signed off.** `make signoff` in a clean
 checkout of that commit with an empty build folder gave SIGNOFF PASS at
@@ -126,9 +140,9 @@ stage when the content of its inputs changes, not their dates.
 | `make tile` | the tile from RTL to GDS and its slow, typical and fast timing views |
 | `make top` | the top from RTL to GDS, on the tile's views and GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/`, checked (see `doc/integration.rst`) |
-| `make signoff` | both levels of release 1.2 and the change of release 1.3 from a clean checkout, then the sign-off command at the tile, the top and the changed top, release 1.2's locked bench on the changed top, and the project's own checks of both tops |
+| `make signoff` | the tile, the top and the change on it from a clean checkout, then the sign-off command at the tile, the top and the changed top, release 1.2's locked bench on the changed top, and the project's own checks of both tops |
 | `make eco-sources` | applies the patches in `eco/` to a copy of the RTL, model, benches and cases in `build/eco/src` (fails if one does not apply) |
-| `make eco` | the change of release 1.3: the changed top's synthesis, the register diff, the patch, its layout on release 1.2's routed top, GDS and picture |
+| `make eco` | the loop hold's change: the changed top's synthesis, the register diff, the patch, its layout on the top's routed layout, GDS and picture |
 | `make eco-checks` | the project's own checks on the changed top (`make views-eco` builds its hand-off views) |
 | `make lec-eco-final` | the equivalence check of the changed top's routed netlist against the patched RTL |
 | `make sim TEST=workload` | one testbench run in the simulator |
@@ -137,6 +151,7 @@ stage when the content of its inputs changes, not their dates.
 | `signoff run signoff/cpr_tile.toml --only bench` | the tile's own bench (`tb/cpr_tile_tb.sv`): nine runs at the tile's ports, every output checked in every cycle |
 | `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps), and the synthesized tile's area by unit, function and kind of cell |
 | `make lec-top-final` | the equivalence check of the routed top's netlist against the RTL |
+| `make check-cell-classes` | the top's own cells by class, with area and sign-off's power (`scripts/cell_classes.py`), held to the plan's goals of 1,500 hold buffers and 45,000 own cells |
 | `make timing-groups` | flat timing of both levels, worst path of each group, both corners and modes |
 | `make ci` | the test command: see below |
 
