@@ -676,9 +676,9 @@ the timing-driven placement's repair (15.4 mW), 856 clock tree cells and the
 rest port buffers, tie copies and the repairs after the tree. The goals of
 the new layout are set from it before that layout:
 
-=====================  ===========================================  ============
-Figure                 Estimate                                     Goal
-=====================  ===========================================  ============
+=====================  ============================================  ===============
+Figure                 Estimate                                      Goal
+=====================  ============================================  ===============
 Hold buffers           63 endpoints under the margin before repair   1,500 at most
                        at the tree on release 1.2's placement
                        (from 1,748), a few buffers each, and the
@@ -687,7 +687,7 @@ Own routed cells       52,529 less about 9,700 hold buffers, with    45,000 at m
                        up to 2,000 for the new placement's draw
 Power (sign-off)       226.4 mW less the hold buffers' 4.2 mW, with  224.0 mW at most
                        about 0.5 mW for the delay cells
-=====================  ===========================================  ============
+=====================  ============================================  ===============
 
 The own-cell and power goals stand as ``[[goal]]`` entries in the top's
 sign-off configuration (figures ``placed_cells`` and ``power_mw``); the

@@ -43,6 +43,37 @@ Skew over both levels, FF   56.9 ps             46.9 ps             same
 Static IR drop, VDD, VSS    1.59%, 1.23%        1.36%, 1.23%        ``top_signoff_12``
 ==========================  ==================  ==================  ==================
 
+The loop hold on the new top
+----------------------------
+
+The same patches and layout stage laid the loop hold onto the new top (``make eco``), whose routed
+database is the change's start and its frozen table's (``scripts/eco_frozen.py``, 5 added flops
+and 345 removed cells listed). The goals were set again from the patch's size before its layout,
+and stand as release 1.3's (plan, Loop hold):
+
+============================  ============  ====================  ====================
+Figure                        Goal          Release 1.3           Release 1.4
+                                            (``eco_signoff_1``)   (``eco_signoff_2``)
+============================  ============  ====================  ====================
+Sign-off                      PASS          PASS, 31 checks       PASS, 30 checks and
+                                            (release run)         ``record`` written
+Cells added                   650           596                   570
+Cells removed                 450           414                   345
+Cells resized, moved          0, 0          0, 0                  0, 0
+Nets routed again             4,000         3,534                 2,513
+Frozen items of the start     unchanged     unchanged             unchanged
+Own cells (placed cells)      45,000        52,711                37,272
+Power                         224.0 mW      226.5 mW              221.0 mW
+Setup at SS, func             >= 0          +38.9 ps              +37.2 ps
+Hold at FF                    >= 0          +6.0 ps               +2.0 ps
+Static IR drop, VDD           2.5%          1.59%                 1.36%
+Mutants, general, control     26/30, 14/20  93.3%, 100%           93.3%, 100%
+============================  ============  ====================  ====================
+
+The change's equivalence with the patched RTL (``make lec-eco-final``) holds: equivalent, the same
+boxes compared at their pins as for the top. The two mutant survivors are release 1.2's tile
+survivors 22 and 30 (``runs/mutants.rst``), as in release 1.3.
+
 Hold buffers by endpoint group (``runs/top_cells.rst``):
 
 ==================================  ==========  ==========
@@ -64,17 +95,15 @@ should give the input registers 3 to 5 ps more lead (``input_lead``), which the 
 The tile's minimum input budgets against the new top's earliest arrivals at FF (``make
 tile-arrivals``, functional mode, after the tile's mean register clock):
 
-============  ===========  ==============
-Group         Budget (ps)  Earliest (ps)
-============  ===========  ==============
-``sym_``,     20           35.5
-``ph1_``,
-``ph2_``,
+==============================  ===========  ==============
+Group                           Budget (ps)  Earliest (ps)
+==============================  ===========  ==============
+``sym_``, ``ph1_``, ``ph2_``,   20           35.5
 ``dly_valid``
-``dly_data``  135          145.2
-``rst_n``     25           51.4
-``scan_in``   60           95.2
-============  ===========  ==============
+``dly_data``                    135          145.2
+``rst_n``                       25           51.4
+``scan_in``                     60           95.2
+==============================  ===========  ==============
 
 ``scan_in`` arrives 95.2 ps after the tile's mean clock at the earliest, against the 60 ps budget
 that the tile was built to (40 ps by the plan's own derivation). ``dly_data`` keeps 10.2 ps over

@@ -80,6 +80,28 @@ core without moving a pipeline cycle or a port (`doc/plan.rst`, RTL freeze;
 
 ## Targets and measured figures
 
+### Release 1.4: the top laid out again, and the loop hold on it
+
+In the working build (not yet a run of record; `runs/release_1_4.rst`). The
+top is `top_signoff_12`, the changed top `eco_signoff_2`, both on commit
+2bfa638's build inputs.
+
+| Target | Specification | Top (release 1.2's RTL) | Changed top (loop hold) | Run |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, figures recorded | PASS, 30 checks, figures recorded | `top_signoff_12`, `eco_signoff_2` |
+| Hold buffers in the top | 1,500 at most (goal) | 1,137 (from 10,165) | 1,137 | `make check-cell-classes` |
+| Top's own routed cells | 45,000 at most (goal) | 37,047 (from 52,529) | 37,272 (from 52,711) | same runs |
+| Power, tiles by their own run | 224.0 mW at most (goal), under 226.5 mW | 221.0 mW | 221.0 mW | same runs, `tile_signoff_12` |
+| Setup at SS, hold at FF, both modes | slack >= 0 | +37.2 ps, +0.4 ps; flat +31.7 ps, +0.6 ps | +37.2 ps, +2.0 ps; flat +31.7 ps, +1.2 ps | same runs; `make check-flat` |
+| Clock insertion and skew over both levels | 595 ps, 100 ps | 500.6 ps, 65.5 ps at SS | 500.0 ps, 65.1 ps at SS | `make check-clock` |
+| Registers on port paths | within 47.05 ps of the mean | 14.1 ps at SS | 14.1 ps at SS | sign-off `clocks` |
+| Static IR drop, top | 2.5% | 1.36% VDD, 1.23% VSS | 1.36% VDD, 1.23% VSS | same runs |
+| Change's size | 650 added, 450 removed, 0 resized or moved, 4,000 nets (goals) | | 570, 345, 0, 0, 2,513 | `eco_signoff_2` |
+| Release 1.2's locked bench | passes unchanged | | bench 16 of 16, gatesim 24 of 24 | `eco_locked_2` |
+| Loop stages | slack >= 0 | worst setup 31.7 ps, hold 11.3 ps | same | `make check-stages` |
+| Scan shift, reset | every chain; outputs known | 19 chains, 28,012 flops; 23 outputs known | 28,017 flops; 24 outputs, `HELD` known | `make scan-shift-top`, `make xcheck-top` |
+| Routed netlist against its RTL | (own check) | equivalent | equivalent | `make lec-top-final`, `make lec-eco-final` |
+
 ### Release 1.3: the loop hold
 
 On the run of record of release 1.3 (`eco_signoff_1`, `runs/release_1_3.rst`):
