@@ -328,22 +328,22 @@ in the flow.
      - high
      - The skew mover offered every net of the tree, gated ones too, so ``u_feed_in.valid[0]`` and ``valid[1]``, which run free, were hung under stage gates of tiles 0 and 4, whose enables follow them. Once both are low, columns 0 and 1 never take a valid block again. The routed top was not equivalent to the RTL, and scan shift hid it
      - A sink moves only to a net with the same clock root and the same gates above it, and the stage compares every clock sink's root and gates before and after the moves and stops on any difference
-     - The clock-tree stage's comparison, seen to stop a run whose mover ignored the gates (9 sinks, the macros' write clocks among them, ``top_cts_10``); sign-off's equivalence on the layout of record. Fixed
+     - The clock-tree stage's comparison, seen to stop a run whose mover ignored the gates (9 sinks, the macros' write clocks among them, ``top_cts_10``); sign-off's equivalence and register-level checks and ``make lec-top-final`` on the layout of record (``top_signoff_12``). Fixed
    * - T2
      - high
      - Skew over both levels reached 99.2 ps at SS against 100 ps: the macros, moved whole, lay 22 to 62 ps ahead of the mean, and four moved gates loaded a leaf net and made its register 10 ps later. The check's comments said macros were left out, but the register file's view is no macro to the timer, so they counted
      - Only the write clock, which the write's hold needs, is moved; each macro's read clock keeps a buffer of its own on its leaf. The stage stops if the top's clock pins spread over more than 100 ps after the moves. The macros count toward the budget, as the specification's every register reads, and the check says so
-     - ``make check-clock`` on the layout of record; the stage's spread (42.7 ps on placement estimates, ``top_cts_9``). Fixed
+     - ``make check-clock`` on the layout of record, 65.5 ps at SS and 46.9 ps at FF over 27,801 registers and the macros' pins (``top_signoff_12``); the stage's spread (42.7 ps on placement estimates, ``top_cts_9``). Fixed
    * - T3
      - medium
      - With the read clock moved too, the earliest ``dly_data`` arrived 119 to 120 ps after the tile's mean clock, under the tile's 135 ps minimum budget, although hold into the tiles kept +104 ps
      - The read clock stays on its leaf (T2)
-     - ``make tile-arrivals`` on the layout of record. Fixed
+     - ``make tile-arrivals`` on the layout of record: earliest ``dly_data`` 145.2 ps against the 135 ps budget (``top_signoff_12``). Fixed
    * - T4
      - medium
      - With hold repair padding only the ends under the margin, the routing gate had been eased to -5 ps, which let ends that setup binds through, and nothing checked hold after the repair on extracted wires
      - The gate is back at 0; global route's hold repair repeats after each incremental route while either corner is under the margin; the stage stops if hold is missed after the repair on extracted wires
-     - The route stage of the layout of record. Fixed
+     - The route stage of the layout of record, which passed its gate and its stop (``top_signoff_12``: hold +0.4 ps at FF in sign-off, the least margin of the release; ``runs/release_1_4.rst``). Fixed
    * - T5
      - low
      - Hops chosen on placement estimates moved after routing: 13 to 14 hops step more than 12 ps to a later leaf (worst 27.1 ps) and rely on hold buffers. The hops that keep a synchronizer's stages together skip the allowance, and chains 16 and 17 end 214 and 386 um from their output gates
@@ -357,5 +357,5 @@ in the flow.
    * - T7
      - low
      - The interface's mean clock arrivals for the chip's tree are release 1.2's, about 20 ps later than the new top's, and the tools notes did not name the new hooks
-     - Both are updated from the layout of record
-     - ``make views`` on the layout of record. Open until release 1.4 is recorded
+     - Both are updated from the layout of record (``top_signoff_12``)
+     - ``make views`` on the layout of record: the interface gives release 1.4's mean arrivals beside release 1.2's, and the tools notes name the new hooks. Fixed

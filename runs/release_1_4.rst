@@ -167,7 +167,11 @@ What failed or went unchecked
 - The first trial layouts hung two free-running valid flags, and in one trial the macros' write
   clocks, under clock gates (design review, T1). The stage now stops on it; the layout of record
   passed that stop and sign-off's equivalence and register-level checks.
-- Design review T5 (scan hops that move after routing, chain ends far from their output gates) and
-  T7 (the interface's mean arrivals, until this record) stay open as listed there.
+- Design review T5 (scan hops that move after routing, chain ends far from their output gates)
+  stays open as listed there.
+- The tile was not laid out again, and its scan shift and four-state reset checks were not run
+  again in this build; its sign-off ran again (``tile_signoff_12``).
+- Lock-up latches: none was needed, since the leaf order left at most one late hop a chain at the
+  tree. The few hops that moved after routing take hold buffers instead.
 - The hold of the ``eq_`` inputs at FF is +0.4 ps at sign-off (above).
 - No run of record from a clean checkout, no release run and no CI trial of release 1.4 yet.
