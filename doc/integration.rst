@@ -207,18 +207,26 @@ The 3% static drop is shared between the levels, since their drops add.
 Sign-off fed the top at its M9 pins as ideal supplies, so the chip's grid
 from its bumps down to those pins keeps what the macro leaves:
 
-==================  =====  =====  ==================
-Level               VDD    VSS    Run
-==================  =====  =====  ==================
-Top                 1.59%  1.23%  ``top_signoff_10``
-Tile                0.24%  0.26%  ``tile_signoff_10``
-Macro, both levels  1.83%  1.49%
-Left for the chip   1.17%  1.51%
-==================  =====  =====  ==================
+==================  ===========  ===========  ==================================
+Level               VDD          VSS          Run
+==================  ===========  ===========  ==================================
+Top                 1.59%        1.23%        ``top_signoff_10`` (release 1.2)
+Top                 1.36%        1.23%        ``top_signoff_12`` (release 1.4)
+Tile                0.24%        0.26%        ``tile_signoff_10``
+Macro, both levels  1.83%        1.49%        release 1.2
+Left for the chip   1.17%        1.51%        release 1.2
+==================  ===========  ===========  ==================================
 
 The tile's run is fed at the landings of the top's mesh. The macro draws
-226.4 mW in ``top_signoff_10`` (each tile 15.55 mW of it), an estimate,
-since the delay-line macros' share is assumed (below).
+226.4 mW in ``top_signoff_10`` and 221.0 mW in release 1.4's
+``top_signoff_12``, each an estimate, since the delay-line macros' share is
+assumed (below). The figure is sign-off's power check of the top, which
+counts each tile at the power of the tile's own passing run (15.55 mW, the
+tile bench's workload), found in the build's sign-off folder of the tile
+and made on the same tile GDS. A top run whose tile run is missing, failed
+or made on another build's GDS counts the tiles at nothing (about 102 mW
+in all) and says so in its notes, so a recorded figure is taken only from a
+run whose notes say that each tile counts with its own run.
 
 Scan
 ----

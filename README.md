@@ -102,6 +102,11 @@ top is `top_signoff_12`, the changed top `eco_signoff_2`, both on commit
 | Scan shift, reset | every chain; outputs known | 19 chains, 28,012 flops; 23 outputs known | 28,017 flops; 24 outputs, `HELD` known | `make scan-shift-top`, `make xcheck-top` |
 | Routed netlist against its RTL | (own check) | equivalent | equivalent | `make lec-top-final`, `make lec-eco-final` |
 
+Power is sign-off's power check of the top, which counts each tile at its
+own passing run's 15.55 mW, made on the same tile GDS in the same build
+(`doc/integration.rst`, Power). A top run without that tile run counts the
+tiles as zero and says so in its notes; no such figure is recorded.
+
 ### Release 1.3: the loop hold
 
 On the run of record of release 1.3 (`eco_signoff_1`, `runs/release_1_3.rst`):
