@@ -10,8 +10,8 @@ repair after the tree, Clock wires), the count of cells by class in ``runs/top_c
 review of the change in the design review (Top area recovery).
 
 Status: the layouts below were signed off in the working build. The run of record from a clean
-checkout, the release runs and the CI trial have not been made yet, so release 1.4 is not yet
-signed off as a release.
+checkout and the release runs on it have not been made yet, so release 1.4 is not yet signed off
+as a release.
 
 Layouts
 -------
@@ -174,4 +174,6 @@ What failed or went unchecked
 - Lock-up latches: none was needed, since the leaf order left at most one late hop a chain at the
   tree. The few hops that moved after routing take hold buffers instead.
 - The hold of the ``eq_`` inputs at FF is +0.4 ps at sign-off (above).
-- No run of record from a clean checkout, no release run and no CI trial of release 1.4 yet.
+- No run of record from a clean checkout and no release run from one yet. The test command ran in
+  a fresh clone of d8fdbf2 with an empty home folder and passed, 15 of 15 steps in 20 minutes
+  (``ci_trial_1_4``); the later commits change documents only.

@@ -90,3 +90,4 @@ tile_signoff_12,2026-12-21,d39f238,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647
 top_signoff_12,2026-12-21,d39f238,cpr,signoff whole,37.2,0.0,0.4,0,0,37047,6198.0,"SIGNOFF PASS, 29 checks, figures recorded (--record); release 1.4's top in the working build, final DEF 3d1a31eb as top_route_17; 1,137 hold buffers; 221.0 mW with the tiles by tile_signoff_12; IR 1.36%/1.23%; own checks all pass: clock 500.6 ps, skew 65.5 ps at SS; flat +31.7/+0.6 ps; stages worst 31.7/11.3 ps; scan shift 28,012 flops on the final netlist; make lec-top-final equivalent. An earlier whole run on the same layout was stopped: its power counted the tiles as zero, since the tile's run then in the build was of another build's GDS"
 eco_signoff_2,2026-12-21,2bfa638,cpr_eco,signoff whole,37.2,0.0,2.0,0,0,37272,6209.2,"SIGNOFF PASS, 30 checks, figures recorded (--record); the loop hold laid onto release 1.4's top: 570 added, 345 removed, 0 resized, 0 moved, 2,513 nets routed again, frozen items unchanged; 221.0 mW; own checks all pass: clock 500.0/65.1 ps, flat +31.7/+1.2 ps, stages 31.7/11.3 ps, scan shift 28,017 flops, reset x with HELD known; make lec-eco-final equivalent"
 eco_locked_2,2026-12-21,2bfa638,cpr_eco,signoff bench,,,,,,,,"release 1.2's locked bench, unchanged, on the changed top of release 1.4: bench 16 of 16, gatesim 24 of 24 (SIGNOFF PARTIAL, these two checks only)"
+ci_trial_1_4,2026-12-21,d8fdbf2,ci,ci,,,,,,,,"test command (.ci/run) in a fresh clone of d8fdbf2 with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 15 of 15 steps passed in 20 min 29 s; the later commits of the session change documents only"

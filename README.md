@@ -28,9 +28,10 @@ RTL, model, benches, outline, pins and limits are release 1.3's. In the
 working build the new top gave SIGNOFF PASS (`top_signoff_12`) with 37,047
 cells of its own (from 52,529), 1,137 hold buffers (from 10,165) and
 221.0 mW (from 226.4 mW), and every project check of it passed; the
-changed top's figures are in `runs/release_1_4.rst`. The run of record from
-a clean checkout, the release runs and the CI trial have not been made yet,
-so **release 1.4 is not signed off**. `make tile top` at the head of `main`
+changed top's figures are in `runs/release_1_4.rst`. The test command
+passed in a fresh clone (15 of 15 steps). The run of record from a clean
+checkout and the release runs on it have not been made yet, so **release
+1.4 is not signed off**. `make tile top` at the head of `main`
 builds release 1.4's top; releases 1.2 and 1.3 are built by their own
 commits (5557797 and 13f90c0), whose `make signoff` makes the tops of
 record below.
