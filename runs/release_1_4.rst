@@ -174,6 +174,8 @@ What failed or went unchecked
 - Lock-up latches: none was needed, since the leaf order left at most one late hop a chain at the
   tree. The few hops that moved after routing take hold buffers instead.
 - The hold of the ``eq_`` inputs at FF is +0.4 ps at sign-off (above).
-- No run of record from a clean checkout and no release run from one yet. The test command ran in
+- No run of record from a clean checkout and no release run from one yet. In the working build,
+  ``signoff run --release`` of the top on its recorded figures gave SIGNOFF PASS, 30 checks
+  (``top_release_5``); the changed top had no release run. The test command ran in
   a fresh clone of d8fdbf2 with an empty home folder and passed, 15 of 15 steps in 20 minutes
   (``ci_trial_1_4``); the later commits change documents only.

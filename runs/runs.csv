@@ -91,3 +91,4 @@ top_signoff_12,2026-12-21,d39f238,cpr,signoff whole,37.2,0.0,0.4,0,0,37047,6198.
 eco_signoff_2,2026-12-21,2bfa638,cpr_eco,signoff whole,37.2,0.0,2.0,0,0,37272,6209.2,"SIGNOFF PASS, 30 checks, figures recorded (--record); the loop hold laid onto release 1.4's top: 570 added, 345 removed, 0 resized, 0 moved, 2,513 nets routed again, frozen items unchanged; 221.0 mW; own checks all pass: clock 500.0/65.1 ps, flat +31.7/+1.2 ps, stages 31.7/11.3 ps, scan shift 28,017 flops, reset x with HELD known; make lec-eco-final equivalent"
 eco_locked_2,2026-12-21,2bfa638,cpr_eco,signoff bench,,,,,,,,"release 1.2's locked bench, unchanged, on the changed top of release 1.4: bench 16 of 16, gatesim 24 of 24 (SIGNOFF PARTIAL, these two checks only)"
 ci_trial_1_4,2026-12-21,d8fdbf2,ci,ci,,,,,,,,"test command (.ci/run) in a fresh clone of d8fdbf2 with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 15 of 15 steps passed in 20 min 29 s; the later commits of the session change documents only"
+top_release_5,2026-12-21,4f11f2a,cpr,signoff release,37.2,0.0,0.4,0,0,37047,6198.0,"signoff run --release on release 1.4's top in the working build, after tile_signoff_12 and with top_signoff_12's figures recorded: SIGNOFF PASS, 30 checks, record within 2% (55 minutes, eight threads); not a run on the run of record's clean checkout"
