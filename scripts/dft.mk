@@ -1,7 +1,7 @@
 # SCAN AND RESET CHECKS ON NETLISTS
-# The top's chains are stitched again by clock leaf after the tree, so its netlist comes from its
-# final database; the tile's from its placed one, where its chains are stitched. Another layout of
-# the same top, with its own benches, can take its place under another folder name.
+# Both netlists come from the final databases, which hold the clock-gate swaps, the tree and every
+# repair buffer of the layouts that are handed off. Another layout of the same top, with its own
+# benches, can take its place under another folder name.
 DFT_BUILD ?= $(BUILD)/dft
 DFT_TOP_NAME ?= cpr
 DFT_TOP_DATABASE ?= $(TOP)/final/cpr.odb
@@ -15,13 +15,18 @@ NETLIST_CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(FLOW_HOME)/platforms/as
 
 # NETLISTS FROM THE DATABASES
 # Each database gives its netlist and a copy without scan_out for the equivalence check.
-$(DFT_BUILD)/cpr_tile/cpr_tile.v $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v &: $(TILE)/place/cpr_tile.odb scripts/write_netlist.tcl
+$(DFT_BUILD)/cpr_tile/cpr_tile.v $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v &: $(TILE)/final/cpr_tile.odb scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr_tile.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 $(DFT_TOP)/cpr.v $(DFT_TOP)/cpr_functional.v &: $(DFT_TOP_DATABASE) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+# The tile's equivalence check in CI reads its placed netlist, which needs no routing.
+$(DFT_BUILD)/cpr_tile_place/cpr_tile.v $(DFT_BUILD)/cpr_tile_place/cpr_tile_functional.v &: $(TILE)/place/cpr_tile.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_OUT=$(@D)/cpr_tile.v $(PNR_RUN) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
 
 # The routed top's netlist serves the equivalence check of the final layout.
 $(DFT_BUILD)/cpr_final/cpr.v $(DFT_BUILD)/cpr_final/cpr_functional.v &: $(TOP)/final/cpr.odb scripts/write_netlist.tcl
