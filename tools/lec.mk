@@ -24,7 +24,7 @@ $(LEC_BUILD)/cpr/in/ref.v: $(TOP_RTL) tools/lec.mk
 # NETLISTS AND HINTS
 # Each netlist comes with the inner stages of the synthesis run that it was built from, which the
 # checker follows as hints. Without them the sums of the nine-lane tile stayed undecided (exit 2).
-$(LEC_BUILD)/cpr_tile/in/netlist.v: $(DFT_BUILD)/cpr_tile/cpr_tile_functional.v $(TILE)/synth/stages/hints.lec
+$(LEC_BUILD)/cpr_tile/in/netlist.v: $(DFT_BUILD)/cpr_tile_place/cpr_tile_functional.v $(TILE)/synth/stages/hints.lec
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	cp -r $(TILE)/synth/stages $(@D)/stages
