@@ -141,8 +141,11 @@ flight in section Resets during a transfer. In short:
 - ``reg_rst_n`` alone returns the settings to their reset values. The core
   keeps running on the set it holds until the register block, once out of
   reset, copies the reset values to it.
-- A reset of either domain keeps a copy or push in flight until the other
-  side has taken it, so neither side ever takes a set that is changing.
+- A reset of either domain alone keeps a copy or push in flight until the
+  other side has taken it, and a side takes nothing until it has seen the
+  other running at two edges after its own reset. Neither side ever takes
+  a set that is changing, with either clock stopped or started at any
+  time. Only both resets held together drop a transfer in flight.
 
 We bring the macro up in this order:
 
@@ -167,10 +170,12 @@ From release 1.3, ``CONTROL`` (0x08) joins the set with its one bit
 ``HOLD`` (interface, Loop hold). A write to ``CONTROL`` that changes
 ``HOLD`` starts a copy like a gain write, and one that leaves it as it is
 starts none. To hold the loop while the equalizer retrains, write
-``CONTROL`` to 1, then read ``STATUS`` until ``HELD`` is 1; to release it,
-write 0 and read until ``HELD`` is 0. ``SYNC`` alone does not confirm a
-hold, since the push that carries it may start before the core takes the
-copy. Both resets together clear ``HOLD``. A register reset alone clears
+``CONTROL`` to 1, then read ``STATUS`` until one read shows ``SYNC`` at 1
+and ``HELD`` at 1. To release it, write 0 and read until one read shows
+``SYNC`` at 1 and ``HELD`` at 0. ``SYNC`` alone does not confirm a hold,
+since the push that carries it may start before the core takes the copy,
+and ``HELD`` alone does not either, since a copy of the other value may
+still be on its way after two quick writes. Both resets together clear ``HOLD``. A register reset alone clears
 it and releases a held loop with the copy of the reset values. A core
 reset alone keeps ``HOLD`` in the register block. The core then runs the
 loop unheld on the reset values, unless a copy was in flight at the reset,

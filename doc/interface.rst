@@ -159,8 +159,9 @@ set. They live on ``reg_clk`` and are copied as one set into the core
 status set, which the core pushes into copies on ``reg_clk`` (Status push).
 
 ``BLOCKS`` counts a block at the edge at which the NCO advances for it
-(plan, Pipeline, cycle -4). ``ERROR`` holds ``E`` of the last valid block,
-and the core's reset clears it. ``CORE_DOWN`` is high when no status push
+(plan, Pipeline, cycle -4). ``ERROR`` holds ``E`` of the last valid block
+(plan, Pipeline, cycle 8), as the ``E`` register stands before the edge at
+which the push starts, and the core's reset clears it. ``CORE_DOWN`` is high when no status push
 has landed in the last 16 cycles of ``reg_clk``, which happens when the core
 is in reset or ``clk`` has stopped. ``SYNC`` is high when ``set_pending``,
 ``set_req`` and the synchronized ``set_ack`` are all low and the last pushed
@@ -180,19 +181,26 @@ Settings copy
 The copy is a four-phase handshake. Its registers on ``reg_clk`` are the
 request ``set_req``, the held set ``set_hold``, the flag ``set_pending``, a
 two-flop synchronizer of the core's ``set_ack`` and a two-flop synchronizer
-of the core's reset, which shows the core as running or in reset. Its
-registers on ``clk`` are a two-flop synchronizer of ``set_req``,
-``set_ack``, the core's set ``set_core`` and the flag ``set_loaded``.
-``set_core`` holds ``FREQ_OFFSET`` as it is, the three gains as radix-4
-digits (plan, Loop arithmetic) and ``HOLD``, all loaded at one edge. At each rising edge of
-``reg_clk``, outside reset, these rules apply in order, and a later one wins
-where two set the same register:
+of the core's reset. That reset is the one that the core's registers take,
+low as sampled from E6 to X5 (Resets), not ``rst_n`` itself. Its registers
+on ``clk`` are a two-flop synchronizer of ``set_req``, ``set_ack``, the
+core's set ``set_core``, the flag ``set_loaded`` and a two-flop
+synchronizer of the register block's reset, which is low as sampled from R3
+to Y2. ``set_core`` holds ``FREQ_OFFSET`` as it is, the three gains as
+radix-4 digits (plan, Loop arithmetic) and ``HOLD``, all loaded at one
+edge. Below, a domain is seen running at an edge when the output of its
+reset synchronizer is high as sampled at that edge. The samples of the
+edge before, of that output and of each side's own reset, are held in
+registers with no reset, so no reset clears them.
+
+At each rising edge of ``reg_clk``, outside reset, these rules apply in
+order, and a later one wins where two set the same register:
 
 - A write to a settings register sets ``set_pending``.
 - Otherwise, if ``set_req`` is low, the synchronized ``set_ack`` is low,
-  ``set_pending`` is set and the core has been seen running at this edge
-  and the one before: ``set_hold`` takes the five settings registers,
-  ``set_req`` rises and ``set_pending`` clears.
+  ``set_pending`` is set and the core is seen running at this edge:
+  ``set_hold`` takes the five settings registers, ``set_req`` rises and
+  ``set_pending`` clears.
 - If ``set_req`` is high and the synchronized ``set_ack`` is high,
   ``set_req`` falls.
 - If a status push lands with the core's ``set_loaded`` low while
@@ -200,61 +208,71 @@ where two set the same register:
 
 At each rising edge of ``clk``, outside reset:
 
-- If the synchronized ``set_req`` is high and ``set_ack`` is low,
-  ``set_core`` takes ``set_hold``, ``set_loaded`` is set and ``set_ack``
-  rises.
+- If the core was also out of reset at the edge before, the register block
+  is seen running at this edge and at the edge before, the synchronized
+  ``set_req`` is high and ``set_ack`` is low: ``set_core`` takes
+  ``set_hold``, ``set_loaded`` is set and ``set_ack`` rises.
 - If the synchronized ``set_req`` is low and ``set_ack`` is high,
   ``set_ack`` falls.
 
-A register reset returns the settings to their reset values and sets
-``set_pending``, but it keeps a copy in flight: while the register block is
-in reset, ``set_req`` falls when the synchronized ``set_ack`` is high, and
-otherwise holds, so ``set_hold`` stays still until the core has taken it.
-Only when the core is also seen in reset does ``set_req`` fall at once,
-which is how both resets together start the copy from idle. A copy of the
-reset values then starts at the first edge after the reset ends at which
-the rules above allow it. ``set_hold`` has no reset and keeps its value
-through either reset. A core reset clears ``set_ack`` and ``set_loaded``,
-and returns ``set_core`` to the reset values of the settings registers; a
-request that is still high when the core leaves reset is taken at the
-first edge at which the core sees it. The synchronizers have no reset, so
-they follow their inputs through either reset.
+While the register block is in reset, ``set_pending`` is set and
+``set_req`` falls only when the synchronized ``set_ack`` is high, or when
+the register block has been in reset with the core seen in reset at each
+of the last four edges of ``reg_clk``. Otherwise it holds, so ``set_hold``
+stays still until the core has taken it. While the core is in reset,
+``set_core`` takes the reset values of the settings registers,
+``set_loaded`` clears, and ``set_ack`` falls only when the synchronized
+``set_req`` is low. It never rises in reset. ``set_hold`` has no reset and
+the synchronizers have none either, so they follow their inputs through
+either reset. Resets during a transfer gives what this means for a copy in
+flight.
 
-All of ``set_core`` changes at one edge of ``clk``. The loop
-reads ``set_core`` as it stands before each edge (plan, Loop arithmetic).
-A copy starts at the first ``reg_clk`` edge after the write's acknowledge,
-and ``set_core`` changes at the third rising edge of ``clk`` after the edge
-at which ``set_req`` rises. A write that lands while a copy is in flight is held in
-``set_pending``, and its copy starts once the four phases end, so the core
-always ends with the last written set. Two writes to the same register
-before a copy starts reach the core as the second value alone.
+All of ``set_core`` changes at one edge of ``clk``. The loop reads
+``set_core`` as it stands before each edge (plan, Loop arithmetic). While
+both domains run, a copy starts at the first ``reg_clk`` edge after the
+write's acknowledge, and ``set_core`` changes at the third rising edge of
+``clk`` after the edge at which ``set_req`` rises. A write that lands while
+a copy is in flight is held in ``set_pending``, and its copy starts once
+the four phases end, so the core always ends with the last written set.
+Two writes to the same register before a copy starts reach the core as the
+second value alone.
 
 Status push
 -----------
 
 The push is a four-phase handshake the other way. Its registers on ``clk``
-are ``stat_req``, the held status ``stat_hold``, a synchronizer of
-``stat_ack`` and a synchronizer of the register block's reset; on
-``reg_clk`` they are a synchronizer of ``stat_req``,
-``stat_ack``, the status copies and the counter ``stat_age``. At each rising
-edge of ``clk``, outside reset, if ``stat_req`` is low, the synchronized
-``stat_ack`` is low and the register block has been seen out of reset for
-12 edges of ``clk``, ``stat_hold`` takes ``F``, the block count, the last
-``E``, ``set_loaded`` and the hold in ``set_core``, and ``stat_req`` rises; if ``stat_req`` is high
-and the synchronized ``stat_ack`` is high, ``stat_req`` falls. At each
-rising edge of ``reg_clk``, outside reset, if the synchronized ``stat_req``
-is high and ``stat_ack`` is low, the copies take ``stat_hold`` at once,
-``stat_ack`` rises and ``stat_age`` clears. At every other edge
-``stat_age`` counts up and holds at 16, and if the synchronized
-``stat_req`` is low and ``stat_ack`` is high, ``stat_ack`` falls at that
-same edge. ``CORE_DOWN`` is ``stat_age`` equal
-to 16. A register reset clears the copies and ``stat_ack`` and sets
-``stat_age`` to 16. A core reset keeps a push in flight: while the core is
-in reset, ``stat_req`` falls when the synchronized ``stat_ack`` is high and
-otherwise holds, and it falls at once only when the register block is also
-seen in reset.
+are ``stat_req`` and the held status ``stat_hold``, with the synchronizers
+of ``stat_ack`` and of the register block's reset. On ``reg_clk`` they are
+a synchronizer of ``stat_req``, ``stat_ack``, the status copies and the
+counter ``stat_age``, with the synchronizer of the core's reset.
 
-A push lands about every six cycles of ``reg_clk`` while both clocks run.
+At each rising edge of ``clk``, outside reset:
+
+- If ``stat_req`` is low, the synchronized ``stat_ack`` is low and the
+  register block is seen running at this edge: ``stat_hold`` takes ``F``,
+  the block count, ``E``, ``set_loaded`` and the hold in ``set_core``, each
+  as it stands before the edge, and ``stat_req`` rises.
+- If ``stat_req`` is high and the synchronized ``stat_ack`` is high,
+  ``stat_req`` falls.
+
+At each rising edge of ``reg_clk``, outside reset:
+
+- If the register block was also out of reset at the edge before, the core
+  is seen running at this edge and at the edge before, the synchronized
+  ``stat_req`` is high and ``stat_ack`` is low, the push lands: the copies
+  take ``stat_hold``, ``stat_ack`` rises and ``stat_age`` clears.
+- At every other edge ``stat_age`` counts up and holds at 16, and if the
+  synchronized ``stat_req`` is low and ``stat_ack`` is high, ``stat_ack``
+  falls at that same edge.
+
+``CORE_DOWN`` is ``stat_age`` equal to 16. While the register block is in
+reset, the copies are clear, ``stat_age`` is 16 and ``stat_ack`` falls
+only when the synchronized ``stat_req`` is low. While the core is in reset,
+``stat_req`` falls only when the synchronized ``stat_ack`` is high, or when
+the core has been in reset with the register block seen in reset at each of
+the last 16 edges of ``clk``. No push waits for a count of edges after a
+reset of either domain, so a core reset has no wait to restart. A push
+lands about every six cycles of ``reg_clk`` while both clocks run.
 
 Loop hold
 ---------
@@ -286,53 +304,78 @@ block boundary. Writing ``HOLD`` to 0 lets the loop go on from the ``I``
 and ``acc`` that it held. ``KP`` and ``KI`` keep their written values
 while the loop is held and read back unchanged.
 
-``SYNC`` can read 1 before the status push that carries a new hold has
+Firmware confirms a hold or a release by reading ``STATUS`` until one read
+shows ``SYNC`` at 1 and ``HELD`` equal to ``HOLD``. Neither alone is
+enough. ``SYNC`` can read 1 before the push that carries a new hold has
 landed, because that push may have started before the core took the copy.
-Firmware therefore confirms a hold or a release by reading ``STATUS`` until
-``HELD`` equals ``HOLD``.
+``HELD`` can equal ``HOLD`` while a copy that carries the other value is
+still on its way: with the loop held, a write of 0 and then at once of 1
+leaves ``HELD`` at 1, yet the core applies the copy of 0 before the copy of
+1 holds the loop again. ``SYNC`` at 1 means that no copy is pending or in
+flight, so the core has applied the last written set, and ``HELD`` in the
+same read shows that hold from the core's side.
 
 Resets during a transfer
 ------------------------
 
-A reset of either domain never changes a held set (``set_hold`` or
-``stat_hold``) at an edge at which the other domain can capture it. The
-held sets have no reset, and a sender reloads one only when its own request
-is low and the synchronized acknowledge is low. A sender's reset keeps its
-request, so a request that the receiver's synchronizer has taken is still
-high, with its held set unchanged, until the receiver acknowledges it. This
-holds with either clock stopped, for example a register reset while
-``clk`` is stopped with ``set_req`` in the core's synchronizer: the core
-takes the set from before the reset when ``clk`` runs again, and the copy
-of the reset values follows.
+A reset never moves a request or an acknowledge out of turn. A sender's
+reset keeps its request until the synchronized acknowledge is high. A
+receiver's reset lets its acknowledge fall only once its synchronizer shows
+the request low, and never raises it. A sender reloads its held set only
+when its request and the synchronized acknowledge are both low. Outside a
+joint reset (below) that happens only after the receiver has seen the
+request fall, and every acknowledge answers a request that is still high.
 
-A request falls inside its sender's reset without an acknowledge only when
-the receiver is seen in reset too, which is how both resets together start
-each handshake from idle. A receiver in reset takes nothing, and a sender
-starts no transfer until it has seen the receiver out of reset for long
-enough that the receiver's synchronizer holds no request from before its
-reset: two edges of ``reg_clk`` for a settings copy, and 12 edges of
-``clk`` (two periods of ``reg_clk`` and a margin) for a status push. A
-receiver's reset clears its acknowledge, so without this wait a request
-that the receiver still sees from before its reset could meet a new held
-set. A settings copy therefore waits for the core to leave reset, and no
-status push starts while the register block is in reset or for 12 edges
-of ``clk`` after it is seen to leave.
+A receiver takes a request only at an edge at which it was out of reset at
+the edge before too, and only when it has seen the sender running at both
+edges. Everything that it acts on was then sampled after its own reset
+ended and while the sender was running, even when its clock stopped and
+started again in between, because after a restart the first samples that it
+can act on are those taken after the restart. A copy is therefore not taken
+while the register block is seen in reset, and a push does not land while
+the core is seen in reset. Each is taken once its sender is seen running
+again. This holds with either clock stopped or restarted at any phase,
+during a reset or after it ends. For example, after a register reset while
+``clk`` is stopped with ``set_req`` in the core's synchronizer, the core
+takes the set from before the reset once ``clk`` runs again and the
+register block has been seen running at two edges, and the copy of the
+reset values follows.
 
-The settings copy's wait counts edges of ``reg_clk``, so it assumes that
-``clk`` runs. If ``clk`` stops between X5 and X6, the register side sees the
-core running while the core's synchronizer still holds a request that was
-acknowledged just before the reset and has since fallen. The core then takes
-``set_hold`` at X6 as it stands. That is the set of the acknowledged copy if
-X6 comes before the next copy starts, and the next copy's set otherwise. A
-write at the edge at which the next copy would start holds that copy off by
-one edge and leaves ``set_hold`` unchanged. Either way the core ends with
-the last written set.
+A request falls without an acknowledge only within a joint reset. The
+register side drops ``set_req`` once the register block has been in reset
+with the core seen in reset at each of the last four edges of ``reg_clk``
+(16 ns), and the core drops ``stat_req`` once it has been in reset with the
+register block seen in reset at each of the last 16 edges of ``clk``
+(15.1 ns). Each wait is longer than the receiver's view of the sender's
+reset can lag, three periods of the receiver's clock (2.8 ns for ``clk``,
+12 ns for ``reg_clk``). The receiver therefore sees the sender in reset
+before the request falls, and takes nothing until it has seen the sender
+running at two edges, by which time its synchronizer shows the request low.
+At power-up this brings both handshakes to idle. When a clock stops just
+after such a drop, the receiver's synchronizer can hold the dropped request
+while the sender, out of reset, reloads its held set. The receiver cannot
+take it, because it has seen the sender in reset and samples afresh after
+its clock restarts. So a held set (``set_hold`` or ``stat_hold``) never
+changes while the other domain can capture it.
+
+If ``clk`` stops between X5 and X6, the core takes nothing when ``clk``
+runs again before X7 and two edges at which it sees the register block
+running, so it never acts on a sample from before the stop. A request that
+the core acknowledged before its reset is not taken again, because
+``set_ack`` stays high until the core's synchronizer shows the request low.
+The register side cannot start the next copy, and so cannot reload
+``set_hold``, until it has seen ``set_ack`` fall. The core's reset returned
+``set_core`` to the reset values, so the core runs on them until a copy
+lands. That is the next copy if a write is pending, and otherwise the copy
+that follows the first push with ``set_loaded`` low. Either way the core
+ends with the last written set.
 
 ``SYNC`` reports the status as last pushed. After a core reset it can
 therefore read high until the first push that the core starts after X6
-lands, which is within 12 cycles of ``reg_clk`` after X6 while both clocks
+lands, which is within 10 cycles of ``reg_clk`` after X6 while both clocks
 run. A push that was in flight when the core entered reset lands with the
-values from before the reset.
+values from before the reset, once the register side has seen the core
+running at two edges.
 
 Resets
 ------
@@ -370,40 +413,44 @@ A reset of one domain alone does this to the other:
 - Core reset alone: the register port keeps working. Writes during the core
   reset are acknowledged and read back. ``CORE_DOWN`` rises at most 16
   cycles of ``reg_clk`` after the last push. A settings copy in flight at
-  the core's reset is kept and taken after X6, and no copy starts while the
-  core is seen in reset. Otherwise the core runs on the reset values of the
-  settings after X6 until the first status push tells the register block
-  that ``set_loaded`` is low, and the copy that follows brings the core the
-  written set. ``SYNC`` is high once a push with ``set_loaded`` high lands
-  after that copy.
-- Register reset alone: the core keeps running on ``set_core``, and takes
-  a copy that was in flight. When the register block leaves reset it copies
-  the reset values of the settings to the core, which applies them at one
-  edge. No status push starts during the register reset, so ``CORE_DOWN``
-  reads high after it until the first push lands.
+  the core's reset that the core has not yet acknowledged is kept and taken
+  from X7, and no copy starts while the core is seen in reset. Otherwise the
+  core runs on the reset values of the settings after X6 until the first
+  status push tells the register block that ``set_loaded`` is low, and the
+  copy that follows brings the core the written set. ``SYNC`` is high once
+  a push with ``set_loaded`` high lands after that copy.
+- Register reset alone: the core keeps running on ``set_core``. It takes a
+  copy that was in flight once it sees the register block running again.
+  When the register block leaves reset it copies the reset values of the
+  settings to the core, which applies them at one edge. No status push
+  lands during the register reset or before Y4, so ``CORE_DOWN`` reads high
+  after it until the first push lands.
 
 The hold follows the same rules as the other settings:
 
 - Register reset alone: ``HOLD`` reads 0 from Y3. The core keeps the hold
   it applies until the copy of the reset values lands, which releases the
   loop together with the reset gains. A write of ``HOLD`` to 1 sampled at
-  R1 starts its copy at R2 if no copy is in flight, so the core holds the
-  loop through the register reset until that later copy. One sampled at
-  R2 holds off the copy at that edge, and the register block is in reset
-  at R3, so the core never applies it. ``HELD`` reads 0 at Y3, because the
+  R1 starts its copy at R2 if no copy is in flight. The register block's
+  reset shows at the core no later than that request, so the core takes the
+  copy only once it sees the register block running again, and the copy of
+  the reset values follows it and releases the loop. One sampled at R2
+  holds off the copy at that edge, and the register block is in reset at
+  R3, so the core never applies it. ``HELD`` reads 0 at Y3, because the
   status copies are cleared, and then shows the core's hold as each push
   lands, so it can read 1 again until the copy of the reset values has
   reached the core and a push has followed.
 - Core reset alone: ``HOLD`` keeps its written value. The core's hold is 0
   from E6, with ``acc``, ``I`` and ``F`` from zero at X6. If a copy is in
-  flight at E6, the core takes it at X6, ``HOLD`` included, so it holds the
-  loop from X6 when that copy carries 1. Otherwise the loop runs unheld on
+  flight at E6 and not yet acknowledged, the core takes it from X7,
+  ``HOLD`` included, so it holds the loop from then when that copy carries
+  1. Otherwise the loop runs unheld on
   the reset values of the settings from X6 until the copy that follows the
   first push with ``set_loaded`` low brings the written set, ``HOLD``
   included. ``HELD`` reads the last value pushed before the reset until the
   first push after X6 lands, and then the core's hold as each push lands.
-  The two synchronizers of a copy and a push can resolve one edge apart, so
-  a second copy of the same set may follow the first after X6. It changes
+  The synchronizers of a copy and a push can resolve one edge apart, so a
+  second copy of the same set may follow the first after X6. It changes
   nothing in the core.
 - Both resets together: ``HOLD``, the core's hold and ``HELD`` are 0.
 
@@ -438,18 +485,21 @@ Request during core reset                       Served normally; status reads re
 ``eq_`` transfer during core reset              Not accepted, and nothing appears on ``dm_`` for it
 Gain change while blocks stream                 The new set takes effect at one edge of ``clk``; every product
                                                 stage after it uses all four new fields
-Settings copy against a core reset              A copy in flight when the core leaves reset is taken as it arrives;
-                                                a status push with ``set_loaded`` low starts another one
+Settings copy against a core reset              A copy in flight and not yet acknowledged when the core leaves reset
+                                                is taken from X7; a status push with ``set_loaded`` low starts
+                                                another one
 ``HOLD`` write while a copy is in flight        Held in ``set_pending``; the next copy brings the hold, and the core
                                                 applies it at that copy's edge
 ``HOLD`` and gain writes before one copy starts One copy carries both, and the core applies them at one edge
 ``HOLD`` and gain writes in successive copies   Each copy's fields take effect at its own edge, in the order of the
                                                 copies
 ``HOLD`` write at R1                            Acknowledged; its copy starts at R2 if none is in flight, and the core
-                                                holds the loop until the copy of the reset values after the reset
+                                                applies it once it sees the register block running again, just
+                                                before the copy of the reset values releases the loop
 ``HOLD`` write at R2                            Acknowledged; its copy never starts, and ``HOLD`` reads 0 from Y3
 ``CONTROL`` write that leaves ``HOLD`` as it is Acknowledged; no copy starts
 ``HOLD`` set through a core reset               The loop runs unheld from X6 until the copy that follows the first
                                                 push after X6 brings the hold back, unless a copy carrying the hold
-                                                was in flight at E6, which holds it from X6 (Resets)
+                                                was in flight at E6 and not yet acknowledged, which holds it from X7
+                                                (Resets)
 =============================================== ====================================================================

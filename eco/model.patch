@@ -1,8 +1,7 @@
-diff --git a/model/cpr_ref.sv b/model/cpr_ref.sv
-index 79b90e3..3781038 100644
+diff -ru a/model/cpr_ref.sv b/model/cpr_ref.sv
 --- a/model/cpr_ref.sv
 +++ b/model/cpr_ref.sv
-@@ -30,6 +30,7 @@ module cpr_ref
+@@ -30,6 +30,7 @@
    localparam logic [7:0] ADDR_KI          = 8'h05;
    localparam logic [7:0] ADDR_KF          = 8'h06;
    localparam logic [7:0] ADDR_FREQ_OFFSET = 8'h07;
@@ -10,7 +9,7 @@ index 79b90e3..3781038 100644
    localparam logic [7:0] ADDR_STATUS      = 8'h10;
    localparam logic [7:0] ADDR_FREQ        = 8'h11;
    localparam logic [7:0] ADDR_BLOCKS      = 8'h12;
-@@ -41,15 +42,17 @@ module cpr_ref
+@@ -41,15 +42,17 @@
      logic [11:0] ki;
      logic [11:0] kf;
      logic [15:0] freq_offset;
@@ -29,7 +28,7 @@ index 79b90e3..3781038 100644
    } status_t;
  
    typedef struct packed {
-@@ -222,6 +225,7 @@ module cpr_ref
+@@ -226,6 +229,7 @@
      logic [23:0] step;
      logic [23:0] correction;
      logic [23:0] integrated;
@@ -37,7 +36,7 @@ index 79b90e3..3781038 100644
  
      core_reset_sync <= {core_reset_sync[0], rst_n};
      core_reset_pipe <= {core_reset_pipe[1:0], core_reset_sync[1]};
-@@ -266,8 +270,10 @@ module cpr_ref
+@@ -273,8 +277,10 @@
              last_error <= moved.error;
            end
            9: begin
@@ -50,16 +49,16 @@ index 79b90e3..3781038 100644
              moved.o = 16'(scale(moved.error, set_core.kf, 12));
            end
            10: begin
-@@ -304,7 +310,7 @@ module cpr_ref
+@@ -313,7 +319,7 @@
  
        // status push
-       if (!stat_req && !stat_ack_sync[1] && regs_running_edges == 12) begin
+       if (!stat_req && !stat_ack_sync[1] && reg_running_sync[1]) begin
 -        stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded};
 +        stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded, held: set_core.hold};
          stat_req <= 1'b1;
        end else if (stat_req && stat_ack_sync[1]) begin
          stat_req <= 1'b0;
-@@ -323,7 +329,8 @@ module cpr_ref
+@@ -332,7 +338,8 @@
        ADDR_KI:          return {20'd0, settings.ki};
        ADDR_KF:          return {20'd0, settings.kf};
        ADDR_FREQ_OFFSET: return {16'd0, settings.freq_offset};
@@ -69,7 +68,7 @@ index 79b90e3..3781038 100644
        ADDR_FREQ:        return {{8{stat_copy.freq[23]}}, stat_copy.freq};
        ADDR_BLOCKS:      return stat_copy.blocks;
        ADDR_ERROR:       return {{16{stat_copy.error[15]}}, stat_copy.error};
-@@ -361,7 +368,8 @@ module cpr_ref
+@@ -372,7 +379,8 @@
        quiet_edges <= 0;
      end else begin
        access = reg_req && !reg_ack;
@@ -79,7 +78,7 @@ index 79b90e3..3781038 100644
        reg_ack <= access;
        reg_rdata <= (access && !reg_we) ? read_value(reg_addr) : 32'd0;
        if (access) begin
-@@ -376,6 +384,7 @@ module cpr_ref
+@@ -387,6 +395,7 @@
            ADDR_KI:          settings.ki <= reg_wdata[11:0];
            ADDR_KF:          settings.kf <= reg_wdata[11:0];
            ADDR_FREQ_OFFSET: settings.freq_offset <= reg_wdata[15:0];

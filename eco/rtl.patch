@@ -51,7 +51,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
    output logic        core_down
  );
  
-@@ -56,11 +57,28 @@
+@@ -61,11 +62,28 @@
      return digits;
    endfunction
  
@@ -80,16 +80,16 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
 +  logic [52:0] set_hold;
    logic        copy_start;
    logic        core_running;                  // core seen out of reset
-   logic        core_running_held;
-@@ -69,6 +87,7 @@
-   logic        set_req_synced;
+   logic        core_running_held;             // the same at the edge before
+@@ -76,6 +94,7 @@
    logic        set_ack;
    logic        set_loaded;
+   logic        set_take;
 +  logic        held;                          // HOLD as the core applies it
  
    // Each digit selects a row of 17 bits, and each copy drives half of it.
    // The attribute keeps synthesis from joining the copies.
-@@ -77,7 +96,7 @@
+@@ -84,7 +103,7 @@
    // CORE SIDE OF THE STATUS PUSH
    logic        stat_req;
    logic        stat_ack_synced;
@@ -97,8 +97,8 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
 +  logic [73:0] stat_hold;                     // {held, set_loaded, E, block count, F}
    logic        push_start;
    logic        regs_running;                  // register block seen out of reset
-   logic [3:0]  regs_running_edges;
-@@ -85,7 +104,7 @@
+   logic        regs_running_held;             // the same at the edge before
+@@ -94,7 +113,7 @@
    // REGISTER SIDE OF THE STATUS PUSH
    logic        stat_req_synced;
    logic        stat_ack;
@@ -106,16 +106,16 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
 +  logic [73:0] stat_copy;
    logic [4:0]  stat_age;
    logic        push_lands;
- 
-@@ -185,12 +204,14 @@
+   logic        regs_out_held;                 // register block out of reset at the edge before
+@@ -204,12 +223,14 @@
      if (!rst_n) begin
-       set_ack <= 1'b0;
+       set_ack <= set_ack && set_req_synced;
        set_loaded <= 1'b0;
 +      held <= 1'b0;
        freq_offset <= SETTINGS_RESET[15:0];
        gain_digits <= {2{recode(SETTINGS_RESET)}};
      end else begin
-       if (set_req_synced && !set_ack) begin
+       if (set_take) begin
          freq_offset <= set_hold[15:0];
 -        gain_digits <= {2{recode(set_hold)}};
 +        gain_digits <= {2{applied(set_hold)}};
@@ -123,7 +123,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
          set_loaded <= 1'b1;
          set_ack <= 1'b1;
        end
-@@ -231,7 +252,7 @@
+@@ -243,7 +264,7 @@
  
    always_ff @(posedge clk) begin
      if (push_start) begin
@@ -132,7 +132,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
      end
    end
  
-@@ -257,6 +278,7 @@
+@@ -269,6 +290,7 @@
      end
    end
  

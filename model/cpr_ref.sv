@@ -190,7 +190,9 @@ module cpr_ref
   status_t    stat_hold;
   logic [1:0] stat_ack_sync = 2'b00;
   logic [1:0] reg_running_sync = 2'b00;    // register block seen out of reset
-  int         regs_running_edges = 0;
+  logic       regs_running_before = 1'b0;
+  logic       core_out_before = 1'b0;      // core out of reset at the clk edge before
+  logic [15:0] core_joint_reset = '0;      // core in reset with the register block seen in reset
 
   // SETTINGS COPY, REGISTER SIDE
   settings_t  settings;
@@ -200,6 +202,8 @@ module cpr_ref
   logic [1:0] set_ack_sync = 2'b00;
   logic [1:0] core_running_sync = 2'b00;   // core seen out of reset
   logic       core_running_before = 1'b0;
+  logic       regs_out_before = 1'b0;      // register block out of reset at the reg_clk edge before
+  logic [3:0] reg_joint_reset = '0;        // register block in reset with the core seen in reset
 
   // STATUS PUSH, REGISTER SIDE
   logic       stat_ack;
@@ -228,7 +232,9 @@ module cpr_ref
     set_req_sync <= {set_req_sync[0], set_req};
     stat_ack_sync <= {stat_ack_sync[0], stat_ack};
     reg_running_sync <= {reg_running_sync[0], reg_running};
-    if (!reg_running_sync[1]) regs_running_edges <= 0; else if (regs_running_edges != 12) regs_running_edges <= regs_running_edges + 1;
+    regs_running_before <= reg_running_sync[1];
+    core_out_before <= core_running;
+    core_joint_reset <= {core_joint_reset[14:0], !core_running && !reg_running_sync[1]};
 
     if (!core_running) begin
       for (int c = -6; c <= 18; c++)
@@ -242,11 +248,12 @@ module cpr_ref
       last_error <= '0;
       set_core <= SETTINGS_RESET;
       set_loaded <= 1'b0;
-      set_ack <= 1'b0;
 
-      // A push in flight is kept until acknowledged, and dropped at once only when the register block
-      // is seen in reset too.
-      stat_req <= stat_req && !stat_ack_sync[1] && reg_running_sync[1];
+      // A reset moves neither line out of turn, so set_ack holds while the request is still seen. A
+      // push in flight falls unanswered only after 16 edges in reset with the register block seen in
+      // reset too.
+      set_ack <= set_ack && set_req_sync[1];
+      stat_req <= stat_req && !stat_ack_sync[1] && !(&core_joint_reset);
     end else begin
 
       // block pipeline
@@ -294,7 +301,9 @@ module cpr_ref
         block_count <= block_count + 1;
 
       // settings copy
-      if (set_req_sync[1] && !set_ack) begin
+      // A request is taken from X7 on, and only with the register block seen running at this edge and
+      // the one before, so no sample from before either reset is answered.
+      if (set_req_sync[1] && !set_ack && core_out_before && reg_running_sync[1] && regs_running_before) begin
         set_core <= set_hold;
         set_loaded <= 1'b1;
         set_ack <= 1'b1;
@@ -303,7 +312,7 @@ module cpr_ref
       end
 
       // status push
-      if (!stat_req && !stat_ack_sync[1] && regs_running_edges == 12) begin
+      if (!stat_req && !stat_ack_sync[1] && reg_running_sync[1]) begin
         stat_hold <= '{freq: freq, blocks: block_count, error: last_error, loaded: set_loaded};
         stat_req <= 1'b1;
       end else if (stat_req && stat_ack_sync[1]) begin
@@ -345,6 +354,8 @@ module cpr_ref
     stat_req_sync <= {stat_req_sync[0], stat_req};
     core_running_sync <= {core_running_sync[0], core_running};
     core_running_before <= core_running_sync[1];
+    regs_out_before <= reg_running;
+    reg_joint_reset <= {reg_joint_reset[2:0], !reg_running && !core_running_sync[1]};
 
     if (!reg_running) begin
       reg_ack <= 1'b0;
@@ -352,10 +363,10 @@ module cpr_ref
       settings <= SETTINGS_RESET;
       set_pending <= 1'b1;
 
-      // A copy in flight is kept until acknowledged, and dropped at once only when the core is seen in
-      // reset too.
-      set_req <= set_req && !set_ack_sync[1] && core_running_sync[1];
-      stat_ack <= 1'b0;
+      // A copy in flight falls unanswered only after four edges in reset with the core seen in reset
+      // too, and stat_ack holds while the push is still seen.
+      set_req <= set_req && !set_ack_sync[1] && !(&reg_joint_reset);
+      stat_ack <= stat_ack && stat_req_sync[1];
       stat_copy <= '0;
       stat_age <= 5'd16;
       quiet_edges <= 0;
@@ -383,7 +394,7 @@ module cpr_ref
       // settings copy
       if (setting_write) begin
         set_pending <= 1'b1;
-      end else if (!set_req && !set_ack_sync[1] && set_pending && core_running_sync[1] && core_running_before) begin
+      end else if (!set_req && !set_ack_sync[1] && set_pending && core_running_sync[1]) begin
         set_hold <= settings;
         set_req <= 1'b1;
         set_pending <= 1'b0;
@@ -392,7 +403,8 @@ module cpr_ref
         set_req <= 1'b0;
 
       // status push
-      if (stat_req_sync[1] && !stat_ack) begin
+      // A push lands from Y4 on, and only with the core seen running at this edge and the one before.
+      if (stat_req_sync[1] && !stat_ack && regs_out_before && core_running_sync[1] && core_running_before) begin
         stat_copy <= stat_hold;
         stat_ack <= 1'b1;
         stat_age <= 5'd0;

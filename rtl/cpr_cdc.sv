@@ -25,7 +25,12 @@ module cpr_cdc #(
 );
 
   localparam logic [4:0] AGE_LIMIT = 5'd16;
-  localparam logic [3:0] REGS_SETTLE = 4'd12;  // clk edges, two reg_clk periods and a margin
+  // A sender in reset drops a request unanswered only after it has been in reset, with the receiver
+  // seen in reset, for this many edges of its own clock in a row: longer than the receiver's view of
+  // the sender's reset can lag, a period of the receiver's clock more than its synchronizer
+  // (16 x 941 ps and 4 x 4 ns).
+  localparam int JOINT_RESET_CORE = 16;
+  localparam int JOINT_RESET_REG = 4;
 
   // RADIX-4 DIGITS OF THE GAINS
   // Digit d of a gain g is g[2d-1] + g[2d] - 2*g[2d+1], from -2 to 2. A zero
@@ -63,12 +68,14 @@ module cpr_cdc #(
   logic [51:0] set_hold;
   logic        copy_start;
   logic        core_running;                  // core seen out of reset
-  logic        core_running_held;
+  logic        core_running_held;             // the same at the edge before
+  logic [JOINT_RESET_REG-1:0] reg_joint_reset;  // both seen in reset, last edges of reg_clk
 
   // CORE SIDE OF THE SETTINGS COPY
   logic        set_req_synced;
   logic        set_ack;
   logic        set_loaded;
+  logic        set_take;
 
   // Each digit selects a row of 17 bits, and each copy drives half of it.
   // The attribute keeps synthesis from joining the copies.
@@ -80,7 +87,9 @@ module cpr_cdc #(
   logic [72:0] stat_hold;                     // {set_loaded, E, block count, F}
   logic        push_start;
   logic        regs_running;                  // register block seen out of reset
-  logic [3:0]  regs_running_edges;
+  logic        regs_running_held;             // the same at the edge before
+  logic        core_out_held;                 // core out of reset at the edge before
+  logic [JOINT_RESET_CORE-1:0] core_joint_reset;  // both seen in reset, last edges of clk
 
   // REGISTER SIDE OF THE STATUS PUSH
   logic        stat_req_synced;
@@ -88,6 +97,7 @@ module cpr_cdc #(
   logic [72:0] stat_copy;
   logic [4:0]  stat_age;
   logic        push_lands;
+  logic        regs_out_held;                 // register block out of reset at the edge before
 
   // SYNCHRONIZERS
   cpr_sync u_set_req_sync (
@@ -126,25 +136,31 @@ module cpr_cdc #(
     .q   (regs_running)
   );
 
+  // HANDSHAKE RULES
+  // Each handshake is four-phase, and a reset changes neither line out of turn: a receiver's reset
+  // never raises or drops its acknowledge before its synchronizer shows the request low, and a
+  // sender's reset keeps its request until it is acknowledged. A receiver takes a request only when
+  // it has been out of reset at this edge and the one before, and has seen the sender running at
+  // both, so every sample that it acts on was taken after its own reset and the sender's. A sender
+  // drops a request unanswered only after both resets have been seen together for the joint-reset
+  // edges, which brings both handshakes to idle at power-up.
+
   // SETTINGS COPY, REGISTER CLOCK
-  // A write holds off the start of a copy for one edge, so set_hold always
-  // takes the written value. After a core reset a copy waits until the core
-  // has been seen running for two edges, by which its synchronizer has let
-  // go of any request from before.
+  // A write holds off the start of a copy for one edge, so set_hold always takes the written value.
   always_ff @(posedge reg_clk) begin
     core_running_held <= core_running;
+    regs_out_held <= reg_rst_n;
+    reg_joint_reset <= {reg_joint_reset[JOINT_RESET_REG-2:0], !reg_rst_n && !core_running};
   end
 
-  assign copy_start = reg_rst_n && core_running && core_running_held && !settings_written && !set_req
-                    && !set_ack_synced && set_pending;
-  assign push_lands = stat_req_synced && !stat_ack;
+  assign copy_start = reg_rst_n && core_running && !settings_written && !set_req && !set_ack_synced
+                    && set_pending;
+  assign push_lands = reg_rst_n && regs_out_held && core_running && core_running_held
+                    && stat_req_synced && !stat_ack;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      // A request that the core may have seen is kept until it is
-      // acknowledged, so set_hold cannot move under the core's capture. It
-      // falls at once only when the core is in reset too, as at power-up.
-      set_req <= set_req && !set_ack_synced && core_running;
+      set_req <= set_req && !set_ack_synced && !(&reg_joint_reset);
       set_pending <= 1'b1;
     end else begin
       if (settings_written) begin
@@ -181,14 +197,17 @@ module cpr_cdc #(
   // SETTINGS COPY, CORE CLOCK
   // The gains are held as radix-4 digits, loaded at the same edge as the
   // frequency offset, so that the products need not recode them.
+  assign set_take = rst_n && core_out_held && regs_running && regs_running_held && set_req_synced
+                  && !set_ack;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_ack <= 1'b0;
+      set_ack <= set_ack && set_req_synced;
       set_loaded <= 1'b0;
       freq_offset <= SETTINGS_RESET[15:0];
       gain_digits <= {2{recode(SETTINGS_RESET)}};
     end else begin
-      if (set_req_synced && !set_ack) begin
+      if (set_take) begin
         freq_offset <= set_hold[15:0];
         gain_digits <= {2{recode(set_hold)}};
         set_loaded <= 1'b1;
@@ -201,24 +220,17 @@ module cpr_cdc #(
   end
 
   // STATUS PUSH, CORE CLOCK
-  // After a register reset a push waits until the register block has been
-  // seen running for two reg_clk periods, by which its synchronizer has let
-  // go of any request from before.
   always_ff @(posedge clk) begin
-    if (!regs_running) begin
-      regs_running_edges <= '0;
-    end else if (regs_running_edges != REGS_SETTLE) begin
-      regs_running_edges <= regs_running_edges + 4'd1;
-    end
+    regs_running_held <= regs_running;
+    core_out_held <= rst_n;
+    core_joint_reset <= {core_joint_reset[JOINT_RESET_CORE-2:0], !rst_n && !regs_running};
   end
 
-  assign push_start = rst_n && regs_running_edges == REGS_SETTLE && !stat_req && !stat_ack_synced;
+  assign push_start = rst_n && regs_running && !stat_req && !stat_ack_synced;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      // A push in flight is kept until acknowledged, as for the settings
-      // copy, and dropped at once only when both domains are in reset.
-      stat_req <= stat_req && !stat_ack_synced && regs_running;
+      stat_req <= stat_req && !stat_ack_synced && !(&core_joint_reset);
     end else begin
       if (push_start) begin
         stat_req <= 1'b1;
@@ -238,7 +250,7 @@ module cpr_cdc #(
   // STATUS PUSH, REGISTER CLOCK
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      stat_ack <= 1'b0;
+      stat_ack <= stat_ack && stat_req_synced;
       stat_copy <= '0;
       stat_age <= AGE_LIMIT;
     end else begin

@@ -55,12 +55,12 @@ reason = "request and acknowledge of the settings copy and the status push, each
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reset_sync.cdc_rst_n", "u_reset_sync.u_reg_sync.q"]
-reason = "each domain's internal reset, seen by the other through a two-flop synchronizer in the crossing, so that a sender keeps or drops its request and waits for the receiver (interface, Resets during a transfer)"
+reason = "each domain's internal reset, seen by the other through a two-flop synchronizer in the crossing: a sender starts a transfer only with the receiver seen running, a receiver takes one only with the sender seen running at two edges, and a request falls unanswered only after a joint reset of 4 reg_clk or 16 clk edges (interface, Resets during a transfer)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.set_hold", "u_cdc.stat_hold"]
-reason = "held sets, stable from the request's rise until its acknowledge, and taken only behind the synchronized request"
+reason = "held sets, reloaded only at the request's rise with the synchronized acknowledge low, which follows the receiver seeing the last request fall, stable until the acknowledge, and taken only behind the synchronized request"
 
 [[crossing]]
 scheme = "other"

@@ -641,7 +641,7 @@ module cpr_tb;
   // SYNC may read high until the first push that the core starts after X6 lands. A read returns the
   // flag as it stood before its acknowledging edge, so a read acknowledged later than this many
   // reg_clk edges after X6 must find it low, unless it has been seen low already.
-  localparam int SYNC_STALE_EDGES = 12;
+  localparam int SYNC_STALE_EDGES = 10;
   localparam int SYNC_POLLS = 24;
 
   task automatic run_reset_pulse();
@@ -736,17 +736,24 @@ module cpr_tb;
   // A copy would start at the next reg_clk edge unless a write lands there
   function automatic bit copy_starts_next();
     return model.reg_running && !model.set_req && !model.set_ack_sync[1] && model.set_pending
-           && model.core_running_sync[1] && model.core_running_before;
+           && model.core_running_sync[1];
   endfunction
 
-  // A short core reset clears set_ack just after the register side has seen it, and clk stops between X5
-  // and X6, so set_req falls while the core's synchronizer still holds it. At X6 the core takes set_hold
-  // as the acknowledged copy left it, because a write at the edge at which the next copy would start
-  // holds that copy off for one edge.
+  // A short core reset lands just after the register side has seen set_ack, and clk stops between X5
+  // and X6 while the core's synchronizer still holds the acknowledged request, so the reset keeps
+  // set_ack. The register side then drops set_req, and no copy may start until the core has been
+  // seen to drop set_ack, which needs clk. After the restart the core answers nothing at X6, and a
+  // write at the edge at which the pending copy would start holds that copy off for one edge, so the
+  // core goes from the reset values straight to the set of that write.
+  localparam int STOP_EDGES = 16;
+
   task automatic write_at_copy_start();
     logic [15:0] copied;
     logic [15:0] written;
+    logic        core_down;
+    logic        sync;
     int          polls;
+    int          ready_edges;
     copied = case_words[CASE_FREQ_OFFSET][15:0];
     written = case_words[CASE_FREQ_OFFSET_LATER][15:0];
 
@@ -764,19 +771,41 @@ module cpr_tb;
         wait (high_edges == 5);
         clk_enable = 1'b0;
         @(negedge clk);
-        if (model.set_req_sync !== 2'b11 || model.set_ack !== 1'b0)
-          fail("clk did not stop before X6 with the acknowledged request in the core's synchronizer");
+        if (model.set_req_sync[1] !== 1'b1 || model.set_ack !== 1'b1)
+          fail("clk did not stop before X6 with the acknowledged request in the core's synchronizer and set_ack kept");
       end
     join
+
+    // no copy while clk is stopped
+    ready_edges = 0;
+    repeat (STOP_EDGES) begin
+      @(negedge reg_clk);
+      if (copy_starts_next())
+        ready_edges++;
+    end
+    if (ready_edges != 0 || model.set_req !== 1'b0)
+      fail($sformatf("with clk stopped and set_ack high, set_req is %b and a copy could start at %0d edges",
+                     model.set_req, ready_edges));
+    status_flags(core_down, sync);
+    if (sync !== 1'b0)
+      fail("SYNC must be low while a written set waits for a stopped clk");
+
+    // X6 answers nothing, then set_ack falls
+    clk_enable = 1'b1;
+    wait (high_edges == 6);
+    @(negedge clk);
+    if (model.set_loaded !== 1'b0 || model.set_core !== {12'h100, 12'h004, 12'h000, 16'h0000})
+      fail($sformatf("at X6 the model holds FREQ_OFFSET 0x%04h with set_loaded %b, where it must run on the reset values",
+                     model.set_core.freq_offset, model.set_loaded));
 
     // the copied offset again, at the edge at which the next copy would start
     polls = 0;
     do begin
       @(negedge reg_clk);
       polls++;
-    end while (!copy_starts_next() && polls < 16);
-    if (!copy_starts_next() || model.set_req_sync !== 2'b11)
-      fail("no copy became ready to start while clk was stopped before X6");
+    end while (!copy_starts_next() && polls < STOP_EDGES);
+    if (!copy_starts_next())
+      fail("no copy became ready to start after clk restarted");
     reg_req = 1'b1;
     reg_we = 1'b1;
     reg_addr = ADDR_FREQ_OFFSET;
@@ -789,13 +818,12 @@ module cpr_tb;
     reg_addr = '0;
     reg_wdata = '0;
 
-    // X6 falls before the next reg_clk edge
-    clk_enable = 1'b1;
-    wait (high_edges == 6);
+    // the first set that the core takes after the reset
+    wait (model.set_loaded === 1'b1);
     @(negedge clk);
-    if (model.set_core.freq_offset !== copied || model.set_req !== 1'b0)
-      fail($sformatf("after X6 the model holds FREQ_OFFSET 0x%04h with set_req %b, where it must have taken 0x%04h before the next copy",
-                     model.set_core.freq_offset, model.set_req, copied));
+    if (model.set_core.freq_offset !== copied)
+      fail($sformatf("the first copy after the reset brought FREQ_OFFSET 0x%04h, where it must bring 0x%04h",
+                     model.set_core.freq_offset, copied));
     wait_sync("copy of the write at the copy start edge");
     read_expect(ADDR_FREQ_OFFSET, {16'd0, copied}, "FREQ_OFFSET written at the copy start edge");
   endtask
@@ -819,9 +847,9 @@ module cpr_tb;
     reg_cycles(case_words[CASE_EVENT_LENGTH]);
     reg_rst_n = 1'b1;
 
-    // The core takes set_hold two clk edges after the restart, which falls between Y3 and Y4. The write
-    // acknowledged at Y3 holds off the copy of the reset values, so set_hold must still hold the copy
-    // from before the stop.
+    // The core never saw the register reset, because clk was stopped through it, so it takes set_hold
+    // two clk edges after the restart, between Y3 and Y4. set_req was kept through the reset, so
+    // set_hold must still hold the copy from before the stop.
     repeat (3) @(posedge reg_clk);
     clk_enable = 1'b1;
     @(negedge reg_clk);
@@ -845,7 +873,7 @@ module cpr_tb;
     reg_cycles(case_words[CASE_EVENT_LENGTH]);
     reg_rst_n = 1'b1;
 
-    // clk stays stopped past Y3, where the copy of the reset values could start
+    // clk stays stopped past Y3, with the copy from before the reset still in flight
     reg_cycles(4);
     read_expect(ADDR_FREQ_OFFSET, 32'd0, "FREQ_OFFSET after register reset");
     status_flags(core_down, sync);
