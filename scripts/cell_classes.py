@@ -37,7 +37,9 @@ INSERTED = [
     ("port buffers", re.compile(r"^(input|output)\d+$")),
     ("scan", re.compile(r"^(scan_out_\d+_gate|scan_lockup_\d+)$")),
     ("engineering change", re.compile(r"^eco_cell\d+$")),
-    ("repair: slew and capacitance", re.compile(r"^load_slew\d+$")),
+    # Design repair names a buffer wire<n> when the wire alone, not the load, breaks the slew or
+    # capacitance limit.
+    ("repair: slew and capacitance", re.compile(r"^(load_slew|wire)\d+$")),
     ("repair: wire length", re.compile(r"^max_length\d+$")),
     ("repair: buffering for timing", re.compile(r"^rebuffer\d+$")),
     ("repair: setup, logic rebuilt", re.compile(r"^remap\d+$")),
