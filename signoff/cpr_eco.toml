@@ -131,6 +131,6 @@ max = 224.0
 start = "build/cpr/final/cpr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_cdc.held$_DFFE_PP_", "u_cdc.set_hold[52]$_DFFE_PP_", "u_cdc.stat_copy[73]$_DFFE_PP_", "u_cdc.stat_hold[73]$_DFFE_PP_", "u_regs.hold$_DFFE_PP_", "_28301_", "_28310_", "_28311_", "_28312_", "_28435_", "_28436_", "_28446_", "_28447_", "_28461_", "_28462_", "_30699_", "_30700_", "_30701_", "_30702_", "_30703_", "_30704_", "_30928_", "_30929_", "_30930_", "_30932_", "_30933_", "_30934_", "_30935_", "_30936_", "_30937_", "_30938_", "_30939_", "_30940_", "_30941_", "_30942_", "_30943_", "_30944_", "_30945_", "_30946_", "_30947_", "_30948_", "_30949_", "_30950_", "_30951_", "_30952_", "_30953_", "_30954_", "_30955_", "_30956_", "_30957_", "_30958_", "_30959_", "_30960_", "_30961_", "_30976_", "_30977_", "_30978_", "_30979_", "_30980_", "_30981_", "_30982_", "_30983_", "_30984_", "_30985_", "_30986_", "_30987_", "_30988_", "_30989_", "_30990_", "_30991_", "_30992_", "_30993_", "_30994_", "_30995_", "_30996_", "_30997_", "_30998_", "_31000_", "_31001_", "_31002_", "_31003_", "_31004_", "_31005_", "_31006_", "_31007_", "_31022_", "_31023_", "_31024_", "_31025_", "_31026_", "_31027_", "_31028_", "_31029_", "_31030_", "_31031_", "_31032_", "_31033_", "_31034_", "_31035_", "_31036_", "_31037_", "_31038_", "_31039_", "_31040_", "_31041_", "_31042_", "_31043_", "_31055_", "_31056_", "_31058_", "_31059_", "_31060_", "_31061_", "_31062_", "_31063_", "_31064_", "_31065_", "_31066_", "_31067_", "_31068_", "_31069_", "_31076_", "_31077_", "_31078_", "_31079_", "_31080_", "_31081_", "_31082_", "_31083_", "_31084_", "_31085_", "_31086_", "_31087_", "_31094_", "_31095_", "_31096_", "_31097_", "_31098_", "_31099_", "_31100_", "_31101_", "_31102_", "_31103_", "_31104_", "_31105_", "_31172_", "_31173_", "_31174_", "_31175_", "_31176_", "_31177_", "_31178_", "_31179_", "_31180_", "_31181_", "_31182_", "_31183_", "_31184_", "_31185_", "_31186_", "_31187_", "_31188_", "_31189_", "_31190_", "_31191_", "_31192_", "_31193_", "_31194_", "_31195_", "_31196_", "_31197_", "_31198_", "_31199_", "_31200_", "_31201_", "_31202_", "_31203_", "_31204_", "_31205_", "_31206_", "_31207_", "_31208_", "_31209_", "_31210_", "_31211_", "_31212_", "_31213_", "_31214_", "_31215_", "_31216_", "_31217_", "_31218_", "_31219_", "_31220_", "_31221_", "_31222_", "_31223_", "_31224_", "_31225_", "_31226_", "_39326_", "_39328_", "_39329_", "_39330_", "_39331_", "_39334_", "_39360_", "_39361_", "load_slew67585", "load_slew67586", "load_slew67587", "load_slew67588", "load_slew67589", "load_slew67590", "load_slew67591", "load_slew67592", "load_slew67593", "load_slew67595", "load_slew67596", "load_slew67597", "load_slew67598", "load_slew67599", "load_slew67600", "load_slew67601", "load_slew67602", "load_slew67603", "load_slew67605", "load_slew67607", "load_slew67608", "load_slew67610", "load_slew67611", "load_slew67612", "load_slew67614", "load_slew67615", "load_slew67616", "load_slew67617", "load_slew67618", "load_slew67619", "load_slew67620", "load_slew67621", "load_slew67622", "load_slew67623", "load_slew67624", "load_slew67625", "load_slew67626", "load_slew67628", "load_slew67629", "load_slew67632", "load_slew67634", "load_slew72226", "load_slew72230", "load_slew72281", "load_slew72282", "load_slew72284", "load_slew72286", "load_slew72287", "load_slew72288", "load_slew72290", "load_slew72294", "load_slew72297", "load_slew72298", "load_slew72299", "load_slew72305", "load_slew72317", "load_slew72324", "load_slew72327", "load_slew72331", "load_slew73684", "load_slew73775", "load_slew73776", "load_slew73777", "load_slew73778", "load_slew73779", "load_slew73780", "load_slew73781", "load_slew73782", "load_slew73783", "load_slew73784", "load_slew73785", "load_slew73786", "load_slew73787", "load_slew73788", "load_slew73789", "load_slew73801", "load_slew73810", "load_slew74354", "load_slew74409", "load_slew74416", "load_slew74417", "load_slew74434", "load_slew74435", "load_slew74436", "load_slew74437", "load_slew74440", "load_slew74441", "load_slew74450", "load_slew74451", "load_slew74452", "load_slew74453", "load_slew74463", "load_slew74464", "load_slew74465", "load_slew74466", "load_slew74470", "load_slew74471", "load_slew74480", "load_slew74481", "load_slew74482", "load_slew74483", "max_length72231", "max_length72293", "max_length72309", "max_length72312", "max_length72315", "max_length72316", "max_length74329", "max_length74333", "max_length74336", "max_length74340", "max_length74462", "max_length74467", "rebuffer74914", "rebuffer75546", "rebuffer75614", "rebuffer75615", "rebuffer75616", "rebuffer75617", "rebuffer75618", "rebuffer75619", "rebuffer75620", "rebuffer75621", "rebuffer75622", "rebuffer75623", "rebuffer75624", "rebuffer75625", "rebuffer75668", "rebuffer75669", "rebuffer75670", "rebuffer75671", "rebuffer75672", "rebuffer75673", "rebuffer75674", "rebuffer75675", "rebuffer75676", "rebuffer75677", "rebuffer75678", "rebuffer75679", "rebuffer75680", "rebuffer75681", "rebuffer75815"]
+except = ["u_cdc.held$_DFFE_PP_", "u_cdc.set_hold[52]$_DFFE_PP_", "u_cdc.stat_copy[73]$_DFFE_PP_", "u_cdc.stat_hold[73]$_DFFE_PP_", "u_regs.hold$_DFFE_PP_", "_28459_", "_28460_", "_28464_", "_28465_", "_28466_", "_28467_", "_28477_", "_28479_", "_28480_", "_28481_", "_28890_", "_28891_", "_30364_", "_30382_", "_30384_", "_30386_", "_30389_", "_30391_", "_30392_", "_30393_", "_30396_", "_30397_", "_30399_", "_30400_", "_30401_", "_30403_", "_30404_", "_30405_", "_30407_", "_30408_", "_30409_", "_30410_", "_30411_", "_30412_", "_30414_", "_30416_", "_30417_", "_30418_", "_30419_", "_30420_", "_30421_", "_30422_", "_30423_", "_30424_", "_30425_", "_30426_", "_30427_", "_30428_", "_30429_", "_30430_", "_30431_", "_30432_", "_30433_", "_30434_", "_30435_", "_30436_", "_30437_", "_30438_", "_30460_", "_30462_", "_30463_", "_30464_", "_30465_", "_30467_", "_30468_", "_30469_", "_30470_", "_30472_", "_30473_", "_30474_", "_30475_", "_30477_", "_30478_", "_30480_", "_30481_", "_30482_", "_30483_", "_30484_", "_30485_", "_30486_", "_30487_", "_30488_", "_30489_", "_30490_", "_30491_", "_30492_", "_30493_", "_30494_", "_30495_", "_30496_", "_30497_", "_30498_", "_30499_", "_30505_", "_30523_", "_30524_", "_30526_", "_30527_", "_30529_", "_30530_", "_30532_", "_30533_", "_30535_", "_30536_", "_30537_", "_30539_", "_30540_", "_30541_", "_30542_", "_30543_", "_30544_", "_30545_", "_30546_", "_30547_", "_30548_", "_30549_", "_30550_", "_30570_", "_30571_", "_30575_", "_30577_", "_30579_", "_30581_", "_30583_", "_30585_", "_30586_", "_30587_", "_30588_", "_30589_", "_30590_", "_30591_", "_30605_", "_30607_", "_30609_", "_30611_", "_30613_", "_30615_", "_30616_", "_30617_", "_30618_", "_30619_", "_30620_", "_30621_", "_30635_", "_30637_", "_30639_", "_30641_", "_30643_", "_30645_", "_30646_", "_30647_", "_30648_", "_30649_", "_30650_", "_30651_", "_30754_", "_30755_", "_30756_", "_30757_", "_30759_", "_30760_", "_30761_", "_30762_", "_30763_", "_30764_", "_30765_", "_30766_", "_30767_", "_30768_", "_30769_", "_30770_", "_30771_", "_30772_", "_30773_", "_30774_", "_30775_", "_30776_", "_30777_", "_30778_", "_30779_", "_30780_", "_30781_", "_30782_", "_30783_", "_30784_", "_30785_", "_30786_", "_30787_", "_30788_", "_30789_", "_30790_", "_30791_", "_30792_", "_30793_", "_30794_", "_30795_", "_30796_", "_30797_", "_30798_", "_30799_", "_30800_", "_30801_", "_30802_", "_30803_", "_30804_", "_30805_", "_30806_", "_30807_", "_39636_", "_39637_", "_39638_", "_39639_", "_39640_", "_39641_", "load_slew61525", "load_slew61526", "load_slew61527", "load_slew61528", "load_slew61529", "load_slew61530", "load_slew61531", "load_slew61532", "load_slew61533", "load_slew61536", "load_slew61538", "load_slew61539", "load_slew61540", "load_slew61541", "load_slew61543", "load_slew61544", "load_slew61545", "load_slew61546", "load_slew61548", "load_slew61549", "load_slew61551", "load_slew61552", "load_slew61553", "load_slew61554", "load_slew61555", "load_slew66290", "load_slew66291", "load_slew66292", "load_slew66295", "load_slew66296", "load_slew66298", "load_slew66299", "load_slew66300", "load_slew66301", "load_slew66303", "load_slew66306", "load_slew66307", "load_slew66316", "load_slew66317", "load_slew66320", "load_slew67381", "load_slew67742", "load_slew67743", "load_slew67744", "load_slew67807", "load_slew67818", "load_slew67849", "load_slew68425", "load_slew68529", "load_slew68530", "load_slew68531", "load_slew68532", "load_slew68533", "load_slew68534", "load_slew68535", "load_slew68536", "load_slew68537", "load_slew68538", "load_slew68544", "load_slew68547", "load_slew68548", "load_slew68550", "load_slew68551", "load_slew68552", "load_slew68554", "load_slew68557", "load_slew68566", "max_length66297", "max_length67385", "max_length67761", "max_length67762", "max_length67763", "max_length67764", "max_length67765", "max_length67774", "max_length67775", "max_length67776", "max_length67777", "max_length67778", "max_length67779", "max_length67780", "max_length67781", "max_length68423", "max_length68424", "max_length68427", "max_length68428", "max_length68549", "max_length68555", "max_length68556", "max_length68558", "rebuffer69062", "rebuffer69063", "rebuffer69800", "rebuffer69827", "rebuffer69828", "rebuffer69829", "rebuffer69830", "rebuffer69867", "rebuffer69868", "rebuffer69869", "rebuffer69870", "rebuffer69871", "rebuffer69872", "rebuffer69873", "rebuffer69874", "rebuffer69875", "rebuffer69876", "rebuffer69877", "rebuffer69878", "rebuffer69879", "rebuffer69880", "rebuffer69881", "rebuffer69882", "rebuffer69883", "rebuffer69884", "rebuffer69885", "rebuffer69886", "rebuffer69887", "rebuffer69888", "rebuffer69889", "rebuffer69890", "rebuffer69891", "rebuffer69892", "rebuffer69893", "rebuffer69894", "rebuffer69895", "rebuffer69896", "rebuffer69897", "rebuffer69898", "remap70356", "remap70357"]
 reason = "the loop hold's new flops are new clock sinks, and the gates that only fed the changed registers' old next-state logic were removed (plan, Loop hold)"
 
