@@ -884,7 +884,10 @@ added, 414 removed, none resized or moved and 3,534 nets routed again,
 with every frozen item of release 1.2's routed top unchanged
 (``runs/release_1_3.rst``).
 
-Release 1.4 lays the same change onto its new top. The patch is unchanged,
-since both synthesized tops are, so it adds the same 435 cells, and the old
-cones hold the same synthesized gates. Only the repair buffers on those
-cones differ with the new top's repair. The goals above stand for it.
+Release 1.4 laid the same change onto its new top, with the same 435 patch
+cells. Release 1.5 lays it onto the top of the repaired crossing, whose
+``cpr_cdc`` differs in the lines that the patch touches, so the patches
+were rebased onto it. Its patch holds 453 cells in the cones of 132 changed
+and 5 added registers, 18 more than before, since the cones of the changed
+digit flops hold the take of ``set_core``, which now has more terms. That
+stays within the goals above, which stand for it.
