@@ -193,12 +193,12 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF OF BOTH LEVELS AND THE CHANGE
-# Builds the tile and the top (release 1.4's layout of release 1.2's RTL) and the loop hold's change
-# on that top to GDS, runs the sign-off command at the tile, the top and the changed top, one after
-# the other (the levels check of each top reads the tile's run, and the top's power counts the tiles
-# by it), and then the project's own checks of the top and of the change. Every step runs, and the
-# target fails if any of them failed. Release 1.2's locked top bench runs a second time, unchanged,
-# on the change's RTL and netlists (its bench and gate-level checks, in a folder of its own). The
+# Builds the tile and the top and the loop hold's change on that top to GDS, runs the sign-off
+# command at the tile, the top and the changed top, one after the other (the levels check of each top
+# reads the tile's run, and the top's power counts the tiles by it), and then the project's own
+# checks of the top and of the change. Every step runs, and the target fails if any of them failed.
+# The top bench of the unchanged design runs a second time on the change's RTL and netlists (its
+# bench and gate-level checks, in a folder of its own). The
 # hand-off views are built and checked before the flat check, which times the top's ports by their
 # SDC. make tile top builds the unchanged top alone.
 OWN_CHECKS := check-cell-classes check-fanout check-slvt check-geometry check-clock views check-flat check-stages \

@@ -216,15 +216,17 @@ from its bumps down to those pins keeps what the macro leaves:
 Level               VDD          VSS          Run
 ==================  ===========  ===========  ==================================
 Top                 1.59%        1.23%        ``top_signoff_10`` (release 1.2)
-Top                 1.36%        1.23%        ``top_signoff_12`` (release 1.4)
+Top                 1.57%        1.23%        ``top_signoff_14`` (release 1.5)
 Tile                0.24%        0.26%        ``tile_signoff_10``
 Macro, both levels  1.83%        1.49%        release 1.2
+Macro, both levels  1.81%        1.49%        release 1.5
 Left for the chip   1.17%        1.51%        release 1.2
+Left for the chip   1.19%        1.51%        release 1.5
 ==================  ===========  ===========  ==================================
 
 The tile's run is fed at the landings of the top's mesh. The macro draws
-226.4 mW in ``top_signoff_10`` and 221.0 mW in release 1.4's
-``top_signoff_12``, each an estimate, since the delay-line macros' share is
+226.4 mW in ``top_signoff_10`` and 219.9 mW in release 1.5's
+``top_signoff_14``, each an estimate, since the delay-line macros' share is
 assumed (below). The figure is sign-off's power check of the top, which
 counts each tile at the power of the tile's own passing run (15.55 mW, the
 tile bench's workload), found in the build's sign-off folder of the tile
@@ -241,29 +243,27 @@ are stitched by location; the top's are stitched by location after
 placement and again, through the same flops, clock leaf by clock leaf after
 the clock tree (plan, section Test):
 
-=======================  ===========  ================  ================  =====================  =======
-Chains                   Clock        Flops, 1.2, 1.4   Flops, 1.3 and    Registers              Inverts
-                                                        1.4's change
-=======================  ===========  ================  ================  =====================  =======
-2t and 2t+1, t = 0 to 7  ``clk``      1115              1115              tile ``u_tile<t>``     yes
-16                       ``clk``      4973              4973              top, spine and strips  yes
-17                       ``clk``      4972              4974              top, spine and strips  no
-18                       ``reg_clk``  227               230               top, register block    1.2, 1.4:
-                                                                                                 yes;
-                                                                                                 change: no
-=======================  ===========  ================  ================  =====================  =======
+=======================  ===========  ======  ======  ======  ==============  =====================
+Chains                   Clock        1.2     1.3     1.5     1.5's change    Registers
+=======================  ===========  ======  ======  ======  ==============  =====================
+2t and 2t+1, t = 0 to 7  ``clk``      1115    1115    1115    1115            tile ``u_tile<t>``
+16                       ``clk``      4973    4973    4980    4980            top, spine and strips
+17                       ``clk``      4972    4974    4979    4981            top, spine and strips
+18                       ``reg_clk``  227     230     232     235             top, register block
+=======================  ===========  ======  ======  ======  ==============  =====================
 
 The lengths are those that the shift simulation counted on the scan
-netlists of the runs of record, ``top_signoff_11`` for release 1.2 and
-``eco_signoff_1`` for release 1.3, 28,012 and 28,017 flops in all, and on
-the final databases of release 1.4's top and changed top, which have the
-same lengths; release 1.4 changes the order of the top's chains, not their
-members. The change adds ``u_cdc.held`` and ``u_cdc.stat_hold[73]`` to
-chain 17 and ``u_regs.hold``, ``u_cdc.set_hold[52]`` and
-``u_cdc.stat_copy[73]`` to chain 18. Each scan flop passes its inverted
-output to the next, so a chain of odd length returns its input inverted;
-the Inverts column follows from the lengths and is what the shift
-simulation expects and saw.
+netlists of the runs of record: ``top_signoff_11`` for release 1.2,
+``eco_signoff_1`` for release 1.3, and the final databases of release 1.5's
+top and changed top (``top_signoff_14``, ``eco_signoff_4``), 28,012, 28,017,
+28,031 and 28,036 flops in all. Release 1.5's crossing repair adds 19 flops
+to the top, and its chains are stitched by clock leaf, so they differ from
+release 1.2's in order as well as length. The loop hold adds
+``u_cdc.held`` and ``u_cdc.stat_hold[73]`` to chain 17 and ``u_regs.hold``,
+``u_cdc.set_hold[52]`` and ``u_cdc.stat_copy[73]`` to chain 18. Each scan
+flop passes its inverted output to the next, so a chain of odd length
+returns its input inverted, which is what the shift simulation expects and
+saw.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns (100 MHz).
 Every port then has 2000 ps each way (interface, section Port timing), and

@@ -105,15 +105,15 @@ levels, which lies elsewhere.
 
 The mean arrivals of the signed-off layouts, as the hand-off SDC writes
 them, are the insertion delays that the chip's clock tree must match
-(release 1.2's top from run ``top_signoff_10``, release 1.4's from
-``top_signoff_12``):
+(release 1.2's top from run ``top_signoff_10``, release 1.5's from
+``top_signoff_14``):
 
 ======  =================  =================  =====================  =====================
-Corner  ``clk``, 1.2 (ps)  ``clk``, 1.4 (ps)  ``reg_clk``, 1.2 (ps)  ``reg_clk``, 1.4 (ps)
+Corner  ``clk``, 1.2 (ps)  ``clk``, 1.5 (ps)  ``reg_clk``, 1.2 (ps)  ``reg_clk``, 1.5 (ps)
 ======  =================  =================  =====================  =====================
-SS      440.7              435.1              80.4                   80.9
-TT      353.9              350.1              61.9                   62.4
-FF      307.6              304.5              51.8                   52.2
+SS      440.7              419.6              80.4                   79.9
+TT      353.9              335.7              61.9                   61.6
+FF      307.6              290.5              51.8                   51.6
 ======  =================  =================  =====================  =====================
 
 Register port
@@ -218,7 +218,7 @@ At each rising edge of ``clk``, outside reset:
 While the register block is in reset, ``set_pending`` is set and
 ``set_req`` falls only when the synchronized ``set_ack`` is high, or when
 the register block has been in reset with the core seen in reset at each
-of the last four edges of ``reg_clk``. Otherwise it holds, so ``set_hold``
+of the four ``reg_clk`` edges before this one. Otherwise it holds, so ``set_hold``
 stays still until the core has taken it. While the core is in reset,
 ``set_core`` takes the reset values of the settings registers,
 ``set_loaded`` clears, and ``set_ack`` falls only when the synchronized
@@ -270,7 +270,7 @@ reset, the copies are clear, ``stat_age`` is 16 and ``stat_ack`` falls
 only when the synchronized ``stat_req`` is low. While the core is in reset,
 ``stat_req`` falls only when the synchronized ``stat_ack`` is high, or when
 the core has been in reset with the register block seen in reset at each of
-the last 16 edges of ``clk``. No push waits for a count of edges after a
+the 16 ``clk`` edges before this one. No push waits for a count of edges after a
 reset of either domain, so a core reset has no wait to restart. A push
 lands about every six cycles of ``reg_clk`` while both clocks run.
 

@@ -318,3 +318,22 @@ request and acknowledge logic. The two survivors are survivors 22 and 30 of rele
 the tile's unchanged RTL, and change no port for the reasons given in the table above. A run of the
 same draw in the working build before the run of record gave the same survivors. No bench run was
 added for them.
+
+Release 1.5
+-----------
+
+The repaired crossing (``runs/release_1_5.rst``) leaves control survivor 98 with no effect that we
+could find. The mutant still loads ``set_hold`` at a write's edge with ``set_req`` low, but the
+core now acts only on samples taken after both resets, and a core reset no longer clears
+``set_ack`` while its synchronizer shows the request, so we found no sequence that leaves a request
+in the core's synchronizer that the core can take in that period. Made by hand in a scratch copy,
+the mutant passes all 12 runs with the bound checks. Its equivalence was not proved. The
+``stopped_copy`` step above now checks the repaired outcome of the same stimulus (the core runs on
+the reset values from X6, no copy starts while ``clk`` is stopped, and the write reaches the core
+after the restart).
+
+The run of record (``top_signoff_14``) caught 28 of 30 of the general draw (93.3%) and 20 of 20 of
+the control draw, with survivors 22 and 29 (``u_tile4.out_valid`` stuck at 1, survivor 30 of release
+1.2's top and 31 before that, above, renumbered by the draw), the same as ``top_signoff_13`` in the
+working build. Mutants of the repaired crossing that zero-delay simulation
+cannot kill are listed in ``runs/release_1_5.rst``.

@@ -92,3 +92,15 @@ eco_signoff_2,2026-12-21,2bfa638,cpr_eco,signoff whole,37.2,0.0,2.0,0,0,37272,62
 eco_locked_2,2026-12-21,2bfa638,cpr_eco,signoff bench,,,,,,,,"release 1.2's locked bench, unchanged, on the changed top of release 1.4: bench 16 of 16, gatesim 24 of 24 (SIGNOFF PARTIAL, these two checks only)"
 ci_trial_1_4,2026-12-21,d8fdbf2,ci,ci,,,,,,,,"test command (.ci/run) in a fresh clone of d8fdbf2 with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 15 of 15 steps passed in 20 min 29 s; the later commits of the session change documents only"
 top_release_5,2026-12-21,4f11f2a,cpr,signoff release,37.2,0.0,0.4,0,0,37047,6198.0,"signoff run --release on release 1.4's top in the working build, after tile_signoff_12 and with top_signoff_12's figures recorded: SIGNOFF PASS, 30 checks, record within 2% (55 minutes, eight threads); not a run on the run of record's clean checkout"
+top_route_18,2026-12-22,87dbf25,cpr,route,40.8,0.0,5.5,0,0,36927,6153.6,"the repaired crossing's top with release 1.4's flow (final DEF 8fb4f6a9): 772 hold buffers (input registers 340, scan 218, other 152, macros 62), 36,927 own cells; flow's own figures at SS and FF"
+tile_signoff_13,2026-12-22,66e4964,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647,3105.5,"SIGNOFF PASS, 28 checks, record within 2%; the unchanged tile (final DEF e870fc17) in the working build of release 1.5, run on the working tree before the repair was committed (tile inputs as 66e4964), so that the top's power counts the tiles by a run on this build's tile GDS"
+top_signoff_13,2026-12-22,87dbf25,cpr,signoff whole,48.0,0.0,5.4,0,0,36927,6153.6,"SIGNOFF PASS, 29 checks, figures recorded (--record); release 1.5's top in the working build; 219.89 mW with the tiles by their run; mutants 93.3% and 100%; IR 1.57% VDD, 1.23% VSS"
+eco_signoff_3,2026-12-22,62becab,cpr_eco,signoff whole,46.9,0.0,4.2,0,0,37164,6167.9,"SIGNOFF PASS, 30 checks, figures recorded (--record); the loop hold on release 1.5's top: 582 added, 345 removed, 0 resized or moved, 2,712 nets routed again, 219.98 mW"
+eco_locked_3,2026-12-22,a0d9fba,cpr_eco,signoff bench,,,,,,,,"the top bench of the unchanged design on release 1.5's changed top: bench 16 of 16, gatesim 24 of 24 (SIGNOFF PARTIAL, these two checks only); working build"
+tile_signoff_14,2026-12-22,a0d9fba,cpr_tile,signoff whole,31.7,0.0,9.0,0,0,22647,3105.5,"SIGNOFF PASS, 28 checks, record within 2%; make signoff in a clean checkout of a0d9fba with an empty build folder (release 1.5's run of record); final DEF e870fc17 as release 1.2"
+top_signoff_14,2026-12-22,a0d9fba,cpr,signoff whole,48.0,0.0,5.4,0,0,36927,6153.6,"SIGNOFF PASS, 30 checks, record within 2%; release 1.5's run of record (final DEF 8fb4f6a9, as top_signoff_13); 219.89 mW with the tiles by tile_signoff_14; 772 hold buffers; clock 470.3 ps, skew 50.9 ps at SS; IR 1.57% VDD, 1.23% VSS; every own check passed (make signoff, 66 min in all)"
+eco_signoff_4,2026-12-22,a0d9fba,cpr_eco,signoff whole,46.9,0.0,4.2,0,0,37164,6167.9,"SIGNOFF PASS, 31 checks, record within 2%; the loop hold on release 1.5's top in the run of record: 582 added, 345 removed, 0 resized or moved, 2,712 nets routed again, frozen items unchanged, 219.98 mW; make eco-checks passed (flat hold +3.0 ps at FF)"
+eco_locked_4,2026-12-22,a0d9fba,cpr_eco,signoff bench,,,,,,,,"the top bench of the unchanged design on release 1.5's changed top in the run of record: bench 16 of 16, gatesim 24 of 24 (SIGNOFF PARTIAL, these two checks only)"
+tile_release_5,2026-12-22,a0d9fba,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release in the build of release 1.5's run of record after make signoff: SIGNOFF PASS, 28 checks, figures as tile_signoff_14"
+top_release_6,2026-12-22,a0d9fba,cpr,signoff release,48.0,0.0,5.4,0,0,36927,6153.6,"signoff run --release in the build of release 1.5's run of record: SIGNOFF PASS, 30 checks, figures as top_signoff_14; then make lec-top-final equivalent and make timing-groups passed in the same build"
+eco_release_2,2026-12-22,a0d9fba,cpr_eco,signoff release,46.9,0.0,4.2,0,0,37164,6167.9,"signoff run --release in the build of release 1.5's run of record: SIGNOFF PASS, 31 checks, figures as eco_signoff_4; then make lec-eco-final equivalent in the same build"

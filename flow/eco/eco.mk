@@ -1,7 +1,7 @@
 # ENGINEERING CHANGE ON THE SIGNED-OFF TOP
-# The loop hold of release 1.3 is added to the top's routed layout (release 1.4's top since that
-# release). The checkout's RTL, model and bench stay as release 1.2 has them, and the change is the patches in eco/, applied to a copy here. The
-# tile is not touched: the changed top uses the tile's views and GDS as they stand.
+# The loop hold of release 1.3 is added to the top's routed layout. The checkout's RTL, model and
+# bench stay without it, and the change is the patches in eco/, applied to a copy here. The tile is
+# not touched: the changed top uses the tile's views and GDS as they stand.
 ECO := $(BUILD)/cpr_eco
 ECO_SRC := $(BUILD)/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch

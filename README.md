@@ -12,29 +12,34 @@ and a register block on its own 250 MHz clock. From release 1.3 the loop
 can be held by a register while the equalizer retrains (`CONTROL` at 0x08,
 `STATUS` [2] `HELD`; interface, Loop hold).
 
-![Routed top level of release 1.4](runs/top_signoff_12/cpr.png)
+![Routed top level of release 1.5](runs/top_signoff_14/cpr.png)
 
-![Changed top of release 1.3, with each cell of the change in red](runs/eco_signoff_1/cpr_eco.png)
+![Changed top of release 1.5, with each cell of the loop hold in red](runs/eco_signoff_4/cpr_eco.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the ports and
 registers (`doc/interface.rst`) and the design review
 (`doc/design_review.rst`). Run records are in `runs/`, with one row per run
 in `runs/runs.csv`.
 
-**Release 1.4 (in progress) lays the top out again from the same RTL with
-its hold buffers and the placer's own buffering removed at their causes,
-and lays the loop hold onto the new top with the same change.** The tile,
-RTL, model, benches, outline, pins and limits are release 1.3's. In the
-working build the new top gave SIGNOFF PASS (`top_signoff_12`) with 37,047
-cells of its own (from 52,529), 1,137 hold buffers (from 10,165) and
-221.0 mW (from 226.4 mW), and every project check of it passed; the
-changed top's figures are in `runs/release_1_4.rst`. The test command
-passed in a fresh clone (15 of 15 steps). The run of record from a clean
-checkout and the release runs on it have not been made yet, so **release
-1.4 is not signed off**. `make tile top` at the head of `main`
-builds release 1.4's top; releases 1.2 and 1.3 are built by their own
-commits (5557797 and 13f90c0), whose `make signoff` makes the tops of
-record below.
+**Release 1.5 repairs the crossing between `clk` and `reg_clk` and is
+signed off.** A reset of either domain no longer moves a request or an
+acknowledge out of turn, and each side acts only on samples taken after
+both resets, with either clock stopped or restarted at any time (interface,
+Resets during a transfer; `runs/release_1_5.rst`). The top is laid out again
+with release 1.4's flow, and the loop hold of release 1.3 is laid onto it
+with the same patches, rebased. The tile is release 1.2's. `make signoff` in
+a clean checkout of commit a0d9fba with an empty build folder gave SIGNOFF
+PASS at the tile, the top and the changed top (`tile_signoff_14`,
+`top_signoff_14`, `eco_signoff_4`), every project check of that run passed,
+and `signoff run --release` on the same build gave SIGNOFF PASS at all three
+(`tile_release_5`, `top_release_6`, `eco_release_2`). Commits after a0d9fba
+change documents, make comments and run records, no build input. `make signoff` at the head of `main`
+builds release 1.5.
+
+**Release 1.4 was not signed off.** It laid release 1.2's RTL out again with
+the hold buffers and the placer's own buffering removed at their causes
+(`runs/release_1_4.rst`, working build only), and its flow carries on in
+release 1.5. Commit 66e4964 builds it.
 
 **Release 1.3 (commit 13f90c0) adds the loop hold as an engineering change
 on release 1.2's routed top.** The RTL, model, benches and scripts of
@@ -53,7 +58,8 @@ recorded yet; they were recorded from the same layouts in 13f90c0.
 so **release 1.3 is signed off**. Every project check of the run of
 record passed on both tops, and release 1.2's locked bench passed unchanged on the change's RTL and
 netlists (`eco_locked_1`). At commit 13f90c0, `make tile top` builds
-release 1.2 alone. The record is `runs/release_1_3.rst`.
+release 1.2 alone. The record is `runs/release_1_3.rst`. Releases 1.2 and
+1.3 carry the crossing defect that release 1.5 repairs.
 
 **Release 1.2 (commit 5557797) is signed off.** `make signoff` in a clean
 checkout of that commit with an empty build folder gave SIGNOFF PASS at
@@ -81,26 +87,26 @@ core without moving a pipeline cycle or a port (`doc/plan.rst`, RTL freeze;
 
 ## Targets and measured figures
 
-### Release 1.4: the top laid out again, and the loop hold on it
+### Release 1.5: the crossing repaired, the top laid out again, and the loop hold on it
 
-In the working build (not yet a run of record; `runs/release_1_4.rst`). The
-top is `top_signoff_12`, the changed top `eco_signoff_2`, both on commit
-2bfa638's build inputs.
+On the run of record of release 1.5 (commit a0d9fba, `runs/release_1_5.rst`).
+Release 1.4's figures, from its working build, are in `runs/release_1_4.rst`.
 
-| Target | Specification | Top (release 1.2's RTL) | Changed top (loop hold) | Run |
+| Target | Specification | Top | Changed top (loop hold) | Run |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, figures recorded | PASS, 30 checks, figures recorded | `top_signoff_12`, `eco_signoff_2` |
-| Hold buffers in the top | 1,500 at most (goal) | 1,137 (from 10,165) | 1,137 | `make check-cell-classes` |
-| Top's own routed cells | 45,000 at most (goal) | 37,047 (from 52,529) | 37,272 (from 52,711) | same runs |
-| Power, tiles by their own run | 224.0 mW at most (goal), under 226.5 mW | 221.0 mW | 221.0 mW | same runs, `tile_signoff_12` |
-| Setup at SS, hold at FF, both modes | slack >= 0 | +37.2 ps, +0.4 ps; flat +31.7 ps, +0.6 ps | +37.2 ps, +2.0 ps; flat +31.7 ps, +1.2 ps | same runs; `make check-flat` |
-| Clock insertion and skew over both levels | 595 ps, 100 ps | 500.6 ps, 65.5 ps at SS | 500.0 ps, 65.1 ps at SS | `make check-clock` |
-| Registers on port paths | within 47.05 ps of the mean | 14.1 ps at SS | 14.1 ps at SS | sign-off `clocks` |
-| Static IR drop, top | 2.5% | 1.36% VDD, 1.23% VSS | 1.36% VDD, 1.23% VSS | same runs |
-| Change's size | 650 added, 450 removed, 0 resized or moved, 4,000 nets (goals) | | 570, 345, 0, 0, 2,513 | `eco_signoff_2` |
-| Release 1.2's locked bench | passes unchanged | | bench 16 of 16, gatesim 24 of 24 | `eco_locked_2` |
-| Loop stages | slack >= 0 | worst setup 31.7 ps, hold 11.3 ps | same | `make check-stages` |
-| Scan shift, reset | every chain; outputs known | 19 chains, 28,012 flops; 23 outputs known | 28,017 flops; 24 outputs, `HELD` known | `make scan-shift-top`, `make xcheck-top` |
+| Sign-off | SIGNOFF PASS | PASS, 30 checks; release run PASS | PASS, 31 checks; release run PASS | `top_signoff_14`, `top_release_6`; `eco_signoff_4`, `eco_release_2` |
+| Tile sign-off | SIGNOFF PASS | PASS, 28 checks; release run PASS | (same tile) | `tile_signoff_14`, `tile_release_5` |
+| Crossing: held sets, acknowledges, last written set | never changed under a capture; each answers a live request; `SYNC` 1 only over the last written set | 13,908 of 13,908 unit-bench cases; 12 of 12 top-bench runs with the bound checks | the same in the change's copy | `make sim-cdc`, `make sim-bound` |
+| Hold buffers in the top | 1,500 at most (goal) | 772 | | `make check-cell-classes` |
+| Top's own routed cells | 45,000 at most (goal) | 36,927 | 37,164 | same; `eco_signoff_4` |
+| Power, tiles by their own run | 224.0 mW at most (goal) | 219.9 mW | 220.0 mW | `top_signoff_14`, `eco_signoff_4` |
+| Setup at SS, hold at FF, both modes | slack >= 0 | +48.0 ps, +5.4 ps; flat +31.7 ps, +5.4 ps | +46.9 ps, +4.2 ps | same runs; `make check-flat` |
+| Clock insertion and skew over both levels | 595 ps, 100 ps | 470.3 ps, 50.9 ps at SS | | `make check-clock` |
+| Static IR drop, top | 2.5% | 1.57% VDD, 1.23% VSS | 1.57% VDD, 1.23% VSS | same runs |
+| Change's size | 650 added, 450 removed, 0 resized or moved, 4,000 nets (goals) | | 582, 345, 0, 0, 2,712 | `eco_signoff_4` |
+| Top bench of the unchanged design on the changed top | passes | | bench 16 of 16, gatesim 24 of 24 | `eco_locked_4` |
+| Loop stages | slack >= 0 | worst setup 31.7 ps, hold 12.0 ps | | `make check-stages` |
+| Scan shift, reset | every chain; outputs known | tile 2 chains, 2,230 flops, final database; top 19 chains, 28,031 flops; 23 outputs known | | `make scan-shift-tile scan-shift-top xcheck-tile xcheck-top`, `make eco-checks` |
 | Routed netlist against its RTL | (own check) | equivalent | equivalent | `make lec-top-final`, `make lec-eco-final` |
 
 Power is sign-off's power check of the top, which counts each tile at its
@@ -168,14 +174,14 @@ stage when the content of its inputs changes, not their dates.
 | `make tile` | the tile from RTL to GDS and its slow, typical and fast timing views |
 | `make top` | the top from RTL to GDS, on the tile's views and GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/`, checked (see `doc/integration.rst`) |
-| `make signoff` | the tile, the top and the change on it from a clean checkout, then the sign-off command at the tile, the top and the changed top, release 1.2's locked bench on the changed top, and the project's own checks of both tops |
+| `make signoff` | the tile, the top and the change on it from a clean checkout, then the sign-off command at the tile, the top and the changed top, the top bench of the unchanged design on the changed top, and the project's own checks of both tops |
 | `make eco-sources` | applies the patches in `eco/` to a copy of the RTL, model, benches and cases in `build/eco/src` (fails if one does not apply) |
 | `make eco` | the loop hold's change: the changed top's synthesis, the register diff, the patch, its layout on the top's routed layout, GDS and picture |
 | `make eco-checks` | the project's own checks on the changed top (`make views-eco` builds its hand-off views) |
 | `make lec-eco-final` | the equivalence check of the changed top's routed netlist against the patched RTL |
 | `make sim TEST=workload` | one testbench run in the simulator |
 | `make sim-bound` | every testbench run with the bound checks of the held sets, the tile ports and the lane clock gates |
-| `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push |
+| `make sim-cdc` | the crossing's unit bench: resets of either domain at every step of a copy and a push, clocks stopped during and after each reset, and the held-set and acknowledge checks |
 | `signoff run signoff/cpr_tile.toml --only bench` | the tile's own bench (`tb/cpr_tile_tb.sv`): nine runs at the tile's ports, every output checked in every cycle |
 | `make area-tile` | the tile's cell area by class (synthesis, scan swap, clock tree, hold, repair, taps), and the synthesized tile's area by unit, function and kind of cell |
 | `make lec-top-final` | the equivalence check of the routed top's netlist against the RTL |
@@ -204,7 +210,7 @@ Sign-off is the installed `signoff` command, which the project needs and
 does not contain: `signoff run signoff/cpr_tile.toml`, then
 `signoff run signoff/cpr.toml`, and for release 1.3 `signoff run
 signoff/cpr_eco.toml` (the changed top, with the same limits, a `[frozen]`
-table on release 1.2's routed top and goals on the change's size). Only
+table on the top's routed layout and goals on the change's size). Only
 SIGNOFF PASS at every level signs the design off. The project's own scripts cover what the command does not
 measure:
 
@@ -223,6 +229,9 @@ measure:
 ## Open items
 
 `signoff/pending` is empty: every check of the run of record passed.
+What the crossing's benches and checks cannot show, and the mutants that
+zero-delay simulation cannot kill, are listed in `runs/release_1_5.rst`
+(What failed or went unchecked).
 
 Not signed off by any run: everything that rests on the delay-line
 macro's typical-only model, which is an estimate (`doc/integration.rst`,
@@ -231,6 +240,12 @@ the kit's fast ratio with the early derate, so that hold at the tiles'
 `dly_data` pins sees a fast read (design review, B1).
 
 ## Release run
+
+Release 1.5: in the build folder of its run of record (a clean checkout of
+commit a0d9fba), `signoff run --release` gave SIGNOFF PASS at the tile
+(`tile_release_5`), the top (`top_release_6`) and the changed top
+(`eco_release_2`), each with the figures of its plain run. The record is
+`runs/release_1_5.rst`.
 
 Release 1.3: from a checkout of commit 13f90c0 in the build folder of its
 run of record, `signoff run --release` gave SIGNOFF PASS at the tile
