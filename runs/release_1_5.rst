@@ -121,7 +121,9 @@ unchanged design passed on the changed top (``eco_locked_4``, bench 16 of 16, ga
 and all 57 project checks passed, in 66 minutes. The final DEFs of all three are identical to the
 working build's. ``signoff run --release`` gave SIGNOFF PASS at all three (``tile_release_5``,
 ``top_release_6``, ``eco_release_2``), both equivalence runs were equivalent and ``make
-timing-groups`` passed. The figures are above and in ``runs/runs.csv``.
+timing-groups`` passed. The figures are above and in ``runs/runs.csv``. The test command passed
+in a fresh clone of 99f2ccd with an empty home folder, 15 of 15 steps in 10 minutes
+(``ci_trial_1_5``).
 
 What failed or went unchecked
 -----------------------------

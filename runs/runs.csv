@@ -104,3 +104,4 @@ eco_locked_4,2026-12-22,a0d9fba,cpr_eco,signoff bench,,,,,,,,"the top bench of t
 tile_release_5,2026-12-22,a0d9fba,cpr_tile,signoff release,31.7,0.0,9.0,0,0,22647,3105.5,"signoff run --release in the build of release 1.5's run of record after make signoff: SIGNOFF PASS, 28 checks, figures as tile_signoff_14"
 top_release_6,2026-12-22,a0d9fba,cpr,signoff release,48.0,0.0,5.4,0,0,36927,6153.6,"signoff run --release in the build of release 1.5's run of record: SIGNOFF PASS, 30 checks, figures as top_signoff_14; then make lec-top-final equivalent and make timing-groups passed in the same build"
 eco_release_2,2026-12-22,a0d9fba,cpr_eco,signoff release,46.9,0.0,4.2,0,0,37164,6167.9,"signoff run --release in the build of release 1.5's run of record: SIGNOFF PASS, 31 checks, figures as eco_signoff_4; then make lec-eco-final equivalent in the same build"
+ci_trial_1_5,2026-12-22,99f2ccd,ci,ci,,,,,,,,"test command (.ci/run) in a fresh clone of 99f2ccd with an empty HOME and only PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE set: 15 of 15 steps passed in 10 minutes"
