@@ -328,17 +328,16 @@ request fall, and every acknowledge answers a request that is still high.
 
 A receiver takes a request only at an edge at which it was out of reset at
 the edge before too, and only when it has seen the sender running at both
-edges. Everything that it acts on was then sampled after its own reset
-ended and while the sender was running, even when its clock stopped and
-started again in between, because after a restart the first samples that it
-can act on are those taken after the restart. A copy is therefore not taken
-while the register block is seen in reset, and a push does not land while
-the core is seen in reset. Each is taken once its sender is seen running
-again. This holds with either clock stopped or restarted at any phase,
-during a reset or after it ends. For example, after a register reset while
-``clk`` is stopped with ``set_req`` in the core's synchronizer, the core
-takes the set from before the reset once ``clk`` runs again and the
-register block has been seen running at two edges, and the copy of the
+edges. At the first two edges after its clock restarts, a receiver acts on
+what its synchronizers sampled before the stop. This is safe because a
+request falls unanswered only within a joint reset (below). A copy is not
+taken while the register block is seen in reset, and a push does not land
+while the core is seen in reset. Each is taken once its sender is seen
+running again. This holds with either clock stopped or restarted at any
+phase, during a reset or after it ends. For example, after a register reset
+while ``clk`` is stopped with ``set_req`` in the core's synchronizer, the
+core, which never saw that reset, takes the set from before the reset at
+the first or second edge after ``clk`` runs again, and the copy of the
 reset values follows.
 
 A request falls without an acknowledge only within a joint reset. The
@@ -354,16 +353,17 @@ running at two edges, by which time its synchronizer shows the request low.
 At power-up this brings both handshakes to idle. When a clock stops just
 after such a drop, the receiver's synchronizer can hold the dropped request
 while the sender, out of reset, reloads its held set. The receiver cannot
-take it, because it has seen the sender in reset and samples afresh after
-its clock restarts. So a held set (``set_hold`` or ``stat_hold``) never
-changes while the other domain can capture it.
+take it, because the samples that it took before the stop show the sender
+in reset, and by the time it has seen the sender running at two edges its
+synchronizer shows the request low. So a held set (``set_hold`` or
+``stat_hold``) never changes while the other domain can capture it.
 
-If ``clk`` stops between X5 and X6, the core takes nothing when ``clk``
-runs again before X7 and two edges at which it sees the register block
-running, so it never acts on a sample from before the stop. A request that
-the core acknowledged before its reset is not taken again, because
-``set_ack`` stays high until the core's synchronizer shows the request low.
-The register side cannot start the next copy, and so cannot reload
+If ``clk`` stops between X5 and X6, the core takes nothing before X7. At
+X7 it can take a request on ``set_req`` as sampled at X5 and the register
+block's reset as sampled at X4 and X5. A request that the core
+acknowledged before its reset is not taken again, because ``set_ack``
+stays high until the core's synchronizer shows the request low. The
+register side cannot start the next copy, and so cannot reload
 ``set_hold``, until it has seen ``set_ack`` fall. The core's reset returned
 ``set_core`` to the reset values, so the core runs on them until a copy
 lands. That is the next copy if a write is pending, and otherwise the copy

@@ -759,15 +759,14 @@ of the other. A receiver's reset cleared its acknowledge while its request
 synchronizer could still show a request that the sender had already
 dropped, so the receiver answered a dead request and the sender took that
 answer for its next transfer. The waits meant to cover this counted the
-sender's own clock. Now a reset never moves a request or an acknowledge
-out of turn, a receiver acts only on samples taken after its own reset and
-the sender's (out of reset at this edge and the one before, with the
-sender seen running at both), and a request falls unanswered only after a
-joint reset of 4 edges of ``reg_clk`` or 16 of ``clk``, each longer than
-the other side's view of the reset can lag (interface, Resets during a
-transfer). The change adds 23 flops to ``cpr_cdc`` (joint-reset
-histories of 4 and 16 bits and three held samples) and takes out the 4-bit
-settle counter.
+sender's own clock. Now a reset never moves a request or an acknowledge out
+of turn, a receiver acts only when it is out of reset at this edge and was
+at the edge before, and has seen the sender running at this edge and the
+one before, and a request falls unanswered only after a joint reset of 4
+edges of ``reg_clk`` or 16 of ``clk``, each longer than the other side's
+view of the reset can lag (interface, Resets during a transfer). The change
+adds 23 flops to ``cpr_cdc`` (joint-reset histories of 4 and 16 bits and
+three held samples) and takes out the 4-bit settle counter.
 It touches only ``cpr_cdc``, so the tile and the outline are unchanged,
 and the top is laid out again with the flow of release 1.4.
 

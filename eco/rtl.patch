@@ -107,7 +107,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
    logic [4:0]  stat_age;
    logic        push_lands;
    logic        regs_out_held;                 // register block out of reset at the edge before
-@@ -204,12 +223,14 @@
+@@ -205,12 +224,14 @@
      if (!rst_n) begin
        set_ack <= set_ack && set_req_synced;
        set_loaded <= 1'b0;
@@ -123,7 +123,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
          set_loaded <= 1'b1;
          set_ack <= 1'b1;
        end
-@@ -243,7 +264,7 @@
+@@ -244,7 +265,7 @@
  
    always_ff @(posedge clk) begin
      if (push_start) begin
@@ -132,7 +132,7 @@ diff -ru a/rtl/cpr_cdc.sv b/rtl/cpr_cdc.sv
      end
    end
  
-@@ -269,6 +290,7 @@
+@@ -270,6 +291,7 @@
      end
    end
  

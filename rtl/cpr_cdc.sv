@@ -140,10 +140,11 @@ module cpr_cdc #(
   // Each handshake is four-phase, and a reset changes neither line out of turn: a receiver's reset
   // never raises or drops its acknowledge before its synchronizer shows the request low, and a
   // sender's reset keeps its request until it is acknowledged. A receiver takes a request only when
-  // it has been out of reset at this edge and the one before, and has seen the sender running at
-  // both, so every sample that it acts on was taken after its own reset and the sender's. A sender
-  // drops a request unanswered only after both resets have been seen together for the joint-reset
-  // edges, which brings both handshakes to idle at power-up.
+  // it is out of reset at this edge and was at the edge before, and has seen the sender running at
+  // this edge and the one before. At the first two edges after its clock restarts it acts on what
+  // its synchronizers sampled before the stop, which is safe because a request falls unanswered only
+  // within a joint reset: a sender drops a request unanswered only after both resets have been seen
+  // together for the joint-reset edges, which brings both handshakes to idle at power-up.
 
   // SETTINGS COPY, REGISTER CLOCK
   // A write holds off the start of a copy for one edge, so set_hold always takes the written value.

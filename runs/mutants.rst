@@ -323,14 +323,15 @@ Release 1.5
 -----------
 
 The repaired crossing (``runs/release_1_5.rst``) leaves control survivor 98 with no effect that we
-could find. The mutant still loads ``set_hold`` at a write's edge with ``set_req`` low, but the
-core now acts only on samples taken after both resets, and a core reset no longer clears
-``set_ack`` while its synchronizer shows the request, so we found no sequence that leaves a request
-in the core's synchronizer that the core can take in that period. Made by hand in a scratch copy,
-the mutant passes all 12 runs with the bound checks. Its equivalence was not proved. The
-``stopped_copy`` step above now checks the repaired outcome of the same stimulus (the core runs on
-the reset values from X6, no copy starts while ``clk`` is stopped, and the write reaches the core
-after the restart).
+could find. The mutant still loads ``set_hold`` at a write's edge with ``set_req`` low, but the core
+now takes a request only when it is out of reset at this edge and was at the edge before, with the
+register block seen running at both, a request falls unanswered only within a joint reset, and a
+core reset no longer clears ``set_ack`` while its synchronizer shows the request, so we found no
+sequence that leaves a request in the core's synchronizer that the core can take in that period.
+Made by hand in a scratch copy, the mutant passes all 12 runs with the bound checks. Its equivalence
+was not proved. The ``stopped_copy`` step above now checks the repaired outcome of the same stimulus
+(the core runs on the reset values from X6, no copy starts while ``clk`` is stopped, and the write
+reaches the core after the restart).
 
 The run of record (``top_signoff_14``) caught 28 of 30 of the general draw (93.3%) and 20 of 20 of
 the control draw, with survivors 22 and 29 (``u_tile4.out_valid`` stuck at 1, survivor 30 of release

@@ -30,7 +30,9 @@ The repair (``rtl/cpr_cdc.sv``; interface, Resets during a transfer):
 - A receiver's reset lets its acknowledge fall only once its synchronizer shows the request low,
   and never raises it. A sender's reset keeps its request until it is acknowledged.
 - A receiver takes a request only when it was out of reset at this edge and the one before, and has
-  seen the sender running at both. After a restart of its clock it acts only on fresh samples.
+  seen the sender running at both. At the first two edges after its clock restarts it acts on what
+  its synchronizers sampled before the stop, which is safe because a request falls unanswered only
+  within a joint reset.
 - A request falls unanswered only after a joint reset of 4 edges of ``reg_clk`` (16 ns) or 16 of
   ``clk`` (15.1 ns), longer than three periods of the other clock. This brings both handshakes to
   idle at power-up.

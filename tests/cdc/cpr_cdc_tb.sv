@@ -252,8 +252,9 @@ module cpr_cdc_tb;
   // RULE 1: HELD SETS
   // The receiver can capture a held set while the request is high and until two of its own edges
   // have sampled the request low, since its synchronizer has no reset. A receiver that is in reset,
-  // or sees the sender in reset, acts only on samples taken after both, so it drops what its
-  // synchronizer still holds.
+  // or sees the sender in reset, takes nothing until it has seen the sender running at two edges.
+  // A request falls unanswered only within a joint reset, before the sender leaves its reset, so by
+  // then the receiver's synchronizer shows the request low.
   int copy_flush = 2;
   int push_flush = 2;
 
@@ -331,8 +332,8 @@ module cpr_cdc_tb;
   end
 
   // FIRST EDGE AFTER A RESET
-  // A receiver acts only on samples taken after its own reset, so it takes nothing at the first edge
-  // after its reset: no copy at X6 and no push at Y3.
+  // A receiver takes a request only when it was out of reset at the edge before, so it takes nothing
+  // at the first edge after its reset: no copy at X6 and no push at Y3.
   always @(posedge clk) begin
     logic ack_before;
     logic reset_before;

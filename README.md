@@ -23,18 +23,21 @@ in `runs/runs.csv`.
 
 **Release 1.5 repairs the crossing between `clk` and `reg_clk` and is
 signed off.** A reset of either domain no longer moves a request or an
-acknowledge out of turn, and each side acts only on samples taken after
-both resets, with either clock stopped or restarted at any time (interface,
-Resets during a transfer; `runs/release_1_5.rst`). The top is laid out again
-with release 1.4's flow, and the loop hold of release 1.3 is laid onto it
-with the same patches, rebased. The tile is release 1.2's. `make signoff` in
-a clean checkout of commit a0d9fba with an empty build folder gave SIGNOFF
-PASS at the tile, the top and the changed top (`tile_signoff_14`,
-`top_signoff_14`, `eco_signoff_4`), every project check of that run passed,
-and `signoff run --release` on the same build gave SIGNOFF PASS at all three
-(`tile_release_5`, `top_release_6`, `eco_release_2`). Commits after a0d9fba
-change documents, make comments and run records, no build input. `make signoff` at the head of `main`
-builds release 1.5.
+acknowledge out of turn. A receiver takes a request only when it is out of
+reset at this edge and was at the edge before, and has seen the sender
+running at this edge and the one before, and a request falls unanswered
+only within a joint reset, with either clock stopped or restarted at any
+time (interface, Resets during a transfer; `runs/release_1_5.rst`). The top
+is laid out again with release 1.4's flow, and the loop hold of release 1.3
+is laid onto it with the same patches, rebased. The tile is release 1.2's.
+`make signoff` in a clean checkout of commit a0d9fba with an empty build
+folder gave SIGNOFF PASS at the tile, the top and the changed top
+(`tile_signoff_14`, `top_signoff_14`, `eco_signoff_4`), every project check
+of that run passed, and `signoff run --release` on the same build gave
+SIGNOFF PASS at all three (`tile_release_5`, `top_release_6`,
+`eco_release_2`). Commits after a0d9fba change documents, make comments,
+comments in the crossing's RTL and unit bench, and run records, and no
+netlist. `make signoff` at the head of `main` builds release 1.5.
 
 **Release 1.4 was not signed off.** It laid release 1.2's RTL out again with
 the hold buffers and the placer's own buffering removed at their causes
