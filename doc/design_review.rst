@@ -139,11 +139,11 @@ in every run and failed two cases of the status push.
      - Covered by (status)
    * - C1
      - A one-edge register reset at the capture, either acknowledge step or the fall of a push, with ``clk`` running: the reset clears ``stat_ack`` while the register side's synchronizer still shows the old request, the core sees the acknowledge low and starts a new push, and the register side takes ``stat_hold`` 1.3 ns after the core reloaded it; every later push then lands one phase early (medium: status copies can mix two pushes)
-     - A push starts only once the register block has been seen out of reset for 12 edges of ``clk``, two ``reg_clk`` periods and a margin, by which its synchronizer holds no request from before its reset; a settings copy likewise waits for the core to be seen running at two ``reg_clk`` edges (interface, Status push and Resets during a transfer)
+     - A receiver's reset never clears its acknowledge while its synchronizer shows the request, and a receiver takes a request only when it is out of reset at this edge and was at the edge before, with the sender seen running at this edge and the one before (interface, Resets during a transfer). This replaced the first fix, a 12-edge wait before a push, in release 1.5
      - Crossing unit bench (``make sim-cdc``): 342 of 6480 runs failed on the first form, all pass now
    * - C2
      - Both resets together for two ``reg_clk`` edges with both clocks running: the core drops ``stat_req`` inside its reset without an acknowledge, the register side's synchronizer has caught the request during its own short reset, and the first push after the resets reloads ``stat_hold`` 1.7 ns before the register side takes the old request (medium)
-     - The same wait as C1, since the register block is seen in reset in this case too
+     - A request falls unanswered only after a joint reset of 16 ``clk`` edges (15.1 ns), longer than the register side's view of the core's reset can lag, so the core keeps ``stat_req`` through this reset and the register side takes nothing until it has seen the core running at two edges (interface, Resets during a transfer). This replaced the first fix, the wait of C1, in release 1.5
      - Crossing unit bench (``make sim-cdc``), both-domain cases of medium length: fail on the first form, pass now
 
 
