@@ -302,7 +302,7 @@ module cpr_ref
 
       // settings copy
       // A request is taken from X7 on, and only with the register block seen running at this edge and
-      // the one before, so no sample from before either reset is answered.
+      // the one before. At the first two edges after a clk restart it acts on samples from before the stop.
       if (set_req_sync[1] && !set_ack && core_out_before && reg_running_sync[1] && regs_running_before) begin
         set_core <= set_hold;
         set_loaded <= 1'b1;

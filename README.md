@@ -37,7 +37,7 @@ of that run passed, and `signoff run --release` on the same build gave
 SIGNOFF PASS at all three (`tile_release_5`, `top_release_6`,
 `eco_release_2`). Commits after a0d9fba change documents, make comments,
 comments in the crossing's RTL and unit bench (with the line numbers of
-the loop hold's patches), and run records, and no netlist. `make signoff` at the head of `main` builds release 1.5.
+the loop hold's patches), comments in the reference model, and run records, and no netlist. `make signoff` at the head of `main` builds release 1.5.
 
 **Release 1.4 was not signed off.** It laid release 1.2's RTL out again with
 the hold buffers and the placer's own buffering removed at their causes
